@@ -96,54 +96,54 @@ Every partition port except ``pcs_*`` is on the south edge of the
 partition's own outline, which faces the spine in both orientations. All
 are on ``clk``, except ``rst_n``.
 
-================== === ===== =================================================
-port               dir width description
-================== === ===== =================================================
-``clk``            in  1     core clock
-``rst_n``          in  1     core reset, active low, synchronized inside
-``in_valid``       in  2     block valids, as ``mac_valid``
-``in_client``      in  5     client ID
-``in_block0``      in  66    first block
-``in_block1``      in  66    second block
-``cr_valid``       out 3     credit slot valids
-``cr_client0``     out 5     client of slot 0
-``cr_client1``     out 5     client of slot 1
-``cr_client2``     out 5     client of slot 2
-``cr_revoke``      out 1     slot 2 is a revoke
-``cr_ready``       out 1     the credit unit is out of reset and counts from zero
-``cfg_valid``      in  1     configuration request, one cycle
-``cfg_write``      in  1     1 for a write
-``cfg_addr``       in  12    register address within the PHY
-``cfg_wdata``      in  32    write data
-``cfg_ack``        out 1     one cycle, once for every request
-``cfg_rdata``      out 32    read data, valid with ``cfg_ack``
-``cfg_enable``     in  1     the PHY is provisioned; opens its datapath clock
-``cfg_hold``       in  1     holds the datapath in reset
-``cfg_phy_id``     in  3     the placement's PHY number, tied at the top
-``grp_period``     in  10    overhead period in force for the group
-``grp_start``      in  1     start the overhead sequence now, one cycle
-``grp_start_mf``   in  4     multiframe number of the first overhead block
-``grp_start_index`` in 8     index of the first overhead block in its multiframe
-``grp_cmd_valid``  in  1     a scheduled change, one cycle
-``grp_cmd_mf``     in  4     multiframe number at whose start the change applies
-``grp_cmd_switch`` in  1     the change includes a calendar switch
-``grp_cmd_set_period`` in 1  the change includes a new overhead period
-``grp_cmd_period`` in  10    the overhead period from that multiframe on
-``grp_oh``         out 1     an overhead block was presented on ``pcs_`` in this cycle
-``grp_running``    out 1     the overhead sequence has started
-``test_mbist``     in  1     memory BIST mode
-``mbist_start``    in  1     start the BIST run, one cycle
-``mbist_done``     out 1     the BIST run has ended
-``mbist_fail``     out 1     the BIST run found a mismatch
-``scan_en``        in  1     scan shift enable
-``test_mode``      in  1     test mode
-``scan_in``        in  4     scan chain inputs
-``scan_out``       out 4     scan chain outputs
-``pcs_ready``      in  1     north edge, as at the top
-``pcs_valid``      out 1     north edge
-``pcs_block0``     out 66    north edge
-``pcs_block1``     out 66    north edge
-================== === ===== =================================================
+====================== === ===== =========================================================
+port                   dir width description
+====================== === ===== =========================================================
+``clk``                in  1     core clock
+``rst_n``              in  1     core reset, active low, synchronized inside
+``in_valid``           in  2     block valids, as ``mac_valid``
+``in_client``          in  5     client ID
+``in_block0``          in  66    first block
+``in_block1``          in  66    second block
+``cr_valid``           out 3     credit slot valids
+``cr_client0``         out 5     client of slot 0
+``cr_client1``         out 5     client of slot 1
+``cr_client2``         out 5     client of slot 2
+``cr_revoke``          out 1     slot 2 is a revoke
+``cr_ready``           out 1     the credit unit is out of reset and counts from zero
+``cfg_valid``          in  1     configuration request, one cycle
+``cfg_write``          in  1     1 for a write
+``cfg_addr``           in  12    register address within the PHY
+``cfg_wdata``          in  32    write data
+``cfg_ack``            out 1     one cycle, once for every request
+``cfg_rdata``          out 32    read data, valid with ``cfg_ack``
+``cfg_enable``         in  1     the PHY is provisioned; opens its datapath clock
+``cfg_hold``           in  1     holds the datapath in reset
+``cfg_phy_id``         in  3     the placement's PHY number, tied at the top
+``grp_period``         in  10    overhead period in force for the group
+``grp_start``          in  1     start the overhead sequence now, one cycle
+``grp_start_mf``       in  4     multiframe number of the first overhead block
+``grp_start_index``    in  8     index of the first overhead block in its multiframe
+``grp_cmd_valid``      in  1     a scheduled change, one cycle
+``grp_cmd_mf``         in  4     multiframe number at whose start the change applies
+``grp_cmd_switch``     in  1     the change includes a calendar switch
+``grp_cmd_set_period`` in  1     the change includes a new overhead period
+``grp_cmd_period``     in  10    the overhead period from that multiframe on
+``grp_oh``             out 1     an overhead block was presented on ``pcs_`` in this cycle
+``grp_running``        out 1     the overhead sequence has started
+``test_mbist``         in  1     memory BIST mode
+``mbist_start``        in  1     start the BIST run, one cycle
+``mbist_done``         out 1     the BIST run has ended
+``mbist_fail``         out 1     the BIST run found a mismatch
+``scan_en``            in  1     scan shift enable
+``test_mode``          in  1     test mode
+``scan_in``            in  4     scan chain inputs
+``scan_out``           out 4     scan chain outputs
+``pcs_ready``          in  1     north edge, as at the top
+``pcs_valid``          out 1     north edge
+``pcs_block0``         out 66    north edge
+``pcs_block1``         out 66    north edge
+====================== === ===== =========================================================
 
 MAC lane protocol
 -----------------
@@ -161,17 +161,20 @@ of ``clk``. While ``mac_credit_init`` is high the MAC sets every counter of
 the lane to zero and ignores the credit slots. A block presented in a cycle
 is accepted when ``mac_credit_init`` was low at the edge that started that
 cycle. A block that arrives in the cycle in which ``mac_credit_init`` rises
-is still accepted and buffered.
+for a disable is still accepted and buffered. One that arrives as ``rst_n``
+is asserted is lost with the rest of the core's state.
 
 After ``mac_credit_init`` falls, the lane's PHY grants each client its pool
 through the credit slots, up to three credits a cycle, starting from zero.
-A client's pool is 22 times its number of calendar slots.
+A client's pool is 20 times its number of calendar slots.
 
 Two slots in one cycle can name the same client, and then add two.
 
-The MAC must not send more blocks than it holds credits for. A block beyond
-its pool is dropped inside the PHY and counted in ``OVERFLOW``, and no
-credit is returned for it.
+The MAC must not send more blocks than it holds credits for. A block that
+finds no free position in its client's window is dropped inside the PHY and
+counted in ``OVERFLOW``, and no credit is returned for it. After such a drop
+the lane's credit count is no longer exact until the PHY is disabled and
+enabled again.
 
 The round trip from a block's read from the buffer to its credit at the MAC
 port is three cycles, and a credit is returned for every block read and for
@@ -233,7 +236,8 @@ Every address answers. A read of an address that holds no register returns
 zero, and a write to it has no effect. Bits of a register that are not
 listed read as zero and ignore writes.
 
-While ``rst_n`` or ``reg_rst_n`` is low, ``reg_ack`` is low and no access
+``reg_ack`` falls at the first ``reg_clk`` edge after ``rst_n`` or
+``reg_rst_n`` is asserted, and while either reset is low no access
 completes. An access whose ``reg_req`` is high when both resets have ended
 is performed then. This includes a write that was acknowledged just before
 a core reset, if the host still holds ``reg_req`` high when the reset ends.
@@ -270,23 +274,23 @@ block, which the top passes to the PHY as ``cfg_addr``.
 Top registers
 ~~~~~~~~~~~~~
 
-======= ================ ==== ======== ====================================================
-address name             type reset    fields
-======= ================ ==== ======== ====================================================
+======= ================ ==== ========== =============================================================
+address name             type reset      fields
+======= ================ ==== ========== =============================================================
 0x000   ID               RO   0x46580001 design identifier
-0x001   PHY_ENABLE       RW   0        [7:0] requested enable of each PHY
-0x002   PHY_STATE        RO   0        [7:0] running, [15:8] enable or disable sequence busy
-0x003   MISALIGN         W1C  0        [7:0] PHY's overhead strobe fell outside the window
-0x004   ALIGN_WINDOW     RW   32       [7:0] window length in cycles
-0x005   OH_PERIOD        RW   1023     [9:0] requested overhead period ``P``
-0x006   OH_PERIOD_ACTIVE RO   1023     [9:0] period in force
-0x007   CAL_SWITCH       RW   0        write: [7:0] PHYs to switch; read: [7:0] switches pending
-0x008   MF_COUNT         RO   0        [3:0] group multiframe count
-0x009   BIST             RW   0        write: [0] start; read: [15:8] done, [23:16] fail
-0x00A   ERROR            W1C  0        [0] steer conflict, [1] period 0 written,
-                                       [2] request while one is pending, [3] steer of an enabled PHY
-0x010+p STEER            RW   p        [2:0] lane that feeds PHY p
-======= ================ ==== ======== ====================================================
+0x001   PHY_ENABLE       RW   0          [7:0] requested enable of each PHY
+0x002   PHY_STATE        RO   0          [7:0] running, [15:8] enable or disable sequence busy
+0x003   MISALIGN         W1C  0          [7:0] PHY's overhead strobe fell outside the window
+0x004   ALIGN_WINDOW     RW   32         [5:0] window length in cycles
+0x005   OH_PERIOD        RW   1023       [9:0] requested overhead period ``P``
+0x006   OH_PERIOD_ACTIVE RO   1023       [9:0] period in force
+0x007   CAL_SWITCH       RW   0          write: [7:0] PHYs to switch; read: [7:0] switches pending
+0x008   MF_COUNT         RO   0          [3:0] group multiframe count
+0x009   BIST             RW   0          write: [0] start; read: [15:8] done, [23:16] fail
+0x00A   ERROR            W1C  0          [0] steer conflict, [1] period below 8 written,
+                                         [2] request while one is pending, [3] steer of an enabled PHY
+0x010+p STEER            RW   p          [2:0] lane that feeds PHY p
+======= ================ ==== ========== =============================================================
 
 Writes that meet on one resource have these outcomes:
 
@@ -296,7 +300,7 @@ Writes that meet on one resource have these outcomes:
 - A STEER write to a PHY that is enabled is ignored and sets ERROR[3].
   Enabling a PHY whose lane already feeds another enabled PHY is refused:
   its PHY_ENABLE bit is cleared and ERROR[0] set.
-- A write of OH_PERIOD with value 0 is ignored and sets ERROR[1]. Otherwise
+- A write of OH_PERIOD with a value below 8 is ignored and sets ERROR[1]. Otherwise
   the new period is applied to every PHY at the start of the second
   multiframe after the write. A second write before that boundary is
   ignored and sets ERROR[2].
@@ -310,22 +314,22 @@ Writes that meet on one resource have these outcomes:
 PHY registers
 ~~~~~~~~~~~~~
 
-======= ============ ==== ======== ==========================================================
-address name         type reset    fields
-======= ============ ==== ======== ==========================================================
-0x000   PHY_ID       RO   p        [2:0] PHY number
-0x001   ERROR        W1C  0        [0] write to the active table, [1] overflow, [2] underrun
-0x002   MARKS        RW   see      [4:0] low mark in rounds (reset 4), [12:8] high mark (reset 18)
-0x003   STATUS       RO   0        [0] active table (0 A, 1 B), [1] switch pending, [2] running
-0x004   UNDERRUN     RC   0        [15:0] error blocks sent inside packets, saturating
-0x005   OVERFLOW     RC   0        [15:0] blocks dropped beyond the pool, saturating
-0x006   IDLE_DELETED RC   0        [15:0] idles deleted at ingress, saturating
-0x007   IDLE_INSERTED RC  0        [15:0] idles inserted on read, saturating
-0x008   GROUP        RW   0        [19:0] FlexE group number sent in the overhead
-0x040+s CAL_A        RW   0        [4:0] client of slot s in table A, [8] slot in use
-0x060+s CAL_B        RW   0        [4:0] client of slot s in table B, [8] slot in use
-0x080+c FILL         RO   0        [9:0] blocks of client c accepted and not yet read
-======= ============ ==== ======== ==========================================================
+======= ============= ==== ======== ===============================================================
+address name          type reset    fields
+======= ============= ==== ======== ===============================================================
+0x000   PHY_ID        RO   p        [2:0] PHY number
+0x001   ERROR         W1C  0        [0] write to the active table, [1] overflow, [2] underrun
+0x002   MARKS         RW   see      [4:0] low mark in rounds (reset 4), [12:8] high mark (reset 18)
+0x003   STATUS        RO   0        [0] active table (0 A, 1 B), [1] switch pending, [2] running
+0x004   UNDERRUN      RC   0        [15:0] error blocks sent inside packets, saturating
+0x005   OVERFLOW      RC   0        [15:0] blocks dropped beyond the pool, saturating
+0x006   IDLE_DELETED  RC   0        [15:0] idles deleted at ingress, saturating
+0x007   IDLE_INSERTED RC   0        [15:0] idles inserted on read, saturating
+0x008   GROUP         RW   0        [19:0] FlexE group number sent in the overhead
+0x040+s CAL_A         RW   0        [4:0] client of slot s in table A, [8] slot in use
+0x060+s CAL_B         RW   0        [4:0] client of slot s in table B, [8] slot in use
+0x080+c FILL          RO   0        [9:0] blocks of client c accepted and not yet read
+======= ============= ==== ======== ===============================================================
 
 RC registers clear on read. A write to a slot of the active table, or to
 either table while a switch is pending, is ignored and sets ERROR[0]. A slot

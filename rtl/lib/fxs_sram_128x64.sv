@@ -1,0 +1,24 @@
+// One 128x64 bank on the core clock, written with a full mask
+module fxs_sram_128x64 (
+  input  logic        clk,
+  input  logic        wen,
+  input  logic [6:0]  waddr,
+  input  logic [63:0] wdata,
+  input  logic        ren,
+  input  logic [6:0]  raddr,
+  output logic [63:0] rdata
+);
+
+  fakeregfile_128x64 u_macro (
+    .rclk      (clk),
+    .wclk      (clk),
+    .ren_in    (ren),
+    .wen_in    (wen),
+    .raddr_in  (raddr),
+    .waddr_in  (waddr),
+    .wdata_in  (wdata),
+    .wmask_in  ({64{1'b1}}),
+    .rdata_out (rdata)
+  );
+
+endmodule
