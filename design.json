@@ -1,0 +1,100 @@
+{
+  "top": "fxs_top",
+  "files": [
+    "rtl/lib/fxs_reset_sync.sv",
+    "rtl/lib/fxs_clock_gate.sv",
+    "rtl/lib/fxs_sync.sv",
+    "rtl/lib/fxs_sram_128x64.sv",
+    "rtl/phy/fxs_phy_pkg.sv",
+    "rtl/phy/fxs_phy_ingress.sv",
+    "rtl/phy/fxs_phy_writer.sv",
+    "rtl/phy/fxs_phy_write_queue.sv",
+    "rtl/phy/fxs_phy_header_store.sv",
+    "rtl/phy/fxs_phy_fill.sv",
+    "rtl/phy/fxs_phy_reader.sv",
+    "rtl/phy/fxs_phy_overhead.sv",
+    "rtl/phy/fxs_phy_credit.sv",
+    "rtl/phy/fxs_phy_regs.sv",
+    "rtl/phy/fxs_phy_mbist.sv",
+    "rtl/phy/fxs_phy.sv",
+    "rtl/top/fxs_top_lane.sv",
+    "rtl/top/fxs_top_column.sv",
+    "rtl/top/fxs_top_sequencer.sv",
+    "rtl/top/fxs_top_group_timer.sv",
+    "rtl/top/fxs_top_reg_port.sv",
+    "rtl/top/fxs_top_registers.sv",
+    "rtl/top/fxs_top_bist.sv",
+    "rtl/top/fxs_top.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 0.941,
+      "target_ns": 0.941
+    },
+    {
+      "port": "reg_clk",
+      "period_ns": 10.0,
+      "target_ns": 10.0
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "reg_rst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
+  "bench": {
+    "top": "fxs_tb",
+    "files": [
+      "tb/fxs_tb.sv"
+    ],
+    "inc": [],
+    "data": [
+      "tests/cases"
+    ],
+    "seconds": 60,
+    "plusargs": [
+      "+test=workload",
+      "+test=idle",
+      "+test=switch",
+      "+test=align",
+      "+test=reset_core",
+      "+test=reset_reg",
+      "+test=reset_both",
+      "+test=disable",
+      "+test=period",
+      "+test=regs",
+      "+test=bist",
+      "+test=queue"
+    ]
+  },
+  "spec": "doc/specification.rst",
+  "model": "model/fxs_phy_model.py",
+  "macros": [
+    "fakeregfile_128x64",
+    "fxs_phy"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "Makefile",
+    "sdc": [
+      "constraints/fxs_top.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_phy_blocks_per_cycle",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}
