@@ -22,8 +22,13 @@ Where two blocks travel in one cycle, block 0 comes first in time.
 Wide buses at the top are flat vectors. Lane or PHY *n* of a bus of width *w*
 per lane occupies bits ``w*n+w-1 : w*n``.
 
-Every partition and top port is registered on both sides except ``clk``,
-``reg_clk``, ``rst_n`` and ``reg_rst_n``.
+Every partition port is registered on both sides except the clock, the
+reset, ``scan_en``, ``test_mode`` and the scan chains. At the top the MAC
+lanes and the register port are registered, ``test_mbist`` passes a
+synchronizer, and ``scan_en``, ``test_mode``, the scan chains and
+``pcs_ready`` go straight to the partitions. ``pcs_valid``, ``pcs_block0``
+and ``pcs_block1`` leave the partitions' output registers through a mask
+gate only.
 
 Top ports
 ---------
@@ -42,7 +47,7 @@ port               dir width description
 ``test_mode``      in  1     test mode (scan capture and shift); 0 in functional use
 ``test_mbist``     in  1     memory BIST mode
 ``scan_in``        in  34    scan chain inputs (0 to 31 the PHY chains, 32 top ``clk``, 33 top ``reg_clk``)
-``scan_out``       out 34    scan chain outputs, same numbering
+``scan_out``       out 34    scan chain outputs, same numbering; 32 and 33 are 0 until the top is stitched
 ``test_bist_done`` out 1     every PHY has finished its BIST run
 ``test_bist_fail`` out 1     some PHY's BIST found a mismatch
 ================== === ===== =======================================================
@@ -130,7 +135,7 @@ port                   dir width description
 ``grp_cmd_set_period`` in  1     the change includes a new overhead period
 ``grp_cmd_period``     in  10    the overhead period from that multiframe on
 ``grp_oh``             out 1     an overhead block was presented on ``pcs_`` in this cycle
-``grp_running``        out 1     the overhead sequence has started
+``grp_running``        out 1     the overhead sequence has started (not read by the top)
 ``test_mbist``         in  1     memory BIST mode
 ``mbist_start``        in  1     start the BIST run, one cycle
 ``mbist_done``         out 1     the BIST run has ended
@@ -145,6 +150,14 @@ port                   dir width description
 ``pcs_block1``         out 66    north edge
 ====================== === ===== =========================================================
 
+The top loads the fields that travel with a valid only in a cycle in which
+some valid passes, so a partition reads ``cfg_write``, ``cfg_addr`` and
+``cfg_wdata`` only with ``cfg_valid``, ``grp_start_mf`` and
+``grp_start_index`` only with ``grp_start``, and the ``grp_cmd_`` fields only
+with ``grp_cmd_valid``. ``grp_period`` is valid at every ``grp_start``. A
+``grp_cmd_valid`` can come in the cycle right after ``grp_start``, when a
+PHY starts after its group's period command went out.
+
 MAC lane protocol
 -----------------
 
@@ -158,11 +171,16 @@ for each block sent. Both blocks of a cycle belong to one client, and
 
 The MAC samples ``mac_credit_init`` and the credit slots at each rising edge
 of ``clk``. While ``mac_credit_init`` is high the MAC sets every counter of
-the lane to zero and ignores the credit slots. A block presented in a cycle
-is accepted when ``mac_credit_init`` was low at the edge that started that
-cycle. A block that arrives in the cycle in which ``mac_credit_init`` rises
-for a disable is still accepted and buffered. One that arrives as ``rst_n``
-is asserted is lost with the rest of the core's state.
+the lane to zero and ignores the credit slots. ``mac_credit_init`` rises at
+the second ``clk`` edge after ``rst_n`` is asserted, so the MAC samples it
+high from the third, and credits that it takes before then are cleared with
+the counters. After ``mac_credit_init`` rises for a disable, the lane can
+carry credits of its PHY for 7 more cycles, and the MAC ignores those as
+well. A block presented in a cycle is accepted when ``mac_credit_init`` was
+low at the edge that started that cycle. A block that arrives in the cycle
+in which ``mac_credit_init`` rises for a disable is still accepted and
+buffered. One that arrives as ``rst_n`` is asserted is lost with the rest of
+the core's state.
 
 After ``mac_credit_init`` falls, the lane's PHY grants each client its pool
 through the credit slots, up to three credits a cycle, starting from zero.
@@ -189,7 +207,7 @@ switch boundary, each client's pool is the smaller of its pools in the two
 tables, and from the boundary on its pool in the new table. A client whose
 pool shrinks gets revokes on slot 2 for the difference, one a cycle, right
 after the command arrives. A client whose pool grows gets the added credits
-after the boundary. Because the command arrives at least one multiframe
+after the boundary. Because the command arrives early in the multiframe
 before the boundary, every revoke reaches the MAC before the first
 position of the new table can be written.
 
@@ -197,11 +215,14 @@ PCS lane protocol
 -----------------
 
 ``pcs_ready`` high in cycle N asks for two blocks in cycle N+4, where
-``pcs_valid`` is then high, unless the PHY is not running. ``pcs_valid``
-is never high in a cycle whose request cycle had ``pcs_ready`` low. While a
-PHY is disabled, in reset, or before its overhead sequence has started,
-``pcs_valid`` is low whatever ``pcs_ready`` does, and ``pcs_block0`` and
-``pcs_block1`` are zero.
+``pcs_valid`` is then high while the PHY's overhead sequence runs and its
+outputs are open. ``pcs_valid`` is never high in a cycle whose request cycle
+had ``pcs_ready`` low. The top opens a PHY's outputs in the cycle after its
+``grp_start`` and masks them after the 8 drain cycles of its disable (see the
+specification, section PHY enable and disable). While they are masked, and
+from the second ``clk`` edge after ``rst_n`` is asserted, ``pcs_valid`` is
+low whatever ``pcs_ready`` does, and ``pcs_block0`` and ``pcs_block1`` are
+zero.
 
 The PCS stream of a running PHY is the calendar rounds of its active table
 with one overhead block before every ``P`` rounds, two blocks a cycle.
@@ -237,10 +258,11 @@ zero, and a write to it has no effect. Bits of a register that are not
 listed read as zero and ignore writes.
 
 ``reg_ack`` falls at the first ``reg_clk`` edge after ``rst_n`` or
-``reg_rst_n`` is asserted, and while either reset is low no access
-completes. An access whose ``reg_req`` is high when both resets have ended
-is performed then. This includes a write that was acknowledged just before
-a core reset, if the host still holds ``reg_req`` high when the reset ends.
+``reg_rst_n`` is asserted, and no access completes while either reset is low
+or until the core has left reset. An access whose ``reg_req`` is high when
+both resets have ended is performed then. This includes a write that was
+acknowledged just before a core reset, if the host still holds ``reg_req``
+high when the reset ends.
 
 Resets
 ------
@@ -248,17 +270,20 @@ Resets
 =============== ============== ====================================================
 reset           minimum length what it clears
 =============== ============== ====================================================
-``rst_n``       16 ``clk``     every core register of the top and all eight PHYs, including configuration
+``rst_n``       16 ``clk``     every core register of the top and all eight PHYs, including configuration,
+                               and the register port's ``reg_clk`` side
 ``reg_rst_n``   4 ``reg_clk``  the register port's ``reg_clk`` side
 =============== ============== ====================================================
 
 Each reset may be asserted alone or with the other, at any time, and its
 assertion is asynchronous. Both clocks must run during a reset.
 
-During ``rst_n`` and until every PHY's credit unit is ready again,
-``mac_credit_init`` is high on every lane, ``pcs_valid`` is low, and the
-register port completes no access. After ``rst_n`` every PHY is disabled and
-``mac_credit_init`` stays high on lanes that feed no running PHY.
+From the second ``clk`` edge after ``rst_n`` is asserted,
+``mac_credit_init`` is high on every lane and ``pcs_valid`` is low. After
+``rst_n`` every PHY is disabled, so both stay that way until a PHY is
+enabled and started, and ``mac_credit_init`` stays high on every lane that
+feeds no running PHY. The register port completes no access while either
+reset is low or until the core has left reset.
 
 ``reg_rst_n`` alone leaves the core untouched. An access that the core had
 started is finished in the core, but its acknowledge is lost, so the host
@@ -279,37 +304,56 @@ address name             type reset      fields
 ======= ================ ==== ========== =============================================================
 0x000   ID               RO   0x46580001 design identifier
 0x001   PHY_ENABLE       RW   0          [7:0] requested enable of each PHY
-0x002   PHY_STATE        RO   0          [7:0] running, [15:8] enable or disable sequence busy
+0x002   PHY_STATE        RO   0          [7:0] running, [15:8] busy (see below)
 0x003   MISALIGN         W1C  0          [7:0] PHY's overhead strobe fell outside the window
-0x004   ALIGN_WINDOW     RW   32         [5:0] window length in cycles
+0x004   ALIGN_WINDOW     RW   32         [5:0] window length in cycles (0 and 1 cover the opening cycle only)
 0x005   OH_PERIOD        RW   1023       [9:0] requested overhead period ``P``
 0x006   OH_PERIOD_ACTIVE RO   1023       [9:0] period in force
 0x007   CAL_SWITCH       RW   0          write: [7:0] PHYs to switch; read: [7:0] switches pending
-0x008   MF_COUNT         RO   0          [3:0] group multiframe count
-0x009   BIST             RW   0          write: [0] start; read: [15:8] done, [23:16] fail
+0x008   MF_COUNT         RO   0          [3:0] multiframe of the last group strobe
+0x009   BIST             RW   0          write: [0] start, in any mode; read: [15:8] done, [23:16] fail
 0x00A   ERROR            W1C  0          [0] steer conflict, [1] period below 8 written,
                                          [2] request while one is pending, [3] steer of an enabled PHY
 0x010+p STEER            RW   p          [2:0] lane that feeds PHY p
 ======= ================ ==== ========== =============================================================
+
+A PHY is running (PHY_STATE[p]) in the run state of its sequence only, and
+busy (PHY_STATE[8 + p]) in every other state but off, which includes the 8
+drain cycles of a disable. A PHY holds its lane from the start of its
+enable to the end of its disable. A group strobe is an overhead strobe that
+opens an alignment window (see the specification, section Group multiframe
+timer).
 
 Writes that meet on one resource have these outcomes:
 
 - A write of PHY_ENABLE starts an enable sequence for each PHY whose bit
   rises and a disable sequence for each whose bit falls. A bit that changes
   while that PHY's sequence is busy is taken when the sequence ends.
-- A STEER write to a PHY that is enabled is ignored and sets ERROR[3].
-  Enabling a PHY whose lane already feeds another enabled PHY is refused:
-  its PHY_ENABLE bit is cleared and ERROR[0] set.
-- A write of OH_PERIOD with a value below 8 is ignored and sets ERROR[1]. Otherwise
-  the new period is applied to every PHY at the start of the second
-  multiframe after the write. A second write before that boundary is
-  ignored and sets ERROR[2].
+- A STEER write to a PHY whose PHY_ENABLE bit is set, or that holds its
+  lane, is ignored and sets ERROR[3].
+- An enable is checked when it would start. It is refused when its lane is
+  held by another PHY, or when a lower-numbered PHY on the same lane starts
+  in the same cycle: its PHY_ENABLE bit is cleared and ERROR[0] set. A host
+  write of PHY_ENABLE in the same cycle as a refusal wins.
+- A write of OH_PERIOD with a value below 8 is ignored and sets ERROR[1].
+  With no PHY starting, running or draining, any other value applies at
+  once. Otherwise the new period is applied to every PHY at the start of the
+  second multiframe after the write, and OH_PERIOD_ACTIVE follows two cycles
+  after the top sees that multiframe's first group strobe. A second write
+  before that boundary is ignored and sets ERROR[2].
 - A CAL_SWITCH write schedules a switch of each named running PHY at the
   start of the second multiframe after the write. A write while a switch is
   pending is ignored and sets ERROR[2]. Bits of PHYs that are not running
   are ignored.
 - A period change and a switch may be pending together. When both fall on
-  one boundary, they apply together.
+  one boundary, they apply together. A pending period change applies at once
+  when the group has no PHY starting, running or draining any more, and a
+  pending switch is dropped for each PHY that leaves.
+- The top sends a scheduled change to the PHYs early in the multiframe
+  before its boundary, and not at the register write.
+- A BIST start while a run is in progress begins the run again. A PHY runs
+  BIST only in ``mbist`` mode. The top sends one start of its own when
+  ``test_mbist`` rises, and when a reset ends with ``test_mbist`` high.
 
 PHY registers
 ~~~~~~~~~~~~~

@@ -19,7 +19,7 @@ quantity                          value        note
 ================================= ============ =======================================
 calendar slots per PHY            20           5G each
 blocks per cycle, each direction  2
-client contexts (``N_CLIENTS``)   10 to 20     set after trial synthesis
+client contexts (``N_CLIENTS``)   10           trial synthesis, see below
 positions in the buffer           480          24 rounds of 20 slots
 SRAM banks                        4            ``fakeregfile_128x64``, 120 rows used
 least writer lead                 40 slots     two rounds
@@ -298,13 +298,14 @@ table becomes active, and with ``grp_cmd_set_period`` the new period counts
 from that block on. The boundary round ``Rb`` is the first round after that
 overhead block.
 
-The top sends every command at least one whole multiframe before its
-boundary, so every running PHY receives it more than 256 rounds before
-``Rb``, which is far more than the writer's lead of 24 rounds plus any skew
-within the alignment window. Once the reader is within 24 rounds of ``Rb``,
-the writer, the reader and the credit unit take the owner of each position
-from the table of its round: the old table for rounds before ``Rb`` and the
-new one from ``Rb`` on.
+The top sends every command early in the multiframe before its boundary,
+once the alignment window of that multiframe's overhead block 0 has closed
+(see Notice for a switch). Every running PHY therefore receives it more than
+``255 x P`` rounds before ``Rb``, which is far more than the writer's lead
+of 24 rounds plus any skew within the alignment window. Once the reader is
+within 24 rounds of ``Rb``, the writer, the reader and the credit unit take
+the owner of each position from the table of its round: the old table for
+rounds before ``Rb`` and the new one from ``Rb`` on.
 
 A write to a table is refused while a switch is pending, so both tables are
 fixed from command to boundary.
@@ -312,32 +313,35 @@ fixed from command to boundary.
 Notice for a switch
 ~~~~~~~~~~~~~~~~~~~
 
-The group timer sends a calendar switch or a period change as a command
-for multiframe ``MF_COUNT + 2``. The whole multiframe ``MF_COUNT + 1``, with
-its 256 overhead blocks and ``256 x P`` rounds, therefore lies between the
-command and the boundary. At ``P = 1`` that is 256 x 21 items, or 2,688
-cycles at two items a cycle, and still 2,678 cycles if the count advanced
-in the cycle of the command. The PHYs need far less:
+The group timer schedules a calendar switch or a period change for
+multiframe ``M = MF_COUNT + 2`` and sends the command once the alignment
+window of overhead block 0 of multiframe ``M - 1`` has closed. The other 255
+overhead blocks and the ``256 x P`` rounds of multiframe ``M - 1``, less the
+window, therefore lie between the command and the boundary. We work the
+notice out at ``P = 1``, below the least period, so that it bounds every
+legal one. That is 255 + 5,120 items, or 2,687 cycles at two items a cycle,
+and still about 2,620 cycles after a window of 63 cycles and the registers
+of the command path. The PHYs need far less:
 
 ============= =============== =============================================
 need          cycles at P = 1 reason
 ============= =============== =============================================
 writer's lead 252             positions of round ``Rb`` can be written once
                               the reader is within 24 rounds of 10.5 cycles
-skew          at most 255     a PHY may run up to ``ALIGN_WINDOW`` cycles
-                              behind the one that advanced ``MF_COUNT``
-revokes       at most 440     shrinking pools lose one credit a cycle, all
+skew          at most 63      a PHY may run up to ``ALIGN_WINDOW - 1``
+                              cycles behind the one that opened the window
+revokes       at most 400     shrinking pools lose one credit a cycle, all
                               before the first position of round ``Rb`` can
                               be written
 command path  a few           registers through the spine
-total         under 960
+total         under 750
 ============= =============== =============================================
 
 A larger ``P`` only lengthens the notice, so it holds at every period. For
 example, a client that shrinks from 10 slots to 1 while its MAC holds all
-220 credits has its limit cut to 22 when the command arrives and gets 198
-revokes in the next 198 cycles. A client that grows from 0 to 5 slots has a
-limit of 0 until ``Rb`` and then gets its 110 credits in at least 37 cycles,
+200 credits has its limit cut to 20 when the command arrives and gets 180
+revokes in the next 180 cycles. A client that grows from 0 to 5 slots has a
+limit of 0 until ``Rb`` and then gets its 100 credits in at least 34 cycles,
 so its first rounds in the new table are sent as idles.
 
 Least overhead period
@@ -349,15 +353,18 @@ cycles with ``pcs_ready`` high and longer when the PCS lowers ready. The
 window of the group timer opens on the first strobe and must close before
 the next strobe of the same PHY, so ``ALIGN_WINDOW`` must be below ``10 P``.
 It must also cover the skew between PHYs whose PCS lanes have different
-ready patterns, which is up to 10 cycles, so ``ALIGN_WINDOW`` must be at
-least 11. The least period is therefore 2, with a window of 11 to 19
-cycles, and 4 with the reset window of 32. In general ``P`` must be at least
+ready patterns, which is up to 10 cycles, and the 13 cycles by which a PHY
+started at a group strobe runs behind the group (see Group multiframe
+timer), so ``ALIGN_WINDOW`` must be at least 24. The least period is
+therefore 3, with a window of 24 to 29 cycles, and 4 with the reset window
+of 32. In general ``P`` must be at least
 ``floor(ALIGN_WINDOW / 10) + 1``. The buffer sets no limit, because overhead
 blocks only slow the reader.
 
 We fix the least period at 8 and give ``ALIGN_WINDOW`` six bits, so that
-the largest window of 63 cycles needs a period of 7 and every legal pair
-works. A write of ``OH_PERIOD`` below 8 is ignored and sets ``ERROR[1]``.
+the largest window of 63 cycles needs a period of 7 and every period works
+with every window from 24 to 63. A window below 24 is accepted but flags
+healthy PHYs, so software keeps it in that range. A write of ``OH_PERIOD`` below 8 is ignored and sets ``ERROR[1]``.
 The tests that the review asks for at a period of 1 run at 8.
 
 Credit unit
@@ -450,21 +457,24 @@ Minimum reset lengths
 ~~~~~~~~~~~~~~~~~~~~~
 
 ``rst_n`` must stay low for at least 16 ``clk`` cycles (15.06 ns). Its
-assertion reaches every reset synchronizer at once, and each synchronously
-reset flop clears at the first ``clk`` edge after it. This includes the gated
-datapath, whose clock gate opens on the synchronized reset. The reset must
-clear the following parts:
+assertion reaches every reset synchronizer at once. The flops that take a
+synchronized reset directly clear at the first ``clk`` edge after it, and
+those behind one more reset register or behind a clock gate that opens in
+reset clear one or two edges later (see Spine reset and clock gates). The
+reset must clear the following parts:
 
 ======================================= ========================================================
 part                                    what it needs
 ======================================= ========================================================
 reset synchronizers                     nothing, because they assert at once, and they release
                                         three edges after ``rst_n`` rises
-core flops and pipelines                one ``clk`` edge, for the ingress, queue, read and
-                                        credit pipelines, the spine registers and
-                                        ``mac_credit_init``
+core flops and pipelines                three ``clk`` edges: one for the top's own registers
+                                        and the PHY register blocks, two for the partition
+                                        datapath and boundary registers, the column control
+                                        registers and ``mac_credit_init``, and three for the
+                                        gated ingress and credit registers of the spine
 ``clk`` synchronizers without reset     two ``clk`` edges to shift out a random start state (the
-                                        register request)
+                                        register request and ``test_mbist``)
 ``reg_clk`` side of the register port   one ``reg_clk`` edge inside the reset, so that it holds
                                         ``reg_ack`` low and repeats the access, which takes a
                                         reset longer than 10 ns plus setup and hold
@@ -477,9 +487,10 @@ The ``reg_clk`` period sets the length. It is 10.6 ``clk`` cycles, and 16
 cycles leave about 5 ns for setup, hold and the tolerance of both clocks.
 
 The ``reg_clk`` side learns of a core reset through its own reset
-synchronizer, which takes ``rst_n`` and ``reg_rst_n`` together, so either
-reset clears it. ``reg_ack`` is a registered output and falls at the first
-``reg_clk`` edge after either reset is asserted.
+synchronizer, which takes ``rst_n & reg_rst_n``, so either reset clears it.
+``reg_ack`` is a registered output and falls at the first ``reg_clk`` edge
+after either reset is asserted, and no access completes until the core has
+left reset.
 
 ``reg_rst_n`` must stay low for at least 4 ``reg_clk`` cycles (40 ns). It
 clears the ``reg_clk`` side, and it must also leave no stale acknowledge
@@ -512,56 +523,344 @@ down(r1,w0), up(r0), with data 0 and all ones.
 Top ``fxs_top``
 ---------------
 
+The top holds the MAC lane registers at the west edge, one enable sequencer
+for each PHY, the group multiframe timer, the register port and the test
+access, all in the spine. Each PHY also has a column of registers in the
+spine right under its south edge: the crossbar mux with the ingress
+register, the credit register, the registers of its ``cfg_``, ``grp_`` and
+``mbist_`` ports, and the mask of its ``pcs_`` outputs. A signal between the
+top's logic and a partition therefore crosses one column register, and the
+timings below count it.
+
 MAC ingress and crossbar
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
 Each lane's inputs are registered at the west edge. The crossbar gives PHY
-``p`` the lane ``STEER[p]``, through a pipeline register in the spine under
-the partition. A PHY that is not running gets ``in_valid`` of zero.
+``p`` the lane ``STEER[p]`` through its column, whose one-hot lane select is
+registered from the sequencer. A PHY is fed from the run state of its
+sequencer to the end of the drain of its disable (see PHY enable and
+disable), and a PHY that is not fed gets ``in_valid`` of zero. A
+change of the feed reaches ``in_valid`` two cycles later, one for the select
+register and one for the ingress register.
 
 Credit aggregation
 ~~~~~~~~~~~~~~~~~~
 
-Lane ``l`` carries the credits of the running PHY that it feeds. A PHY's
-credits pass a register in the spine column and the lane's output register.
-``mac_credit_init[l]`` is high unless a running PHY with ``cr_ready`` is fed
-by lane ``l``.
+Lane ``l`` carries the credits of the PHY that it feeds. The credits pass the
+column's credit register and the lane's output register, so ``cr_valid`` of
+cycle ``t`` appears on ``mac_credit_valid`` in cycle ``t + 2``, and it passes
+only when the PHY is fed in cycle ``t``. ``mac_credit_init[l]`` in cycle
+``t + 2`` is low only when a PHY steered to lane ``l`` was in its run state in
+cycle ``t`` with ``cr_ready`` high. It is high in every other case, which
+includes the drain of a disable, so the MAC ignores the credits that still
+pass then. A lane feeds at most one PHY at a time (see Lane conflicts), so the
+selection is one-hot.
 
 PHY enable and disable
 ~~~~~~~~~~~~~~~~~~~~~~
 
-An enable of PHY ``p`` opens its clock with ``cfg_enable``, holds
-``cfg_hold`` for 8 cycles, releases it, starts the overhead sequence and then
-unmasks its feed, its credits and its ``pcs_valid``. The sequence starts at
-once when no other PHY is running, and otherwise at the group's next
-overhead strobe, with that strobe's multiframe and index.
+Each PHY has a sequencer that takes its ``PHY_ENABLE`` bit a cycle after the
+write. Its states drive the partition's ``cfg_enable`` and ``cfg_hold``
+through the column, one cycle later at the partition port:
 
-A disable first raises ``mac_credit_init`` of the PHY's lane, waits 8 cycles
-for the blocks in flight to land, then masks the feed, the credits and
-``pcs_valid``, raises ``cfg_hold`` for 8 cycles with the clock running, and
-finally lowers ``cfg_enable``.
+============ ========================= ============== ============ ====== =====================
+state        length                    ``cfg_enable`` ``cfg_hold`` fed    ``PHY_STATE``
+============ ========================= ============== ============ ====== =====================
+off                                    0              0            no     neither
+enable hold  8 cycles                  1              1            no     busy
+enable wait  until a group strobe       1              1            no     busy
+enable start 5 cycles                  1              0            no     busy
+run          while the bit is set      1              0            yes    running
+drain        8 cycles                  1              0            yes    busy
+disable hold 8 cycles                  1              1            no     busy
+gate         1 cycle                   0              1            no     busy
+============ ========================= ============== ============ ====== =====================
+
+"Running" (``PHY_STATE[7:0]``) is the run state only, and "busy"
+(``PHY_STATE[15:8]``) is every other state but off. An enable goes straight
+from the hold to the start when no other PHY is starting, running or
+draining (as the sequencer sees it a cycle late), and the PHY starts at
+once. Counted at the partition port from the first cycle with
+``cfg_enable`` high, such an enable runs as follows:
+
+===== =====================================================================
+cycle event
+===== =====================================================================
+0     ``cfg_enable`` and ``cfg_hold`` rise
+8     ``cfg_hold`` falls
+12    ``grp_start``, with ``grp_start_mf``, ``grp_start_index`` and ``grp_period``
+13    ``pcs_valid`` unmasked; ``cr_valid`` from cycle 12 on passes to the lane
+14    ``in_valid`` may be non-zero; ``mac_credit_init`` falls if ``cr_ready``
+      was high in cycle 12
+===== =====================================================================
+
+``grp_start`` reaches the partition 4 cycles after ``cfg_hold`` falls. The
+partition needs at least 2, because it takes ``cfg_hold`` through two
+registers before its datapath leaves reset, and a ``grp_start`` that came
+earlier would meet its start register still in reset. The feed, the
+credits and ``pcs_valid`` are unmasked one cycle after ``grp_start``.
+
+When another PHY is starting, running or draining, the enable waits after
+the 8 hold cycles for the next group strobe (see Group multiframe timer),
+with ``cfg_enable`` and ``cfg_hold`` still high. The PHY stays held in reset
+during the wait, so that its datapath leaves reset with the start of its
+overhead sequence and no credit can leave it while its lane is still masked.
+The sequencer releases the hold when the timer opens the window of that
+strobe, and the rest of the sequence follows as above. At the partition
+ports ``cfg_hold`` falls 4 cycles after the ``grp_oh`` that opened the
+window, and ``grp_start`` follows 8 cycles after it.
+
+A disable begins when the bit of a running PHY is clear. The PHY leaves its
+run state at once, and two cycles later ``mac_credit_init`` of its lane
+rises at the lane's port. For the 8 drain cycles the feed, the credits and
+``pcs_valid`` stay open, so that blocks the MAC sent before it saw
+``mac_credit_init`` still reach the partition. Then the feed, the credits and
+``pcs_valid`` are masked and ``cfg_hold`` is raised for 8 cycles with the
+clock running. After these 8 hold cycles ``cfg_enable`` falls one cycle
+before ``cfg_hold``, so the partition's clock gate closes while its datapath
+is still held and the datapath stops in its reset state. Counted from the
+rise of ``mac_credit_init``:
+
+===== =====================================================================
+cycle event
+===== =====================================================================
+0     ``mac_credit_init`` rises
+5     last ``cr_valid`` that passes to the lane
+7     ``pcs_valid`` masked, ``cfg_hold`` rises; ``in_valid`` is zero from 8 on
+15    ``cfg_enable`` falls
+16    ``cfg_hold`` falls, and the sequencer is off
+===== =====================================================================
+
+A ``PHY_ENABLE`` bit that changes while its PHY's sequence is busy is taken
+when the sequence ends. For example, a bit cleared during the enable wait
+lets the enable finish, and the disable follows from the run state.
+
+Lane conflicts
+~~~~~~~~~~~~~~
+
+A lane conflict is checked when an enable would start, that is, while the
+PHY is off and its bit is set. A PHY holds its lane from the start of its
+enable to the end of its disable. The enable is refused when another PHY
+that holds the same lane is steered to it, or when a lower-numbered PHY on
+that lane would start in the same cycle. A refused enable clears its
+``PHY_ENABLE`` bit and sets ``ERROR[0]``, and a host write of ``PHY_ENABLE``
+in the same cycle as a refusal wins. For example, with PHYs 4 and 6 both
+steered to lane 2 and enabled by one write, PHY 4 starts and PHY 6's bit
+is cleared.
+
+A ``STEER`` write is refused, and sets ``ERROR[3]``, while its PHY's bit is
+set or the PHY holds its lane.
 
 Group multiframe timer
 ~~~~~~~~~~~~~~~~~~~~~~
 
-The timer holds ``P`` for the group and counts the group's overhead blocks
-and multiframes. The first ``grp_oh`` of a running PHY opens a window of
-``ALIGN_WINDOW`` cycles and advances the group count by one overhead block.
-Every PHY that was running when the window opened and shows no ``grp_oh``
-in it gets its ``MISALIGN`` bit. A calendar switch or a period change is
-sent to the PHYs as a command for multiframe ``MF_COUNT + 2``.
+Each column registers its PHY's ``grp_oh``, so the timer sees every strobe one
+cycle after the partition shows it. A strobe is counted when its PHY is
+fed, except the first strobe of a PHY started at a group strobe and the late
+strobe of a flagged PHY (both below). The timer keeps the number
+(multiframe, index) of the next overhead block of the group, starting at
+(0, 0) after reset.
+
+A counted strobe that no open window expects is a group strobe. It opens a
+window, stands for the next number and advances the number by one block,
+and ``MF_COUNT`` holds the multiframe of the last group strobe (0 after
+reset). The window covers the opening cycle and the ``ALIGN_WINDOW - 1``
+cycles after it, and with an ``ALIGN_WINDOW`` of 0 or 1 the opening cycle
+only. Every PHY whose strobes count and that did not strobe in the opening
+cycle is expected. The window closes early once every expected PHY has
+shown, and at its close every expected PHY that has not shown gets its
+``MISALIGN`` bit. A counted strobe from a PHY that is not expected closes
+the open window, with the same flags, and opens the next. A flagged PHY's
+late strobe is swallowed when it comes, so that it neither opens a window
+nor advances the number a second time. A PHY that stops being fed during a
+window is dropped from it without a flag.
+
+For example, with ``ALIGN_WINDOW = 32`` and PHYs 0 to 3 running, PHY 2
+strobes in cycle 100 and opens the window, PHYs 0 and 3 strobe in cycle 104
+and PHY 1 in cycle 140. The window covers cycles 100 to 131 and closes at
+its end with ``MISALIGN[1]`` set, PHY 1's strobe in cycle 140 is swallowed,
+and the next group strobe opens the next window.
+
+A PHY that starts at once gets the next number on ``grp_start_mf`` and
+``grp_start_index``. A PHY that starts at a group strobe gets that strobe's
+number, because the others have just sent that block, and its own first
+strobe, which repeats the number, is not counted. Such a PHY runs 13 cycles
+behind the PHY whose strobe started it when both have ``pcs_ready`` high.
+
+Commands
+~~~~~~~~
+
+A period change or a calendar switch written while ``MF_COUNT`` is ``K`` is
+scheduled for the boundary at overhead block 0 of multiframe ``M = K + 2``.
+The timer sends each PHY one command for a boundary, once the window of
+overhead block 0 of multiframe ``M - 1`` has closed, and not at the register
+write. A period change and a switch for one boundary go in the same command,
+which is one cycle of ``grp_cmd_valid`` with ``grp_cmd_mf = M``. The period
+part goes to every fed PHY, and the switch part only to the PHYs that are
+named in the pending switch. A PHY that starts after the command went out
+gets the period command again, one cycle after its ``grp_start``. The
+partition holds one pending command, and this release rule keeps every PHY
+in step from receiving the next before it has applied the last.
+
+``OH_PERIOD`` holds the requested period and ``OH_PERIOD_ACTIVE`` the period
+in force, which a starting PHY gets on ``grp_period``. With no PHY starting,
+running or draining, a write of ``OH_PERIOD`` applies at once. Otherwise the
+change is pending until its boundary, and ``OH_PERIOD_ACTIVE`` changes one
+cycle after the timer acts on the boundary, which is two cycles after the
+timer sees the group strobe of block 0. Pending
+changes apply at once when the group goes idle, and a pending switch is
+dropped for every PHY that leaves. A PHY that starts at the group strobe of
+the boundary itself starts with the new period.
 
 Register port
 ~~~~~~~~~~~~~
 
-The ``reg_clk`` side registers the request, and a synchronizer of two
-stages takes it to the core clock, while address and data stay held. The
-core side performs the access, on its own registers or over the ``cfg_``
-bus, holds the read data and raises its acknowledge, which a two-stage
-synchronizer takes back to ``reg_clk``.
+The ``reg_clk`` side registers ``reg_req``. On a new request it holds
+``reg_write``, ``reg_addr`` and ``reg_wdata`` and raises a request level,
+which a two-stage synchronizer takes to ``clk``. A new request waits until
+the acknowledge of the last one has fallen on the ``reg_clk`` side. The core
+side copies the held fields and performs the access one cycle after it
+reaches the core, on its own registers or over the addressed PHY's ``cfg_``
+port. It then holds the read data and raises its acknowledge, which a
+second two-stage synchronizer takes back to ``reg_clk``, where ``reg_ack``
+and ``reg_rdata`` are registered. A top register answers two cycles after
+the access is performed, and a PHY register when the column returns its
+``cfg_ack``.
 
-Modes
------
+What either reset does to the port is given in Minimum reset lengths.
+
+Test access
+~~~~~~~~~~~
+
+``test_mbist`` is synchronized to ``clk`` in two stages and registered once
+more before the columns, and each column registers it again for its
+partition. Three cycles after the synchronizer's output rises, and also
+after a reset with ``test_mbist`` held high, the top sends one automatic
+``mbist_start``. It reaches each partition two cycles after its
+``test_mbist``, in the first cycle whose edge the partition's newly opened
+datapath clock passes. A write of ``BIST[0]`` sends ``mbist_start`` in any
+mode, and the partitions run BIST only in ``mbist`` mode.
+``test_bist_done`` is the AND of the eight ``mbist_done`` and
+``test_bist_fail`` the OR of the eight ``mbist_fail``, both registered.
+
+``scan_en``, ``test_mode``, the partitions' scan chains and ``pcs_ready`` are
+wired straight through the top. ``pcs_valid``, ``pcs_block0`` and
+``pcs_block1`` leave the partitions' output registers through the mask gates
+only. In the RTL ``scan_in[33:32]`` are not read and ``scan_out[33:32]`` are
+0, because the top's own chains are stitched by the flow.
+
+Spine reset and clock gates
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The top's logic takes ``rst_n`` through one reset synchronizer of three
+stages on ``clk``. Each column and each lane repeats that reset once through
+a register, because they lie far from the synchronizer, so they leave reset a
+cycle after the rest of the spine.
+
+Each column has two clock gates. One drives the ingress and credit
+registers, and is open during reset and while the PHY holds its lane. The
+other drives the fields that travel with a valid (``cfg_write``,
+``cfg_addr``, ``cfg_wdata``, ``grp_start_mf``, ``grp_start_index``, the
+``grp_cmd_`` fields and the returned ``cfg_rdata``), and is open only in a
+cycle that sends or takes a valid. These fields can reload when another
+valid passes, so the partition reads each only with its own valid. Each
+lane's input registers at the west edge have a gate of their own, open
+during reset and while the lane is steered to a PHY that holds it. The
+column's control registers, the ``pcs_`` mask and the lanes' credit outputs
+are on the ungated clock.
+
+Floorplan
+---------
+
+The die is a rectangle of 494.208 x 302.4 um. It holds two rows of four
+partitions with the spine between them. The upper row (``u_phy0`` to
+``u_phy3``, west to east) is placed R0 and the lower row (``u_phy4`` to
+``u_phy7``) MX, so every partition has its south edge, with every port but
+``pcs_``, on the spine and its PCS edge on the die edge. Upper partitions
+drive their PCS lanes north and lower ones south. The MAC lanes, the
+register port, the clocks, the resets and the test pins are on the west
+edge, within the height of the spine.
+
+======================== ============== ==============================================
+item                     size           how it is set
+======================== ============== ==============================================
+partition outline        110.592 x      core = (1.3 x synthesized cell area + SRAM
+                         95.04 um       area) / 0.54, width on the 1.728 um grid and
+                         (estimate)     height on the 8.64 um grid
+channel between columns  10.368 um      at most 12 um, on the 1.728 um grid
+column pitch             120.96 um      outline width plus channel
+spine height             95.04 um       11 x 8.64 um, for the wires below
+west margin              15.552 um      room to bring the west pins into the spine
+east margin              5.184 um
+north and south margins  8.64 um
+die width                494.208 um     15.552 + 4 x 120.96 - 10.368 + 5.184
+die height               302.4 um       8.64 + 95.04 + 95.04 + 95.04 + 8.64
+======================== ============== ==============================================
+
+The factor 1.3 covers scan, repair, hold buffers and the clock tree, which
+add about 30% to the first netlist, and the utilization of 54% (standard
+cells, taps and macros over the core area) is measured on the routed
+partition. The height cannot go below the bank stack. Two banks of 33.6 um
+with a 4 um gap and 2 um halos take 75.2 um, and the ingress band in the
+south and the output band in the north take at least 8.64 um each, which
+gives 92.48 um and 95.04 um on the grid. The width follows from the area.
+The first estimate of 110.592 x 95.04 um (10,511 um2) stands for about
+3,500 um2 of synthesized cells beside the 1,124 um2 of the four banks.
+
+Every margin, channel and spine height is a whole number of grid steps,
+1.728 um (32 sites) in x and 8.64 um (32 rows) in y. Every partition origin
+is then on the grid, and the partitions' rows, M5 pins and M6 supply pins
+fall on the top's tracks in both orientations. The floorplan check tests
+every origin.
+
+Inside a partition the data flows from south (ingress, at the spine) to
+north (PCS). The four SRAMs have their pins on one edge, so two stand at the
+west edge (MY, pins facing east) and two at the east edge (R0, pins facing
+west), stacked and centred between the ingress band and the output band.
+Ingress, write queue and credit logic sit in the south band, the header
+store and bank multiplexers in the middle, and calendar, overhead and output
+registers in the north band. Every partition port but ``pcs_`` is on the
+south edge, and ``pcs_`` is on the north edge, all on M5.
+
+In the spine the lane registers, the sequencers, the group timer and the
+register port sit at the west end, and each column's registers sit right
+under its partition's south-edge pins. The middle of the spine is a bus
+corridor on M4 and M6, and the busiest cross-section is at the west end,
+where these wires run east:
+
+============================================================ =====
+wires at the west end of the spine                           count
+============================================================ =====
+lane data, 8 lanes of 139, to the mux in every column        1,112
+credits back to the lanes, 8 columns of 20                   160
+register bus, 45 shared and 34 for each column               317
+group timer, 25 shared and 16 for each column                153
+sequencer controls, 7 for each column                        56
+BIST, 2 shared and 2 for each column                         18
+partition scan chains, ``scan_en``, ``test_mode``, ``rst_n``   67
+total                                                        1,883
+============================================================ =====
+
+The spine's 95.04 um hold 1,980 M4 tracks (48 nm pitch) and 1,485 M6 tracks
+(64 nm pitch), 3,465 together. The spine was first sized for about 1,700
+wires at 60% of what is left after the grid's via stacks take about a fifth
+of the tracks. The RTL's 1,883 wires use 54% of all tracks and about 68% of
+that remainder, so the congestion map at the first top placement decides
+whether the spine holds.
+
+Partitions route on M1 to M6, with signal wires from M2 up. The top routes on
+M1 to M7, and M8 and M9 carry power only.
+
+Clocks, resets and modes
+------------------------
+
+=========== =========== ================================ ===================
+clock       port        period                           modes
+=========== =========== ================================ ===================
+``clk``     ``clk``     0.941 ns                         ``func``, ``mbist``
+``clk``     ``clk``     10 ns                            ``shift``
+``reg_clk`` ``reg_clk`` 10 ns, asynchronous to ``clk``   every mode
+=========== =========== ================================ ===================
 
 =========== ================================== ==============================================
 mode        clocks                             held
@@ -570,3 +869,116 @@ mode        clocks                             held
 ``shift``   both 10 ns                         ``scan_en`` 1, ``test_mode`` 1
 ``mbist``   ``clk`` 941 ps, ``reg_clk`` 10 ns  ``scan_en`` 0, ``test_mbist`` 1
 =========== ================================== ==============================================
+
+Clock gates, synchronizers and SRAMs are instantiated only through their
+wrappers. Every clock gate is an integrated gate with its test enable on
+``scan_en``, so shift mode opens every tree. There are three kinds:
+
+- the datapath gate of each partition (see Clock gating and reset);
+- in each spine column, the gate of the ingress and credit registers and the
+  gate of the fields that travel with a valid (see Spine reset and clock
+  gates);
+- at each MAC lane, the gate of the input registers.
+
+With the group unprovisioned, every datapath tree, every column's ingress
+and credit tree and every lane's input tree stops. Only the top's own
+logic and the ungated branches of the partitions and columns keep their
+clock.
+
+Each reset is asserted asynchronously and released through a reset
+synchronizer of three stages in the domain that it resets. There are ten of
+them: one on ``clk`` for the top, one on ``clk`` in each partition, and one
+on ``reg_clk``, which takes ``rst_n & reg_rst_n``. They are built from the
+kit's flop with an asynchronous reset, which has no scan twin. Every other
+flop resets synchronously, because no scan flop of the kit has an
+asynchronous reset. The data crossings are the register request (two
+stages on ``clk``), its acknowledge (two stages on ``reg_clk``) and
+``test_mbist`` (two stages on ``clk``), and every other signal between the
+clocks is held steady while a synchronized level tells the other side to
+take it.
+
+Port budgets
+------------
+
+Budgets count from the mean clock arrival at the port registers.
+
+====================================================================== ===== ====================== ===========================
+ports                                                                  level side                   budget
+====================================================================== ===== ====================== ===========================
+``mac_`` inputs                                                        top   west                   470 ps
+``mac_credit_`` outputs                                                top   west                   420 ps
+``pcs_`` outputs                                                       top   north (PHY 0 to 3) and 330 ps
+                                                                             south (PHY 4 to 7)
+``pcs_ready``                                                          top   north and south        380 ps
+``reg_`` inputs and outputs                                            top   west                   4 ns of ``reg_clk``
+``scan_``, ``test_``                                                   top   west                   40% of the ``clk`` period
+``in_``, ``cr_``, ``cfg_``, ``grp_``, ``mbist_``, ``scan_``, ``test_`` PHY   south                  40% of the period each side
+``pcs_`` outputs                                                       PHY   north                  380 ps
+``pcs_ready``                                                          PHY   north                  430 ps
+====================================================================== ===== ====================== ===========================
+
+The spine-side ports of a partition are registered on both sides, and each
+side gets 40% of the period (376 ps), which leaves 20% for the wire across
+the boundary and the clock skew between the two registers. The ``pcs_``
+ports pass from the partition's north edge to the die edge through the
+top's mask gate or port buffer and the 8.64 um margin, for which the
+partition's budget adds 50 ps to the top's: 330 + 50 ps out and 380 + 50 ps
+in.
+
+Power
+-----
+
+The peak workload is all eight PHYs at full rate, two SRAM writes and two
+reads every cycle, with scrambled payload and a calendar switch in flight.
+Our first estimate at the typical corner is 25 mW per partition, of which
+8 mW are the four SRAMs at 2.0 mW each, and 15 mW at the top, about 215 mW
+or 1.44 W/mm2 over the die (1.8 W/mm2 at 1.25 times peak). These figures are estimates,
+because the SRAM model is abstract.
+
+The partition grid uses M1 and M2 rails, M5 straps and M6 straps that are
+its supply pins, symmetric about the partition's horizontal centre line net
+by net, so a mirrored partition presents the same pins. The top adds M7
+straps over the whole die, which land on the partitions' M6 pins by V6, and
+a dense, wide mesh on M8 and M9 for power only. Bumps at 50 um pitch over
+the whole die, with VDD and VSS alternating, feed the mesh, each over its
+pad footprint. The die holds 10 x 6 bumps, 30 a rail.
+
+The IR limit of 3% per rail at 1.25 times peak power is 2.4% at peak, since
+the drop scales with the current. The drops of the two levels add, so we
+share it out as 2.0% for the top, from the bumps to the partition pins, and
+0.4% for the partition, from its pins to its cells. The top's drop is run
+with the real bump sources at the first floorplan, before the die is fixed.
+
+Test
+----
+
+Every flop is on a scan chain except the reset synchronizers and the first
+stage of each synchronizer. Each partition has four chains, stitched by
+placement, and the top passes them to ``scan_in[31:0]`` and
+``scan_out[31:0]``, chains 4p to 4p + 3 for PHY ``p``. The top's own flops
+form two chains by clock domain, ``clk`` on chain 32 and ``reg_clk`` on
+chain 33. Shift runs both clocks at 100 MHz with ``scan_en`` and
+``test_mode`` high.
+
+In ``mbist`` mode each partition runs March C- on its four banks at speed
+(see Memory BIST and Test access). The top reports done and fail on
+``test_bist_done`` and ``test_bist_fail`` and, for each PHY, in the ``BIST``
+register.
+
+Sizes
+-----
+
+The planned sizes are 24,000 cells per partition and 16,000 at the top.
+``N_CLIENTS`` sets the partition's size and not its throughput, and it is
+chosen after the trial synthesis as the count, between 10 and 20, that
+comes nearest 24,000 cells.
+
+*Placeholder:* the run record of the trial synthesis that sets
+``N_CLIENTS`` is still to be written, and the value in the table of numbers
+is to be confirmed against it.
+
+The reference model and the self-checking top-level testbench follow this
+specification. The testbench's workload run prints ``FIGURE
+phy_blocks_per_cycle``, the lowest number of client blocks accepted per
+cycle by any of the eight PHYs over the sustained window, with all 20 slots
+provisioned, ``pcs_ready`` held high and ``P`` at its reset value.

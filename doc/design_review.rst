@@ -1,0 +1,269 @@
+Bluefish-FXS design review
+==========================
+
+Before design work the plan of Bluefish-FXS was reviewed against the
+requirements by engineers who had no part in it. They worked concrete cases
+through it (R1 to R11 below) and also listed the cases that they found to
+hold, which still need tests because the RTL can break them. A second
+review of the changed plan took four more cases, and the derivations in the
+specification turned up five more points. Each row gives the case, its
+severity, the fix now in the specification and the test or run that covers
+it. Test names are the runs of the test plan (``+test=NAME``), and the
+other entries are steps of the flow.
+
+Review of the plan
+------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - id
+     - failing case
+     - severity
+     - fix or reason for none
+     - test or run
+   * - R1
+     - A 100G client on 20 slots waits at least two rounds in the buffer, so
+       its credits return about 30 cycles after they are spent, and a pool
+       of 26 credits sized for the return path alone sustains 0.87 blocks a
+       cycle instead of 2.
+     - high
+     - Credits advertise buffer space. A client's pool is 20 times its
+       slots, and the smallest pool that sustains full rate is derived.
+     - workload; queue (PHY 1 at a reduced pool, ``+pool=N``)
+   * - R2
+     - After a switch that moves client 1 from slots 5 to 9 to client 3,
+       blocks of client 1 already written for rounds after the boundary go
+       out in client 3's slots, and their credits go to the wrong client.
+     - high
+     - The switch applies at a boundary round announced to every partition
+       more than 255 x P rounds ahead. Writer, reader and credit unit take
+       each position's owner from the table of its round, and a shrinking
+       client's pool is cut and revoked at the command.
+     - switch
+   * - R3
+     - Two PCS lanes with ready patterns a cycle apart put overhead strobes
+       1 to 10 cycles apart, and re-aligning on any difference moves a
+       healthy PHY's overhead and drops the far end's lock.
+     - high
+     - Strobes are compared within ``ALIGN_WINDOW`` and a PHY outside it is
+       flagged in ``MISALIGN``. A PHY is put in step only when it starts.
+     - align
+   * - R4
+     - After reset every enable is 0, so the closed datapath gate leaves the
+       partition's flops unreset, an access to a disabled PHY never gets
+       ``reg_ack`` and hangs the port, and BIST of a disabled PHY never
+       runs.
+     - high
+     - The datapath gate opens on the PHY enable, on reset and in ``mbist``
+       mode, with its test enable on ``scan_en``. Reset synchronizer,
+       register block, ``cfg_`` port and boundary registers are ungated.
+     - idle (four-state outputs, accesses to disabled PHYs); bist
+   * - R5
+     - About 1,700 wires cross the west end of a 70 um spine, which has
+       1,458 M4 and 1,094 M6 tracks, 67% use before the grid takes its
+       share.
+     - high
+     - The spine is 95.04 um. The RTL puts 1,883 wires there, about 68% of
+       the tracks left by the grid, so the congestion map decides.
+     - congestion map of the first top placement
+   * - R6
+     - A partition outline at 54% of the synthesized cells reaches 62 to
+       70% after scan, repair, hold buffers and the clock tree.
+     - high
+     - Core = (1.3 x synthesized cell area + SRAM area) / 0.54, and
+       utilization is measured on the routed partition.
+     - floorplan check on the placed partition; routed utilization
+   * - R7
+     - At 1.8 W/mm2 with one bump a rail per 5,000 um2 a stock mesh drops 3
+       to 8% at the top, against a top share of 2.25%.
+     - high
+     - 2.0% for the top and 0.4% for the partition at peak, a dense, wide M8
+       and M9 mesh fed over each bump's footprint, and the top's drop run
+       with the real bumps at the first floorplan.
+     - top IR run at the first floorplan; sign-off IR at 1.25 x peak
+   * - R8
+     - A west margin of 15 um and a column pitch of 108.496 um put the
+       partitions' M5 pins off the top's tracks, a third of a track more
+       with every column.
+     - medium
+     - Every margin, channel and the spine height are on the 1.728 x 8.64 um
+       grid, so every partition origin is too.
+     - floorplan check (every origin)
+   * - R9
+     - Clearing an enable freezes the partition's credit register with valid
+       credits that the spine samples every cycle, and a re-steered PHY
+       returns stale credits to its new lane.
+     - high
+     - A disable sequence raises ``mac_credit_init``, drains 8 cycles, masks
+       the PHY, holds it in reset with the clock running and then gates it.
+       An enable grants the pools from zero.
+     - disable
+   * - R10
+     - ``rst_n`` alone for 10 cycles at full fill drops the blocks that the
+       MAC keeps sending and loses the credits in the buffer, the queue and
+       the return stages, so the lane stops for good.
+     - high
+     - ``mac_credit_init`` is high on every lane from the second edge of
+       the reset until a PHY runs again, the MAC clears its counters on
+       it, and ``rst_n`` lasts at least 16 cycles.
+     - reset_core; reset_both
+   * - R11
+     - With ``P`` held in each partition, a change takes eight writes over
+       about 450 cycles, and the PHYs run different periods and look
+       misaligned meanwhile.
+     - medium
+     - ``P`` is held once in the group timer and applied to every PHY at one
+       multiframe boundary. The least ``P`` is 8.
+     - period
+
+Cases found to hold
+-------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - id
+     - case worked
+     - severity
+     - fix or reason for none
+     - test or run
+   * - H1
+     - The two reads of a cycle, also the pair (slot 19, slot 0 of the next
+       round) after an overhead block shifts the pairing, fall in banks
+       3 + R and 1 + R and never share a bank.
+     - none
+     - The bank map makes every pair of consecutive positions differ.
+     - an assertion on both read banks in every run (not yet in the RTL)
+   * - H2
+     - Four 25G clients whose slots fall in one bank in one round fill that
+       bank's write FIFO to at most 10 entries, below the depth of 16.
+     - none
+     - The specification derives the bound of 11 without skips.
+     - queue; the write queue's overflow assertion in every run
+   * - H3
+     - A credit for a read reaches the MAC port at t + 3, within the MACs'
+       round trip of 6 cycles.
+     - none
+     - Read credits have slots 0 and 1 to themselves.
+     - every run checks each credit against 6 cycles
+   * - H4
+     - The crossbar hop to the far column, about 425 um of repeated wire,
+       fits the period with about 380 ps to spare, and the port budgets
+       close on paper.
+     - none
+     - The hop is registered at both ends.
+     - placed timing at the slow corner
+   * - H5
+     - With the group unprovisioned the standard cells draw about 8% of the
+       full-load power, against a limit of 15%.
+     - none
+     - Unprovisioned PHYs, columns and lanes stop their clock trees.
+     - idle and workload on the final netlist, with power
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - id
+     - failing case
+     - severity
+     - fix or reason for none
+     - test or run
+   * - S1
+     - A client shrinks from 10 slots to 1 while its MAC holds all 200
+       credits, so the MAC can fill positions that the new table gives to
+       other clients.
+     - high
+     - The limit drops to the smaller pool when the command arrives, and
+       the 180 revokes, one a cycle, reach the MAC long before the first
+       position of the new table can be written.
+     - switch (client 1 held by its MAC through the first switch)
+   * - S2
+     - With the reader at (R, 19) a block of a client on slot 0 that a lead
+       of two rounds places at (R+2, 0) is read in cycle a + 10, while the
+       write behind 9 queued entries lands in a + 13.
+     - high
+     - The least lead is counted as 40 slots, so rule 4 places that block
+       at (R+3, 0), which is read in a + 20.
+     - queue (the slot-0 client beside the one-bank clients); the exact
+       case is not yet steered
+   * - S3
+     - A PHY disabled while its MAC holds credits leaves the MAC able to
+       send those credits into whatever PHY the lane feeds next.
+     - high
+     - ``mac_credit_init`` rises at the start of the disable, the MAC clears
+       its counters, and the next enable grants the pools from zero.
+     - disable
+   * - S4
+     - A PHY running up to a window behind the one that advanced
+       ``MF_COUNT`` could get its switch too late for the writer's lead and
+       the revokes.
+     - high
+     - The command for multiframe M goes out after block 0 of M - 1, about
+       2,620 cycles ahead even at P = 1, against less than 750 needed.
+     - not yet covered (no run combines a switch with skewed ready
+       patterns)
+
+Derivations in the specification
+--------------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - id
+     - failing case
+     - severity
+     - fix or reason for none
+     - test or run
+   * - D1
+     - With ``LOW`` of 6 or more the skips of rule 3 let four clients put 34
+       entries into one bank in 18 cycles, which leaves 17 against a depth
+       of 16.
+     - high
+     - ``LOW`` is taken as 2 to 4 whatever ``MARKS`` holds. The depth stays
+       16 with an overflow assertion, because a switch in flight is not
+       bounded, and a block that finds its FIFO full is dropped and counted.
+     - queue; the skip pattern with ``LOW`` written as 10 is not yet run
+   * - D2
+     - With a pool of 22 rounds, a client on one slot that sends its 22
+       blocks in a burst after an idle spell starts 80 slots ahead, and its
+       22nd block lands 500 slots ahead and is dropped by rule 1.
+     - high
+     - The pool is 20 times the client's slots, which leaves 20 rounds after
+       the largest skip.
+     - workload; queue
+   * - D3
+     - At ``P`` of 1 to 3 the reset window of 32 cycles outlasts the 10 P
+       cycles to the same PHY's next strobe, which then falls in its own
+       window.
+     - high
+     - The least period is 8 and ``ALIGN_WINDOW`` has six bits, so the
+       largest window of 63 needs a period of 7. A write of ``OH_PERIOD``
+       below 8 is ignored and sets ``ERROR[1]``.
+     - period; regs
+   * - D4
+     - If only ``reg_rst_n`` cleared the ``reg_clk`` side, a core reset in
+       the middle of a write would undo the write while the ``reg_clk`` side
+       still finished its handshake, and a core reset shorter than a
+       ``reg_clk`` period could pass between two of its edges unseen.
+     - high
+     - The ``reg_clk`` side's reset synchronizer takes ``rst_n & reg_rst_n``,
+       ``reg_ack`` falls at the first ``reg_clk`` edge, and ``rst_n`` lasts
+       at least 16 cycles, so one ``reg_clk`` edge falls inside it.
+     - reset_core (reset swept over every ``reg_clk`` cycle of a write);
+       reset_both
+   * - D5
+     - Returning a credit for a block dropped by rule 1 would give a MAC that
+       sent it without a credit one credit more than its pool.
+     - medium
+     - A dropped block changes nothing in ``used``, and a lane whose MAC
+       sent without credits is disabled and enabled to restore its count.
+     - regs (one stray block, counted in ``OVERFLOW``, with the pools
+       checked at rest)

@@ -1,0 +1,207 @@
+Bluefish-FXS test plan
+======================
+
+The self-checking testbench drives ``fxs_top`` from its ports only. It has a
+MAC model on each of the eight lanes, a PCS model with its own ready
+pattern on each of the eight PCS lanes, and a register host on ``reg_clk``.
+A stream checker follows every PHY's output block by block. The calendars,
+the overhead vectors and the CRC table come from the reference model, which
+writes them into ``tests/cases``. A run is chosen with ``+test=NAME``
+(``workload`` when none is given), and ``+seed=N`` sets the random seed.
+Every run prints its figures as ``FIGURE name value`` lines and ends with
+``BENCH PASS`` or ``BENCH FAIL``, and a watchdog (``+limit_us``, 600 us by
+default) ends a run that hangs.
+
+Configurations
+--------------
+
+The calendars come in four sets:
+
+- main: every PHY has all 20 slots provisioned, with one 100G client, two
+  50G, four 25G, a mix of 8, 4, 4, 2 and 2 slots, ten 10G, 12, 6 and 2
+  slots, 11 slots beside nine 5G clients, or 15 and 5 slots, and table B
+  moves every client's slots without changing their count;
+- switch, first stage: on PHY 0 client 1 shrinks from 10 slots to 1, client
+  4 grows from 0 to 5 and client 3 from 5 to 9, and client 2 moves, while
+  PHY 1 has two 50G clients;
+- switch, second stage: PHY 0's table A is rewritten so that the next switch
+  turns every change around;
+- queue: PHY 0 has four 20G clients whose slots fall in one bank in every
+  round (slots 7, 10, 13 and 16, slots 1, 4, 11 and 14, slots 2, 5, 8 and 15,
+  slots 3, 6, 9 and 12) and a client on slot 0, and PHY 1 has one 100G
+  client.
+
+The MAC model keeps a credit counter for each client, clears every counter
+while ``mac_credit_init`` is high, and takes revokes on slot 2. It sends one
+client's blocks in a cycle and only against credits, in packets of a start
+block, 4 to 40 data blocks with random payload and one of the eight
+terminate types, with up to 3 idles between packets. It stays with one
+client for a whole packet while it has credits, turns to the others in
+order, prefers a client that can fill both blocks of the cycle, and starts a
+packet only with enough credits for it (8 at most).
+
+Checks in every run
+-------------------
+
+Every run starts with both resets at their least lengths (16 ``clk`` and 4
+``reg_clk`` cycles) from whatever state the flops hold, and checks
+throughout that:
+
+- no lane holds more credits than its clients' pools, widened to the larger
+  pool while a switch is pending;
+- every credit for a block read reaches the MAC within 6 cycles of the read,
+  which the bench places 3 cycles before the block's PCS cycle, except for
+  clients whose pool changes at a switch;
+- ``pcs_valid`` comes exactly four cycles after a request while the PHY
+  runs, never without a request, and no block is presented while the PHY is
+  not running;
+- every overhead block comes ``P`` rounds after the last and matches the
+  model's vectors (the first four multiframes of the main set) or the
+  fields and CRC that the bench computes, the table bit changes only at
+  block 0 of the multiframe that a switch names, and CR and CA are equal,
+  0 with no switch requested and 1 from block 8 of the multiframe before
+  the boundary;
+- each client's blocks come out in the order sent, an idle is inserted only
+  outside a packet, an error block inside a packet counts as an underrun
+  (an error unless the run allows it or the lane's pools were granted less
+  than 600 cycles before), and an unused slot carries an error control
+  block;
+- ``mac_credit_init`` is high on every lane that feeds no enabled PHY, from
+  4 cycles after a reset on (the longest time it took is printed as
+  ``init_after_reset_cycles``);
+- ``reg_ack`` is never high once a reset has lasted 3 ``reg_clk`` cycles;
+- no write FIFO overflows (an assertion in the write queue).
+
+At rest, after the MACs have finished their packets, the bench checks that
+every block sent has come out, that no credit is owed, that every lane
+holds exactly its clients' pools, and in most runs that ``OVERFLOW`` is 0 and
+``UNDERRUN`` matches what the bench saw. Each run with traffic prints
+``credit_latency_max``, ``credit_latency_mean`` and ``credits_measured``.
+
+Runs
+----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 58 30
+
+   * - run
+     - what it does
+     - what it covers
+   * - workload
+     - Main set on all eight PHYs at ``P`` = 1023 with ``pcs_ready`` high. Once
+       they run, a calendar switch of all eight is requested, and 800 cycles
+       later a window of 4,000 cycles is measured. It prints
+       ``phy_blocks_per_cycle``, the lowest rate of the eight, and fails
+       below 1.99. The window's start and end (``window_start_ns``,
+       ``window_end_ns``) mark the peak activity.
+     - R1, D2, H3, the full-load side of H5, the throughput target
+   * - idle
+     - No PHY enabled. Reads ``PHY_ID`` and ``STATUS`` of every PHY, writes and
+       reads back a ``CAL_A`` slot of disabled PHY 3, checks that no control
+       output is unknown after reset and that ``mac_credit_init`` is high on
+       every lane, measures a window of 4,000 cycles and checks that the
+       group shows no traffic and ``PHY_STATE`` reads 0.
+     - R4, the idle side of H5
+   * - switch
+     - Switch set on PHYs 0 and 1 at ``P`` = 8 with ``pcs_ready`` high,
+       underruns allowed. The MAC of lane 0 holds back client 1, with all
+       its credits, through the first switch. Three switches are requested,
+       4, 2 and 1 overhead blocks (32, 16 and 8 rounds) before the end of a
+       multiframe, with table A rewritten before the second, and each is
+       followed by a check at rest with the counters.
+     - R2, S1, pool changes and revokes, CR and CA
+   * - align
+     - Main set on all eight PHYs at ``P`` = 16, each with a ready pattern of
+       25 in 34 cycles and 2 cycles off in 680, at its own phase. No flag is
+       expected after 3,000 cycles. PHY 5's ready is then held low for 100
+       cycles and ``MISALIGN[5]`` is expected. PHY 5 catches up with PHY 4,
+       ``MISALIGN`` is cleared, and no flag is expected 1,500 cycles later.
+     - R3, the alignment window, ``MISALIGN``
+   * - reset_core
+     - Traffic on PHYs 0 and 5 at ``P`` = 8. ``rst_n`` alone for 16 cycles
+       in traffic, with a read of ``ID`` whose request rises at the first
+       ``reg_clk`` edge after the reset. Then ``rst_n`` is asserted at each
+       ``reg_clk`` cycle of an ``ALIGN_WINDOW`` write in turn, expecting the
+       written value when ``reg_req`` was still high at the release and the
+       reset value otherwise. Traffic is brought up again and checked at
+       rest. It prints ``register_transfer_cycles``.
+     - R10, D4, the least ``rst_n``, an access right after the reset
+   * - reset_reg
+     - Traffic on PHYs 1 and 6 at ``P`` = 8. ``reg_rst_n`` for 4 cycles at each
+       ``reg_clk`` cycle of an ``ALIGN_WINDOW`` write, expecting the new or
+       the previous value. Then ``reg_rst_n`` alone with a read of ``ID`` right
+       after it, and a read cut off by ``reg_rst_n`` and repeated. The
+       traffic must go on without a flag and end at rest.
+     - the least ``reg_rst_n``, a stale acknowledge, the core left alone
+   * - reset_both
+     - Traffic on PHYs 4 and 7 at ``P`` = 8. Both resets at their least
+       lengths in traffic, then at each ``reg_clk`` cycle of a write,
+       expecting the written value when its request rose after both resets
+       had ended and the reset value otherwise, and once with a read right
+       after them. Traffic is brought up again and checked at rest.
+     - R10, D4, both resets together
+   * - disable
+     - Main set on PHYs 0 to 3 at ``P`` = 8. PHYs 2 and 3 are disabled at full
+       fill, and ``mac_credit_init`` must rise no later than ``pcs_valid``
+       stops. A ``STEER`` write to enabled PHY 0 must be ignored with
+       ``ERROR[3]``. PHYs 2 and 3 are steered to each other's lane and
+       enabled while PHYs 0 and 1 run. PHY 4 is steered to lane 0 and its
+       enable must be refused with ``ERROR[0]``. The run ends at rest with
+       no flag.
+     - R9, S3, lane conflicts, a start at a group strobe
+   * - period
+     - PHYs 0, 2, 4 and 6 at ``P`` = 8, each on a ready pattern at its own
+       phase. At overhead block 40 of PHY 0 the period is set to 16, and
+       writes of 0 and 8 must set ``ERROR[1]`` and ``ERROR[2]`` and leave
+       ``OH_PERIOD_ACTIVE`` at 8. Every PHY must take 16 at the multiframe
+       named, and no flag is expected after it.
+     - R11, D3, the period command
+   * - regs
+     - Reset values, read-write fields, read-only and unmapped addresses of
+       the top, of blocks 9 to 15 and of the PHYs (all eight briefly, PHYs 0
+       and 7 in full), write-one-to-clear of ``ERROR`` and ``MISALIGN``.
+       Then PHYs 0, 3 and 6 run at ``P`` = 8: no ``ERROR`` bit, ``STATUS``,
+       ``PHY_STATE``, a refused ``STEER`` write, a refused write to the active
+       table, one stray block of a
+       client without slots (``OVERFLOW`` 1, then 0 on the second read), a
+       pending switch (``CAL_SWITCH``, ``STATUS``, a second request with
+       ``ERROR[2]``, a refused table write), the switch itself, and at rest
+       ``IDLE_INSERTED``, ``IDLE_DELETED`` and ``FILL``. It prints
+       ``overhead_blocks_from_vectors``.
+     - the register map, D5
+   * - bist
+     - ``test_mbist`` is high from the start, so the first reset ends in
+       ``mbist`` mode with every PHY disabled. ``BIST`` reads no done and no
+       fail, ``BIST[0]`` is written, and ``BIST`` must show all eight done
+       and none failed, as must ``test_bist_done`` and ``test_bist_fail``. It
+       prints ``bist_cycles``.
+     - R4 (BIST from reset), March C-
+   * - queue
+     - Packets of 32 to 64 blocks with at most one idle between them. Queue
+       set, PHY 0 on its one-bank clients and PHY 1 on one 100G client. The
+       MAC of lane 1 first collects its client's whole pool and then keeps
+       all but ``+pool=N`` credits unspent (100 by default), which tries a
+       smaller pool. Over 3,000 cycles PHY 0 must accept at least 1.69
+       blocks a cycle and PHY 1 at least 1.99. It prints
+       ``queue_phy_blocks_per_cycle``, ``small_pool_credits`` and
+       ``small_pool_blocks_per_cycle``.
+     - H2, the smallest pool of R1, S2 and D1 in part
+
+Not yet covered
+---------------
+
+- An assertion that the two reads of every cycle use different banks (H1).
+- A switch requested in each of the last 30 rounds before a boundary (R2),
+  where the switch run takes three.
+- A switch while the PHYs run on different ready patterns (S4).
+- The rule 4 case of S2 and the skip pattern of D1, with ``MARKS`` written
+  to a low mark of 10, steered on purpose.
+- A period change from 1023 to 16 in traffic, as R11 asks, where the
+  period run changes it from 8 to 16.
+- A PHY started at a group strobe with ``ALIGN_WINDOW`` at a small value.
+- Resets started at each ``clk`` cycle of a register transfer, where the
+  sweeps step by ``reg_clk`` cycles.
+- Two values of the specification in the bench: pools of 20 times the
+  client's slots, where the bench expects 22, and six bits of
+  ``ALIGN_WINDOW``, where regs expects eight.
