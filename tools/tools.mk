@@ -1,0 +1,34 @@
+# Tools of the flow, and everything that names them or holds their commands and options
+
+SYNTH_TOOL := gatesyn
+LAYOUT_TOOL := laypnr
+SIM_TOOL := poppy
+EQUIV_TOOL := eqcheck
+
+# Every run keeps to a fixed number of threads.
+THREADS ?= 4
+
+# Synthesis of one level, by tools/synth.tcl.
+#   $(call synthesize,TOP,OUT_DIR,FILES,SDC,BLACKBOXES,PARAMETERS)
+# SYNTH_LIBS and SYNTH_DONT_USE come from the Makefile.
+synthesize = mkdir -p $(2) && \
+  SYNTH_TOP='$(1)' SYNTH_OUT='$(2)' SYNTH_FILES='$(3)' SYNTH_SDC='$(4)' \
+  SYNTH_BLACKBOX='$(5)' SYNTH_PARAMETERS='$(6)' SYNTH_THREADS='$(THREADS)' \
+  SYNTH_LIBS='$(SYNTH_LIBS)' SYNTH_DONT_USE='$(SYNTH_DONT_USE)' \
+  $(SYNTH_TOOL) tools/synth.tcl > $(2)/synth.log 2>&1 \
+  || { tail -20 $(2)/synth.log; exit 1; }
+
+# One layout stage: an OpenROAD script run by the layout tool, with FLOW_* in the
+# environment. The log goes beside the stage's database.
+#   $(call layout,SCRIPT,LOG)
+layout = $(LAYOUT_TOOL) -threads $(THREADS) -no_init -no_splash -exit $(1) > $(2) 2>&1 \
+  || { tail -20 $(2); exit 1; }
+
+# Hooks that a layout stage sources when they are set
+export FLOW_HOOK_PLACED_REPORT := tools/hooks/placed_report.tcl
+
+# Equivalence of a netlist with the RTL, by tools/equivalence.sh.
+#   $(call equivalence,TOP,WORK_DIR,NETLIST,FILES,STAGES,CONSTANTS,REMOVED_PORTS,IGNORED_CELLS)
+# The checker refuses paths through links, so the script works in WORK_DIR's real folder.
+equivalence = SYNTH_TOOL='$(SYNTH_TOOL)' EQUIV_TOOL='$(EQUIV_TOOL)' THREADS='$(THREADS)' \
+  EQUIV_LIBS='$(SYNTH_LIBS)' tools/equivalence.sh '$(1)' '$(2)' '$(3)' '$(4)' '$(5)' '$(6)' '$(7)' '$(8)'
