@@ -1,0 +1,142 @@
+# fxs_top constraints for the modes func, shift and mbist (SIGNOFF_MODE), in ps and fF
+
+# Without a mode the file serves the layout flow: the functional period with every
+# test input left free, so that scan and BIST paths are repaired for hold as well.
+set mode layout
+if {[info exists ::env(SIGNOFF_MODE)] && $::env(SIGNOFF_MODE) ne ""} {
+  set mode $::env(SIGNOFF_MODE)
+}
+if {$mode ni {layout func shift mbist}} {
+  error "fxs_top.sdc: unknown mode $mode"
+}
+
+# Core clock
+set func_period 941.0
+set clk_period [expr {$mode eq "shift" ? 10000.0 : $func_period}]
+create_clock -name clk -period $clk_period [get_ports clk]
+set_clock_uncertainty -setup 30 [get_clocks clk]
+set_clock_uncertainty -hold 8 [get_clocks clk]
+
+# Register port clock
+set reg_period 10000.0
+create_clock -name reg_clk -period $reg_period [get_ports reg_clk]
+set_clock_uncertainty -setup 30 [get_clocks reg_clk]
+set_clock_uncertainty -hold 8 [get_clocks reg_clk]
+
+# On-chip variation
+set_timing_derate -early -cell_delay 0.95
+set_timing_derate -late -cell_delay 1.05
+set_timing_derate -early -net_delay 0.95
+set_timing_derate -late -net_delay 1.05
+
+# The SRAM has only a typical view, so it takes 10% either way instead of 5%. The top
+# holds SRAMs only where the partitions are timed flat.
+set sram_cells [get_lib_cells -quiet */fakeregfile_128x64]
+if {[llength $sram_cells]} {
+  set_timing_derate -early -cell_delay 0.90 $sram_cells
+  set_timing_derate -late -cell_delay 1.10 $sram_cells
+}
+
+# Test controls
+if {$mode eq "func"} {
+  # Functional use: scan shift, scan capture and memory BIST are off.
+  set_case_analysis 0 [get_ports scan_en]
+  # Functional use: scan shift, scan capture and memory BIST are off.
+  set_case_analysis 0 [get_ports test_mode]
+  # Functional use: scan shift, scan capture and memory BIST are off.
+  set_case_analysis 0 [get_ports test_mbist]
+} elseif {$mode eq "shift"} {
+  # Scan shift: the chains are shifting at the test clock.
+  set_case_analysis 1 [get_ports scan_en]
+  # Scan shift: the chains are shifting at the test clock.
+  set_case_analysis 1 [get_ports test_mode]
+} elseif {$mode eq "mbist"} {
+  # Memory BIST: the banks run at speed with the chains in functional order.
+  set_case_analysis 1 [get_ports test_mbist]
+  # Memory BIST: the banks run at speed with the chains in functional order.
+  set_case_analysis 0 [get_ports scan_en]
+}
+
+# Port loads and drivers
+# The timing views are written without input drivers, because a driving cell would be
+# counted into every arc of the view.
+set_load 5 [get_ports {mac_credit_*}]
+set_load 3 [get_ports {pcs_valid pcs_block0* pcs_block1*}]
+set_load 3 [get_ports {reg_ack reg_rdata*}]
+set_load 3 [get_ports {scan_out* test_bist_done test_bist_fail}]
+if {![info exists ::env(SDC_VIEWS)] || !$::env(SDC_VIEWS)} {
+  set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+}
+
+# Port budgets count from the mean clock arrival at the registers.
+source /opt/signoff/sdc.tcl
+set core_outside [at_mean_arrival clk]
+set reg_outside [at_mean_arrival reg_clk]
+
+# MAC lanes
+set mac_in [get_ports {mac_valid* mac_client* mac_block0* mac_block1*}]
+set_input_delay {*}$core_outside -max 470 $mac_in
+set_input_delay {*}$core_outside -min 0 $mac_in
+set mac_out [get_ports {mac_credit_*}]
+set_output_delay {*}$core_outside -max 420 $mac_out
+set_output_delay {*}$core_outside -min 0 $mac_out
+
+# PCS lanes
+set pcs_out [get_ports {pcs_valid pcs_block0* pcs_block1*}]
+set_output_delay {*}$core_outside -max 330 $pcs_out
+set_output_delay {*}$core_outside -min 0 $pcs_out
+set pcs_in [get_ports pcs_ready]
+set_input_delay {*}$core_outside -max 380 $pcs_in
+set_input_delay {*}$core_outside -min 0 $pcs_in
+
+# Register port
+set reg_in [get_ports {reg_req reg_write reg_addr* reg_wdata*}]
+set_input_delay {*}$reg_outside -max 4000 $reg_in
+set_input_delay {*}$reg_outside -min 0 $reg_in
+set reg_out [get_ports {reg_ack reg_rdata*}]
+set_output_delay {*}$reg_outside -max 4000 $reg_out
+set_output_delay {*}$reg_outside -min 0 $reg_out
+
+# Test access: 40% of the core period on either side
+set test_budget [expr {0.4 * $clk_period}]
+set test_in [get_ports {scan_en test_mode test_mbist scan_in*}]
+set_input_delay {*}$core_outside -max $test_budget $test_in
+set_input_delay {*}$core_outside -min 0 $test_in
+# test_mbist is a static mode pin that the top takes through a synchronizer, so its path to
+# the first stage keeps only a bound of one functional period.
+set_max_delay -ignore_clock_latency $func_period -from [get_ports test_mbist]
+# test_mbist changes only between test runs and has no hold relation to clk.
+set_false_path -hold -from [get_ports test_mbist]
+set test_out [get_ports {scan_out* test_bist_done test_bist_fail}]
+set_output_delay {*}$core_outside -max $test_budget $test_out
+set_output_delay {*}$core_outside -min 0 $test_out
+
+# Resets
+set_input_delay {*}$core_outside -max 0 [get_ports rst_n]
+set_input_delay {*}$core_outside -min 0 [get_ports rst_n]
+set_input_delay {*}$reg_outside -max 0 [get_ports reg_rst_n]
+set_input_delay {*}$reg_outside -min 0 [get_ports reg_rst_n]
+# rst_n is asserted asynchronously and released through a reset synchronizer in the top and
+# in each partition, so its paths keep only a bound of one functional period, for every
+# synchronizer to see it together.
+set_max_delay -ignore_clock_latency $func_period -from [get_ports rst_n]
+# rst_n is asserted asynchronously and has no hold relation to clk.
+set_false_path -hold -from [get_ports rst_n]
+# reg_rst_n is asserted asynchronously and released through its reset synchronizer, so its
+# paths keep only a bound of one register clock period.
+set_max_delay -ignore_clock_latency $reg_period -from [get_ports reg_rst_n]
+# reg_rst_n is asserted asynchronously and has no hold relation to reg_clk.
+set_false_path -hold -from [get_ports reg_rst_n]
+
+# Register port crossing
+# Every path between reg_clk and clk is a synchronized request or acknowledge, or data held
+# steady until the other side has seen it. Each is bounded to one functional period, the
+# shortest time the receiving side takes to sample a synchronizer.
+set_max_delay -ignore_clock_latency $func_period -from [get_clocks reg_clk] -to [get_clocks clk]
+# The crossing from reg_clk to clk has no hold relation, since the clocks are asynchronous.
+set_false_path -hold -from [get_clocks reg_clk] -to [get_clocks clk]
+# Every path from clk to reg_clk is a synchronized acknowledge or read data held under it,
+# bounded as above.
+set_max_delay -ignore_clock_latency $func_period -from [get_clocks clk] -to [get_clocks reg_clk]
+# The crossing from clk to reg_clk has no hold relation, since the clocks are asynchronous.
+set_false_path -hold -from [get_clocks clk] -to [get_clocks reg_clk]
