@@ -60,15 +60,15 @@
     "data": [
       "tests/cases"
     ],
-    "seconds": 60,
+    "seconds": 20,
     "plusargs": [
       "+test=workload",
       "+test=idle",
       "+test=switch",
       "+test=align",
-      "+test=reset_core",
-      "+test=reset_reg",
-      "+test=reset_both",
+      "+verilator+rand+reset+2 +verilator+seed+11 +test=reset_core",
+      "+verilator+rand+reset+2 +verilator+seed+12 +test=reset_reg",
+      "+verilator+rand+reset+2 +verilator+seed+13 +test=reset_both",
       "+test=disable",
       "+test=period",
       "+test=regs",

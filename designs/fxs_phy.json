@@ -48,7 +48,7 @@
     "data": [
       "tests/cases"
     ],
-    "seconds": 60,
+    "seconds": 20,
     "instance": "dut.u_phy0",
     "plusargs": [
       "+test=workload"

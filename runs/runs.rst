@@ -1,0 +1,20 @@
+Runs
+====
+
+One row for every run that reached a stage worth recording. Slack is at the
+slow corner (SS) with 5% OCV and 30 ps setup uncertainty; hold at the fast
+corner unless the stage has ideal clocks. The SRAM has only a typical timing
+view, so every figure that crosses an SRAM pin is an estimate.
+
+================ ========= ================= ========= ========= ========== ======== ===== ========== ============================
+run              level     stage             WNS (ps)  TNS (ps)  hold (ps)  overflow DRC   area (um2) record
+================ ========= ================= ========= ========= ========== ======== ===== ========== ============================
+trial-synth      fxs_phy   synthesis         -89       n/a       n/a        n/a      n/a   5,343      `Trial synthesis`_
+trial-synth      fxs_top   synthesis         +9        0         n/a        n/a      n/a   2,437      `Trial synthesis`_
+phy-place-1      fxs_phy   detailed place    -32.4     -240.4    +11.9      n/a      n/a   6,203      `First partition placement`_
+top-place-1      fxs_top   global route      n/a       n/a       n/a        0        n/a   n/a        `First top floorplan`_
+================ ========= ================= ========= ========= ========== ======== ===== ========== ============================
+
+.. _Trial synthesis: trial_synthesis.rst
+.. _First partition placement: phy_place_1.rst
+.. _First top floorplan: top_floorplan_1.rst

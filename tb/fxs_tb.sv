@@ -1,0 +1,1985 @@
+// Self-checking top-level testbench of fxs_top
+`timescale 1ns/1ps
+
+module fxs_tb;
+
+  localparam int LANES = 8;
+  localparam int PHYS = 8;
+  localparam int SLOTS = 20;
+  localparam int CLIENTS = 10;
+  localparam int POOL_ROUNDS = 20;
+  localparam int CREDIT_DEADLINE = 6;
+  localparam int READ_TO_PCS = 3;
+  localparam int START_CREDITS = 8;
+  localparam int INIT_AFTER_RESET = 4;
+  localparam int SMALL_PERIOD = 8;
+  localparam int SMALL_POOL = 100;
+
+  // Loops run to these variables rather than to the constants, so the
+  // simulator keeps them as loops instead of unrolling every call site.
+  int lane_count = LANES;
+  int phy_count = PHYS;
+  int slot_count = SLOTS;
+  int client_count = CLIENTS;
+  int table_count = 2;
+
+  localparam logic [65:0] IDLE_BLOCK = {2'b10, 64'h1E};
+  localparam logic [65:0] ERROR_BLOCK = {2'b10, {8{7'h1E}}, 8'h1E};
+  localparam logic [31:0] DESIGN_ID = 32'h4658_0001;
+
+  // top register addresses
+  localparam logic [11:0] TOP_ID = 12'h000;
+  localparam logic [11:0] TOP_PHY_ENABLE = 12'h001;
+  localparam logic [11:0] TOP_PHY_STATE = 12'h002;
+  localparam logic [11:0] TOP_MISALIGN = 12'h003;
+  localparam logic [11:0] TOP_ALIGN_WINDOW = 12'h004;
+  localparam logic [11:0] TOP_OH_PERIOD = 12'h005;
+  localparam logic [11:0] TOP_OH_PERIOD_ACTIVE = 12'h006;
+  localparam logic [11:0] TOP_CAL_SWITCH = 12'h007;
+  localparam logic [11:0] TOP_MF_COUNT = 12'h008;
+  localparam logic [11:0] TOP_BIST = 12'h009;
+  localparam logic [11:0] TOP_ERROR = 12'h00A;
+  localparam logic [11:0] TOP_STEER = 12'h010;
+
+  // PHY register addresses
+  localparam logic [11:0] PHY_ID = 12'h000;
+  localparam logic [11:0] PHY_ERROR = 12'h001;
+  localparam logic [11:0] PHY_MARKS = 12'h002;
+  localparam logic [11:0] PHY_STATUS = 12'h003;
+  localparam logic [11:0] PHY_UNDERRUN = 12'h004;
+  localparam logic [11:0] PHY_OVERFLOW = 12'h005;
+  localparam logic [11:0] PHY_IDLE_DELETED = 12'h006;
+  localparam logic [11:0] PHY_IDLE_INSERTED = 12'h007;
+  localparam logic [11:0] PHY_GROUP = 12'h008;
+  localparam logic [11:0] PHY_CAL_A = 12'h040;
+  localparam logic [11:0] PHY_CAL_B = 12'h060;
+  localparam logic [11:0] PHY_FILL = 12'h080;
+
+  // clocks and resets
+  real period_ns;
+  logic clk = 1'b0;
+  logic reg_clk = 1'b0;
+  logic rst_n = 1'b1;
+  logic reg_rst_n = 1'b1;
+  longint cycle = 0;
+
+  initial begin
+    if (!$value$plusargs("period_ns=%f", period_ns)) begin
+      period_ns = 0.941;
+    end
+    forever #(period_ns / 2.0) clk = ~clk;
+  end
+
+  // The register clock starts 3.3 ns in, so its edges drift against clk.
+  initial begin
+    #3.3;
+    forever #5.0 reg_clk = ~reg_clk;
+  end
+
+  always @(posedge clk) cycle <= cycle + 1;
+
+  // design ports
+  logic        scan_en = 1'b0;
+  logic        test_mode = 1'b0;
+  logic        test_mbist = 1'b0;
+  logic [33:0] scan_in = '0;
+  logic [33:0] scan_out;
+  logic        test_bist_done;
+  logic        test_bist_fail;
+
+  logic [15:0]  mac_valid = '0;
+  logic [39:0]  mac_client = '0;
+  logic [527:0] mac_block0 = '0;
+  logic [527:0] mac_block1 = '0;
+  logic [23:0]  mac_credit_valid;
+  logic [119:0] mac_credit_client;
+  logic [7:0]   mac_credit_revoke;
+  logic [7:0]   mac_credit_init;
+
+  logic [7:0]   pcs_ready = '0;
+  logic [7:0]   pcs_valid;
+  logic [527:0] pcs_block0;
+  logic [527:0] pcs_block1;
+
+  logic        reg_req = 1'b0;
+  logic        reg_ack;
+  logic        reg_write = 1'b0;
+  logic [15:0] reg_addr = '0;
+  logic [31:0] reg_wdata = '0;
+  logic [31:0] reg_rdata;
+
+  fxs_top dut (
+    .clk               (clk),
+    .rst_n             (rst_n),
+    .reg_clk           (reg_clk),
+    .reg_rst_n         (reg_rst_n),
+    .scan_en           (scan_en),
+    .test_mode         (test_mode),
+    .test_mbist        (test_mbist),
+    .scan_in           (scan_in),
+    .scan_out          (scan_out),
+    .test_bist_done    (test_bist_done),
+    .test_bist_fail    (test_bist_fail),
+    .mac_valid         (mac_valid),
+    .mac_client        (mac_client),
+    .mac_block0        (mac_block0),
+    .mac_block1        (mac_block1),
+    .mac_credit_valid  (mac_credit_valid),
+    .mac_credit_client (mac_credit_client),
+    .mac_credit_revoke (mac_credit_revoke),
+    .mac_credit_init   (mac_credit_init),
+    .pcs_ready         (pcs_ready),
+    .pcs_valid         (pcs_valid),
+    .pcs_block0        (pcs_block0),
+    .pcs_block1        (pcs_block1),
+    .reg_req           (reg_req),
+    .reg_ack           (reg_ack),
+    .reg_write         (reg_write),
+    .reg_addr          (reg_addr),
+    .reg_wdata         (reg_wdata),
+    .reg_rdata         (reg_rdata)
+  );
+
+  // ---------------------------------------------------------------------------
+  // Errors and figures
+
+  string test_name;
+  int trace_phy = -1;
+  int seed;
+  int errors = 0;
+
+  task automatic fail(input string message);
+    errors++;
+    if (errors <= 30) begin
+      $display("BENCH ERROR %.1f ns cycle %0d: %s", $realtime, cycle, message);
+    end
+    if (errors == 200) begin
+      $display("BENCH FAIL too many errors");
+      $finish;
+    end
+  endtask
+
+  function automatic string hex66(input logic [65:0] value);
+    return $sformatf("%017h", value);
+  endfunction
+
+  // ---------------------------------------------------------------------------
+  // Test inputs written by the model
+
+  logic [31:0] calendar_words [0:2047];
+  logic [65:0] overhead_vectors [0:16383];
+  logic [15:0] crc_columns [0:128];
+
+  initial begin
+    $readmemh("tests/cases/calendars.hex", calendar_words);
+    $readmemh("tests/cases/overhead_main.hex", overhead_vectors);
+    $readmemh("tests/cases/crc16_columns.hex", crc_columns);
+  end
+
+  function automatic logic [31:0] calendar_word(input int set, input int phy, input int table_b, input int slot);
+    return calendar_words[((set * PHYS + phy) * 2 + table_b) * 32 + slot];
+  endfunction
+
+  // ---------------------------------------------------------------------------
+  // Bench view of the configuration
+
+  logic [8:0]  table_shadow [PHYS][2][SLOTS];
+  logic [19:0] group_shadow [PHYS];
+  bit          main_tables [PHYS];
+  int          steer [PHYS];
+  int          period_now;
+  int          block_count = 16;
+  bit          phy_enabled [PHYS];
+
+  function automatic int slot_owner(input int phy, input int table_b, input int slot);
+    logic [8:0] word = table_shadow[phy][table_b][slot];
+    if (word[8] && word[4:0] < CLIENTS) begin
+      return int'(word[4:0]);
+    end
+    return -1;
+  endfunction
+
+  function automatic int pool_of(input int phy, input int table_b, input int client);
+    int count = 0;
+    for (int s = 0; s < slot_count; s++) begin
+      if (slot_owner(phy, table_b, s) == client) count++;
+    end
+    return POOL_ROUNDS * count;
+  endfunction
+
+  function automatic int phy_of_lane(input int lane);
+    for (int p = 0; p < phy_count; p++) begin
+      if (phy_enabled[p] && steer[p] == lane) return p;
+    end
+    return -1;
+  endfunction
+
+  // ---------------------------------------------------------------------------
+  // Register port host
+
+  int host_transfer_cycles;
+
+  // A reset of the register side drops the request at once, as it resets the
+  // host's own flops too.
+  always @(negedge reg_rst_n) begin
+    reg_req <= 1'b0;
+  end
+
+  // One process makes every access, so the many callers stay small.
+  bit          host_request = 1'b0;
+  bit          host_after_reset;
+  bit          host_write;
+  logic [15:0] host_address;
+  logic [31:0] host_wdata;
+  logic [31:0] host_rdata;
+  bit          host_completed;
+  real         host_request_time;
+
+  initial begin
+    int waited;
+    forever begin
+      wait (host_request);
+      host_completed = 1'b0;
+      host_rdata = '0;
+      host_transfer_cycles = 0;
+      if (host_after_reset) begin
+        reg_write <= host_write;
+        reg_addr <= host_address;
+        reg_wdata <= host_wdata;
+        while (!(rst_n && reg_rst_n)) @(posedge reg_clk);
+      end else begin
+        @(posedge reg_clk);
+        while (!reg_rst_n) @(posedge reg_clk);
+        reg_write <= host_write;
+        reg_addr <= host_address;
+        reg_wdata <= host_wdata;
+        @(posedge reg_clk);
+      end
+      reg_req <= 1'b1;
+      host_request_time = $realtime;
+
+      waited = 0;
+      while (reg_rst_n && waited <= 20000) begin
+        @(posedge reg_clk);
+        host_transfer_cycles++;
+        waited++;
+        if (!reg_rst_n || reg_ack) break;
+      end
+      if (waited > 20000) fail($sformatf("no reg_ack for address %04h", host_address));
+      if (reg_rst_n && reg_ack) begin
+        host_rdata = reg_rdata;
+        reg_req <= 1'b0;
+        waited = 0;
+        while (reg_rst_n && reg_ack && waited <= 20000) begin
+          @(posedge reg_clk);
+          host_transfer_cycles++;
+          waited++;
+        end
+        if (waited > 20000) fail($sformatf("reg_ack stays high for address %04h", host_address));
+        host_completed = 1'b1;
+      end else begin
+        reg_req <= 1'b0;
+      end
+      host_request = 1'b0;
+    end
+  end
+
+  task automatic host_call(input bit after_reset, input bit write, input logic [15:0] address,
+                           input logic [31:0] wdata, output logic [31:0] rdata, output bit completed);
+    host_after_reset = after_reset;
+    host_write = write;
+    host_address = address;
+    host_wdata = wdata;
+    host_request = 1'b1;
+    wait (!host_request);
+    rdata = host_rdata;
+    completed = host_completed;
+  endtask
+
+  task automatic reg_access(input bit write, input logic [15:0] address, input logic [31:0] wdata,
+                            output logic [31:0] rdata, output bit completed);
+    host_call(1'b0, write, address, wdata, rdata, completed);
+  endtask
+
+  function automatic logic [15:0] address_of(input int block, input logic [11:0] offset);
+    return {4'(block), offset};
+  endfunction
+
+  task automatic top_write(input logic [11:0] offset, input logic [31:0] data);
+    logic [31:0] unused;
+    bit completed;
+    reg_access(1'b1, address_of(0, offset), data, unused, completed);
+  endtask
+
+  task automatic top_read(input logic [11:0] offset, output logic [31:0] data);
+    bit completed;
+    reg_access(1'b0, address_of(0, offset), '0, data, completed);
+  endtask
+
+  task automatic phy_write(input int phy, input logic [11:0] offset, input logic [31:0] data);
+    logic [31:0] unused;
+    bit completed;
+    reg_access(1'b1, address_of(phy + 1, offset), data, unused, completed);
+  endtask
+
+  task automatic phy_read(input int phy, input logic [11:0] offset, output logic [31:0] data);
+    bit completed;
+    reg_access(1'b0, address_of(phy + 1, offset), '0, data, completed);
+  endtask
+
+  task automatic expect_read(input int block, input logic [11:0] offset, input logic [31:0] mask,
+                             input logic [31:0] value, input string what);
+    logic [31:0] data;
+    bit completed;
+    reg_access(1'b0, address_of(block, offset), '0, data, completed);
+    if ((data & mask) !== (value & mask)) begin
+      fail($sformatf("%s: block %0d register %03h reads %08h, expected %08h under mask %08h",
+                     what, block, offset, data, value, mask));
+    end
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // MAC lanes
+
+  localparam int MAC_OFF = 0;
+  localparam int MAC_RUN = 1;
+  localparam int MAC_STOP = 2;
+
+  int  credit_count [LANES][CLIENTS];
+  int  credit_reserve [LANES][CLIENTS];
+  int  pool_expect [LANES][CLIENTS];
+  int  pool_ceiling [LANES][CLIENTS];
+  bit  client_hold [LANES][CLIENTS];
+  bit  latency_exempt [LANES][CLIENTS];
+  bit  ceiling_reported [LANES][CLIENTS];
+  int  stray_client [LANES];
+  int  mac_mode [LANES];
+  int  current_client [LANES];
+  bit  flush_on_init [LANES];
+  bit  init_seen [LANES];
+  longint startup_until [LANES];
+
+  bit  in_packet [LANES][CLIENTS];
+  int  data_left [LANES][CLIENTS];
+  int  gap_left [LANES][CLIENTS];
+  int  next_length [LANES][CLIENTS];
+  int  packet_min = 4;
+  int  packet_max = 40;
+  int  gap_max = 3;
+
+  // Ring buffers stand in for queues, because the simulator loses pushes to
+  // a queue in an array indexed by a variable inside a task.
+  localparam int EXPECT_DEPTH = 2048;
+  localparam int OWED_DEPTH = 256;
+  logic [65:0] expect_ring [LANES * CLIENTS * EXPECT_DEPTH];
+  int          expect_head [LANES * CLIENTS];
+  int          expect_count [LANES * CLIENTS];
+  longint      owed_ring [LANES * CLIENTS * OWED_DEPTH];
+  int          owed_head [LANES * CLIENTS];
+  int          owed_count [LANES * CLIENTS];
+  bit          ring_overflow = 1'b0;
+
+  function automatic void expect_push(input int lane, input int client, input logic [65:0] block);
+    int q = lane * CLIENTS + client;
+    if (expect_count[q] == EXPECT_DEPTH) begin
+      ring_overflow = 1'b1;
+      return;
+    end
+    expect_ring[q * EXPECT_DEPTH + (expect_head[q] + expect_count[q]) % EXPECT_DEPTH] = block;
+    expect_count[q]++;
+  endfunction
+
+  function automatic int expect_size(input int lane, input int client);
+    return expect_count[lane * CLIENTS + client];
+  endfunction
+
+  function automatic logic [65:0] expect_at(input int lane, input int client, input int k);
+    int q = lane * CLIENTS + client;
+    return expect_ring[q * EXPECT_DEPTH + (expect_head[q] + k) % EXPECT_DEPTH];
+  endfunction
+
+  function automatic void expect_drop(input int lane, input int client, input int k);
+    int q = lane * CLIENTS + client;
+    expect_head[q] = (expect_head[q] + k) % EXPECT_DEPTH;
+    expect_count[q] -= k;
+  endfunction
+
+  function automatic void expect_clear(input int lane, input int client);
+    expect_count[lane * CLIENTS + client] = 0;
+  endfunction
+
+  function automatic void owed_push(input int lane, input int client, input longint read_cycle);
+    int q = lane * CLIENTS + client;
+    if (owed_count[q] == OWED_DEPTH) begin
+      ring_overflow = 1'b1;
+      return;
+    end
+    owed_ring[q * OWED_DEPTH + (owed_head[q] + owed_count[q]) % OWED_DEPTH] = read_cycle;
+    owed_count[q]++;
+  endfunction
+
+  function automatic int owed_size(input int lane, input int client);
+    return owed_count[lane * CLIENTS + client];
+  endfunction
+
+  function automatic longint owed_front(input int lane, input int client);
+    int q = lane * CLIENTS + client;
+    return owed_ring[q * OWED_DEPTH + owed_head[q]];
+  endfunction
+
+  function automatic void owed_pop(input int lane, input int client);
+    int q = lane * CLIENTS + client;
+    owed_head[q] = (owed_head[q] + 1) % OWED_DEPTH;
+    owed_count[q]--;
+  endfunction
+
+  function automatic void owed_clear(input int lane, input int client);
+    owed_count[lane * CLIENTS + client] = 0;
+  endfunction
+
+  bit     window_open = 1'b0;
+  longint accepted [LANES];
+  int     latency_max = 0;
+  longint latency_total = 0;
+  longint latency_count = 0;
+  int     init_holdoff = 0;
+
+  function automatic logic [63:0] random64();
+    return {$urandom, $urandom};
+  endfunction
+
+  function automatic logic [65:0] next_block(input int lane, input int client);
+    logic [7:0] terminate_types [8] = '{8'h87, 8'h99, 8'hAA, 8'hB4, 8'hCC, 8'hD2, 8'hE1, 8'hFF};
+    if (!in_packet[lane][client]) begin
+      if (gap_left[lane][client] > 0) begin
+        gap_left[lane][client]--;
+        return IDLE_BLOCK;
+      end
+      in_packet[lane][client] = 1'b1;
+      data_left[lane][client] = next_length[lane][client];
+      return {2'b10, random64() & 64'hFFFF_FFFF_FFFF_FF00 | 64'h78};
+    end
+    if (data_left[lane][client] > 0) begin
+      data_left[lane][client]--;
+      return {2'b01, random64()};
+    end
+    in_packet[lane][client] = 1'b0;
+    gap_left[lane][client] = $urandom_range(gap_max, 0);
+    next_length[lane][client] = $urandom_range(packet_max, packet_min);
+    return {2'b10, random64() & 64'hFFFF_FFFF_FFFF_FF00 | 64'(terminate_types[$urandom_range(7, 0)])};
+  endfunction
+
+  // A client with a reserve leaves that many credits unspent, which is how
+  // the bench tries a pool smaller than the one the PHY grants.
+  function automatic int spendable(input int lane, input int client);
+    return credit_count[lane][client] - credit_reserve[lane][client];
+  endfunction
+
+  function automatic bit can_send(input int lane, input int client);
+    return !client_hold[lane][client] && mac_mode[lane] != MAC_OFF && spendable(lane, client) > 0;
+  endfunction
+
+  function automatic bit can_start(input int lane, input int client);
+    int needed;
+    if (mac_mode[lane] != MAC_RUN || !can_send(lane, client)) return 1'b0;
+    needed = next_length[lane][client] + 2 + gap_left[lane][client];
+    if (needed > START_CREDITS) needed = START_CREDITS;
+    return spendable(lane, client) >= needed;
+  endfunction
+
+  // The lane stays with one client for a whole packet while it has credits,
+  // so one client's blocks come in bursts, and turns to the others in order.
+  // A client that can fill both blocks of the cycle goes first, because a
+  // lane that sends single blocks cannot keep its PHY at full rate.
+  function automatic int choose_client(input int lane);
+    int current = current_client[lane];
+    int client;
+    for (int least = 2; least >= 1; least--) begin
+      if (current >= 0 && in_packet[lane][current] && can_send(lane, current) && spendable(lane, current) >= least) begin
+        return current;
+      end
+      for (int step = 1; step <= client_count; step++) begin
+        client = (current + step + CLIENTS) % CLIENTS;
+        if (in_packet[lane][client] && can_send(lane, client) && spendable(lane, client) >= least) return client;
+      end
+      for (int step = 1; step <= client_count; step++) begin
+        client = (current + step + CLIENTS) % CLIENTS;
+        if (!in_packet[lane][client] && can_start(lane, client)) return client;
+      end
+    end
+    return -1;
+  endfunction
+
+  task automatic take_credit(input int lane, input int client, input bit revoke);
+    if (client >= CLIENTS) begin
+      fail($sformatf("lane %0d: credit for client %0d, which no calendar names", lane, client));
+      return;
+    end
+    if (trace_phy == lane) $display("TRACE %0d lane %0d credit client %0d revoke %0d count %0d", cycle, lane, client, revoke, credit_count[lane][client]);
+    if (revoke) begin
+      credit_count[lane][client]--;
+      return;
+    end
+    credit_count[lane][client]++;
+    if (owed_size(lane, client) > 0 && owed_front(lane, client) < cycle) begin
+      int latency = int'(cycle - owed_front(lane, client));
+      owed_pop(lane, client);
+      if (latency > latency_max) latency_max = latency;
+      latency_total += latency;
+      latency_count++;
+    end
+  endtask
+
+  task automatic mac_lane_cycle(input int lane);
+    logic [1:0]  valid = 2'b00;
+    logic [4:0]  client_id = '0;
+    logic [65:0] block0 = '0;
+    logic [65:0] block1 = '0;
+    int chosen;
+    int count;
+
+    // Until a lane's pools are first granted, a packet can outrun its credits.
+    if (mac_credit_init[lane]) init_seen[lane] = 1'b1;
+    else if (init_seen[lane]) begin
+      init_seen[lane] = 1'b0;
+      startup_until[lane] = cycle + 600;
+    end
+
+    if (mac_credit_init[lane]) begin
+      for (int c = 0; c < client_count; c++) begin
+        credit_count[lane][c] = 0;
+        owed_clear(lane, c);
+        if (flush_on_init[lane]) expect_clear(lane, c);
+      end
+    end else begin
+      for (int k = 0; k < 3; k++) begin
+        if (mac_credit_valid[3 * lane + k]) begin
+          take_credit(lane, int'(mac_credit_client[15 * lane + 5 * k +: 5]), k == 2 && mac_credit_revoke[lane]);
+        end
+      end
+      for (int c = 0; c < client_count; c++) begin
+        if (init_holdoff == 0 && credit_count[lane][c] > pool_ceiling[lane][c] && !ceiling_reported[lane][c]) begin
+          fail($sformatf("lane %0d client %0d holds %0d credits, above its pool of %0d",
+                         lane, c, credit_count[lane][c], pool_ceiling[lane][c]));
+          ceiling_reported[lane][c] = 1'b1;
+        end
+      end
+
+      chosen = stray_client[lane] >= 0 ? -1 : choose_client(lane);
+      if (stray_client[lane] >= 0) begin
+        // one block that no credit covers and no scoreboard expects
+        valid = 2'b01;
+        client_id = 5'(stray_client[lane]);
+        block0 = {2'b01, random64()};
+        stray_client[lane] = -1;
+      end
+      if (chosen >= 0) begin
+        count = spendable(lane, chosen) >= 2 ? 2 : 1;
+        block0 = next_block(lane, chosen);
+        if (count == 2 && mac_mode[lane] == MAC_STOP && !in_packet[lane][chosen]) count = 1;
+        if (count == 2) block1 = next_block(lane, chosen);
+        valid = count == 2 ? 2'b11 : 2'b01;
+        client_id = 5'(chosen);
+        credit_count[lane][chosen] -= count;
+        current_client[lane] = chosen;
+        if (trace_phy == lane) $display("TRACE %0d lane %0d sends client %0d %s %s %0d size %0d", cycle, lane, chosen, hex66(block0), hex66(block1), count, expect_size(lane, chosen));
+        expect_push(lane, chosen, block0);
+        if (count == 2) expect_push(lane, chosen, block1);
+        if (window_open) accepted[lane] += count;
+      end
+    end
+
+    mac_valid[2 * lane +: 2] <= valid;
+    mac_client[5 * lane +: 5] <= client_id;
+    mac_block0[66 * lane +: 66] <= block0;
+    mac_block1[66 * lane +: 66] <= block1;
+
+    for (int c = 0; c < client_count; c++) begin
+      while (owed_size(lane, c) > 0 && owed_front(lane, c) + CREDIT_DEADLINE < cycle) begin
+        if (!latency_exempt[lane][c]) begin
+          fail($sformatf("lane %0d client %0d: no credit within %0d cycles of the read in cycle %0d",
+                         lane, c, CREDIT_DEADLINE, owed_front(lane, c)));
+        end
+        owed_pop(lane, c);
+      end
+    end
+  endtask
+
+  // Each lane that feeds no enabled PHY must hold mac_credit_init high.
+  task automatic check_init(input int lane);
+    if (init_holdoff == 0 && phy_of_lane(lane) < 0 && !mac_credit_init[lane]) begin
+      fail($sformatf("lane %0d feeds no running PHY but mac_credit_init is low", lane));
+    end
+  endtask
+
+
+  task automatic mac_configure(input int lane, input int phy, input int table_b);
+    for (int c = 0; c < client_count; c++) begin
+      pool_expect[lane][c] = phy < 0 ? 0 : pool_of(phy, table_b, c);
+      pool_ceiling[lane][c] = pool_expect[lane][c];
+      ceiling_reported[lane][c] = 1'b0;
+      client_hold[lane][c] = 1'b0;
+      credit_reserve[lane][c] = 0;
+      latency_exempt[lane][c] = 1'b0;
+    end
+  endtask
+
+  task automatic mac_reset_generators();
+    for (int lane = 0; lane < lane_count; lane++) begin
+      current_client[lane] = -1;
+      mac_mode[lane] = MAC_OFF;
+      init_seen[lane] = 1'b0;
+      startup_until[lane] = 0;
+      for (int c = 0; c < client_count; c++) begin
+        in_packet[lane][c] = 1'b0;
+        gap_left[lane][c] = 0;
+        next_length[lane][c] = $urandom_range(packet_max, packet_min);
+        expect_head[lane * CLIENTS + c] = 0;
+        owed_head[lane * CLIENTS + c] = 0;
+        expect_clear(lane, c);
+        owed_clear(lane, c);
+      end
+    end
+  endtask
+
+  task automatic mac_set_mode(input int mode);
+    for (int lane = 0; lane < lane_count; lane++) mac_mode[lane] = mode;
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // PCS lanes and the stream checker
+
+  localparam int READY_LOW = 0;
+  localparam int READY_HIGH = 1;
+  localparam int READY_PATTERN = 2;
+  localparam int READY_RANDOM = 3;
+  localparam int READY_CATCH_UP = 4;
+
+  int     ready_mode [PHYS];
+  int     ready_phase [PHYS];
+  int     catch_up_reference;
+  bit     ready_history [PHYS][8];
+  longint ready_total [PHYS];
+
+  bit     running [PHYS];
+  bit     expect_start [PHYS];
+  int     settling [PHYS];
+  bit     releasing [PHYS];
+
+  int     items_to_overhead [PHYS];
+  int     slot_next [PHYS];
+  int     active_table [PHYS];
+  int     phy_period [PHYS];
+  bit     synced [PHYS];
+  int     oh_index [PHYS];
+  int     oh_multiframe [PHYS];
+  bit     frame_pending [PHYS];
+  bit     reader_inside [PHYS][CLIENTS];
+
+  bit     switch_requested [PHYS];
+  int     switch_first [PHYS];
+  int     switch_last [PHYS];
+  longint switch_sure [PHYS];
+  bit     period_due [PHYS];
+  int     period_multiframe;
+  int     period_next;
+
+  longint pcs_client_blocks [PHYS];
+  longint overhead_seen [PHYS];
+  longint overhead_from_vectors = 0;
+  int     underruns [PHYS];
+  int     idles_inserted [PHYS];
+  bit     underrun_allowed = 1'b0;
+
+  function automatic bit ready_value(input int phy);
+    longint position = cycle + longint'(ready_phase[phy]);
+    case (ready_mode[phy])
+      READY_HIGH: return 1'b1;
+      READY_PATTERN: return (position % 34) < 25 && (position % 680) >= 2;
+      READY_RANDOM: return ($urandom_range(3, 0) != 0);
+      READY_CATCH_UP: return ready_total[phy] < ready_total[catch_up_reference];
+      default: return 1'b0;
+    endcase
+  endfunction
+
+  function automatic logic [15:0] crc_of(input logic [63:0] word0, input logic [63:0] word1);
+    logic [15:0] crc = crc_columns[0];
+    for (int bit_number = 0; bit_number < 64; bit_number++) begin
+      if (word0[bit_number]) crc ^= crc_columns[1 + bit_number];
+      if (word1[bit_number]) crc ^= crc_columns[65 + bit_number];
+    end
+    return crc;
+  endfunction
+
+  function automatic logic [63:0] overhead_word0(input int phy, input int multiframe, input int frame,
+                                                  input int table_b, input bit pending);
+    logic [63:0] word = 64'h4B;
+    word[8] = 1'(table_b);
+    word[9] = frame < 16;
+    word[11] = pending;
+    word[12] = pending;
+    word[35:16] = group_shadow[phy];
+    word[39:36] = 4'h5;
+    word[47:40] = 8'(phy);
+    word[51:48] = 4'(multiframe);
+    word[56:52] = 5'(frame);
+    return word;
+  endfunction
+
+  function automatic logic [63:0] overhead_word1(input int phy, input int frame);
+    logic [8:0] entry_a = table_shadow[phy][0][frame % SLOTS];
+    logic [8:0] entry_b = table_shadow[phy][1][frame % SLOTS];
+    logic [63:0] word = '0;
+    word[4:0] = entry_a[4:0];
+    word[5] = entry_a[8];
+    word[12:8] = entry_b[4:0];
+    word[13] = entry_b[8];
+    return word;
+  endfunction
+
+  function automatic logic [65:0] expected_overhead(input int phy, input int multiframe, input int index,
+                                                     input int table_b, input bit pending);
+    int frame = index / 8;
+    int position = index % 8;
+    logic [63:0] word0 = overhead_word0(phy, multiframe, frame, table_b, pending);
+    logic [63:0] word1 = overhead_word1(phy, frame);
+    if (main_tables[phy] && multiframe < 4 && position < 4) begin
+      overhead_from_vectors++;
+      return overhead_vectors[{3'(phy), 1'(table_b), pending, 2'(multiframe), 5'(frame), 2'(position)}];
+    end
+    case (position)
+      0: return {2'b10, word0};
+      1: return {2'b01, word1};
+      2: return {2'b01, 48'h0, crc_of(word0, word1)};
+      default: return {2'b01, 64'h0};
+    endcase
+  endfunction
+
+  task automatic frame_start_fields(input int phy, input logic [65:0] block);
+    int multiframe = oh_multiframe[phy];
+    bit table_bit = block[8];
+    bit pending = block[11];
+    int pending_rule;
+
+    if (block[12] != block[11]) fail($sformatf("PHY %0d: CR and CA differ in %s", phy, hex66(block)));
+
+    // pending must be 1 once the request has surely arrived, 0 with none, free at the boundary
+    // The command reaches the PHY at least one multiframe before its
+    // boundary, so CR must be set within that multiframe and is free before.
+    if (!switch_requested[phy]) pending_rule = 0;
+    else if (cycle >= switch_sure[phy] && switch_first[phy] == switch_last[phy]
+             && multiframe == (switch_first[phy] + 15) % 16 && oh_index[phy] >= 8) pending_rule = 1;
+    else pending_rule = 2;
+
+    if (oh_index[phy] == 0) begin
+      if (period_due[phy] && multiframe == period_multiframe) begin
+        phy_period[phy] = period_next;
+        period_due[phy] = 1'b0;
+      end
+      if (int'(table_bit) != active_table[phy]) begin
+        if (switch_requested[phy] && (multiframe == switch_first[phy] || multiframe == switch_last[phy])) begin
+          active_table[phy] = table_bit;
+          switch_requested[phy] = 1'b0;
+          pending_rule = 2;
+        end else begin
+          fail($sformatf("PHY %0d: table %0d in force from multiframe %0d without a switch due there",
+                         phy, table_bit, multiframe));
+          active_table[phy] = table_bit;
+        end
+      end else if (switch_requested[phy] && multiframe == switch_last[phy]) begin
+        fail($sformatf("PHY %0d: the switch due at multiframe %0d did not happen", phy, multiframe));
+        switch_requested[phy] = 1'b0;
+      end
+    end else if (int'(table_bit) != active_table[phy]) begin
+      fail($sformatf("PHY %0d: table bit changed at overhead block %0d", phy, oh_index[phy]));
+    end
+
+    if (pending_rule != 2 && pending != pending_rule[0]) begin
+      fail($sformatf("PHY %0d: CR is %0d at multiframe %0d block %0d, expected %0d",
+                     phy, pending, multiframe, oh_index[phy], pending_rule));
+    end
+    frame_pending[phy] = pending;
+  endtask
+
+  task automatic overhead_item(input int phy, input logic [65:0] block);
+    logic [65:0] expect_block;
+    overhead_seen[phy]++;
+    if (!synced[phy]) begin
+      if (block[65:64] == 2'b10 && block[7:0] == 8'h4B) begin
+        synced[phy] = 1'b1;
+        oh_multiframe[phy] = int'(block[51:48]);
+        oh_index[phy] = int'(block[56:52]) * 8;
+      end else begin
+        if (block[65:64] != 2'b01) begin
+          fail($sformatf("PHY %0d: first overhead block %s is neither a frame start nor data", phy, hex66(block)));
+        end
+        return;
+      end
+    end
+
+    if (oh_index[phy] % 8 == 0) frame_start_fields(phy, block);
+    expect_block = expected_overhead(phy, oh_multiframe[phy], oh_index[phy], active_table[phy], frame_pending[phy]);
+    if (block !== expect_block) begin
+      fail($sformatf("PHY %0d: overhead block %0d of multiframe %0d is %s, expected %s",
+                     phy, oh_index[phy], oh_multiframe[phy], hex66(block), hex66(expect_block)));
+    end
+
+    oh_index[phy]++;
+    if (oh_index[phy] == 256) begin
+      oh_index[phy] = 0;
+      oh_multiframe[phy] = (oh_multiframe[phy] + 1) % 16;
+    end
+  endtask
+
+  task automatic client_item(input int phy, input int client, input logic [65:0] block);
+    int lane = steer[phy];
+    int found;
+    if (block == IDLE_BLOCK) begin
+      if (expect_size(lane, client) > 0 && expect_at(lane, client, 0) == IDLE_BLOCK) begin
+        expect_drop(lane, client, 1);
+        return;
+      end
+      if (reader_inside[phy][client]) begin
+        fail($sformatf("PHY %0d: idle inserted inside a packet of client %0d", phy, client));
+      end
+      idles_inserted[phy]++;
+      return;
+    end
+    if (block == ERROR_BLOCK && reader_inside[phy][client]) begin
+      underruns[phy]++;
+      if (!underrun_allowed && cycle >= startup_until[lane]) fail($sformatf("PHY %0d: underrun of client %0d", phy, client));
+      return;
+    end
+
+    while (expect_size(lane, client) > 0 && expect_at(lane, client, 0) == IDLE_BLOCK) begin
+      expect_drop(lane, client, 1);
+    end
+    if (expect_size(lane, client) == 0 || expect_at(lane, client, 0) != block) begin
+      found = -1;
+      for (int k = 0; k < expect_size(lane, client) && k < 256; k++) begin
+        if (expect_at(lane, client, k) == block) begin
+          found = k;
+          break;
+        end
+      end
+      fail($sformatf("PHY %0d client %0d (lane %0d): %s out of order, expected %s, found %0d blocks later",
+                     phy, client, lane, hex66(block),
+                     expect_size(lane, client) > 0 ? hex66(expect_at(lane, client, 0)) : "nothing", found));
+      if (found > 0) expect_drop(lane, client, found);
+      if (found < 0) return;
+    end
+    expect_drop(lane, client, 1);
+
+    if (block[65:64] == 2'b10 && block[7:0] == 8'h78) reader_inside[phy][client] = 1'b1;
+    if (block[65:64] == 2'b10 && block[7:0] inside {8'h87, 8'h99, 8'hAA, 8'hB4, 8'hCC, 8'hD2, 8'hE1, 8'hFF}) begin
+      reader_inside[phy][client] = 1'b0;
+    end
+    owed_push(lane, client, cycle - READ_TO_PCS);
+    pcs_client_blocks[phy]++;
+  endtask
+
+  task automatic pcs_item(input int phy, input logic [65:0] block);
+    int owner;
+    int slot;
+    if (trace_phy == phy) begin
+      $display("TRACE %0d PHY %0d item %s to_overhead %0d slot %0d", cycle, phy, hex66(block), items_to_overhead[phy], slot_next[phy]);
+    end
+    if (items_to_overhead[phy] == 0) begin
+      overhead_item(phy, block);
+      items_to_overhead[phy] = phy_period[phy] * SLOTS;
+      return;
+    end
+    items_to_overhead[phy]--;
+    slot = slot_next[phy];
+    slot_next[phy] = (slot + 1) % SLOTS;
+    owner = slot_owner(phy, active_table[phy], slot);
+    if (owner < 0) begin
+      if (block != ERROR_BLOCK) fail($sformatf("PHY %0d: unused slot %0d carries %s", phy, slot, hex66(block)));
+      return;
+    end
+    client_item(phy, owner, block);
+  endtask
+
+  task automatic tracker_start(input int phy);
+    items_to_overhead[phy] = 0;
+    slot_next[phy] = 0;
+    synced[phy] = 1'b0;
+    for (int c = 0; c < client_count; c++) reader_inside[phy][c] = 1'b0;
+  endtask
+
+  task automatic pcs_cycle(input int phy);
+    bit valid = pcs_valid[phy];
+    logic [65:0] block0 = pcs_block0[66 * phy +: 66];
+    logic [65:0] block1 = pcs_block1[66 * phy +: 66];
+    bit requested = ready_history[phy][(cycle - 4) & 7];
+
+    if (settling[phy] > 0) begin
+      settling[phy]--;
+      return;
+    end
+    if (valid && !requested) fail($sformatf("PHY %0d: pcs_valid without a request four cycles before", phy));
+    if (running[phy] && !releasing[phy] && requested && !valid) begin
+      fail($sformatf("PHY %0d: no blocks for the request four cycles before", phy));
+    end
+    if (valid && !running[phy]) begin
+      if (expect_start[phy]) begin
+        running[phy] = 1'b1;
+        expect_start[phy] = 1'b0;
+        tracker_start(phy);
+      end else if (!releasing[phy]) begin
+        fail($sformatf("PHY %0d: pcs_valid while the PHY is not running", phy));
+      end
+    end
+    if (!running[phy] && !releasing[phy] && (block0 != '0 || block1 != '0)) begin
+      fail($sformatf("PHY %0d: blocks %s %s presented while not running", phy, hex66(block0), hex66(block1)));
+    end
+    if (valid && running[phy]) begin
+      pcs_item(phy, block0);
+      pcs_item(phy, block1);
+    end
+  endtask
+
+  // One process per edge, so the PCS side has logged each read before the
+  // MAC side takes the credits of the same cycle.
+  // Nothing is driven or judged before the first reset has acted, because a
+  // netlist starts from random flops.
+  bit bench_armed = 1'b0;
+
+  always @(posedge clk) begin
+    if (!bench_armed) begin
+      mac_valid <= '0;
+      pcs_ready <= '0;
+    end else begin
+      bench_cycle();
+    end
+  end
+
+  task automatic bench_cycle();
+    bit ready;
+    for (int phy = 0; phy < phy_count; phy++) begin
+      pcs_cycle(phy);
+      ready = ready_value(phy);
+      pcs_ready[phy] <= ready;
+      ready_history[phy][(cycle + 1) & 7] = ready;
+      if (ready) ready_total[phy]++;
+    end
+    if (init_holdoff > 0) init_holdoff--;
+    for (int lane = 0; lane < lane_count; lane++) begin
+      check_init(lane);
+      mac_lane_cycle(lane);
+    end
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Resets and bring-up
+
+  int reset_age_reg = 0;
+
+  // No access may complete while either reset is low.
+  always @(posedge reg_clk) begin
+    if (!rst_n || !reg_rst_n) reset_age_reg <= reset_age_reg + 1;
+    else reset_age_reg <= 0;
+    if (reset_age_reg >= 3 && reg_ack) fail("reg_ack high during a reset");
+  end
+
+  task automatic bench_core_reset_state();
+    for (int p = 0; p < phy_count; p++) begin
+      running[p] = 1'b0;
+      expect_start[p] = 1'b0;
+      releasing[p] = 1'b0;
+      settling[p] = 4;
+      phy_enabled[p] = 1'b0;
+      steer[p] = p;
+      active_table[p] = 0;
+      phy_period[p] = 1023;
+      switch_requested[p] = 1'b0;
+      period_due[p] = 1'b0;
+      main_tables[p] = 1'b0;
+      group_shadow[p] = '0;
+      underruns[p] = 0;
+      for (int t = 0; t < table_count; t++) begin
+        for (int s = 0; s < slot_count; s++) table_shadow[p][t][s] = '0;
+      end
+    end
+    period_now = 1023;
+    init_holdoff = INIT_AFTER_RESET;
+    for (int lane = 0; lane < lane_count; lane++) begin
+      flush_on_init[lane] = 1'b1;
+      mac_configure(lane, -1, 0);
+    end
+  endtask
+
+  longint reset_start_cycle = -1;
+  int     init_latency_max = 0;
+
+  always @(posedge clk) begin
+    if (reset_start_cycle >= 0 && mac_credit_init == 8'hFF) begin
+      if (int'(cycle - reset_start_cycle) > init_latency_max) init_latency_max = int'(cycle - reset_start_cycle);
+      reset_start_cycle = -1;
+    end
+  end
+
+  // Reset process. The sequencer asks for a reset after a delay and may make
+  // a register access meanwhile. Each reset lasts its least length, 16 clk or
+  // 4 reg_clk edges, and is released a fraction of a cycle after an edge.
+  bit     reset_request = 1'b0;
+  bit     reset_core_wanted;
+  bit     reset_register_wanted;
+  real    reset_delay_ns;
+  real    reset_end_ns;
+  bit     request_at_release;
+  longint reg_cycle = 0;
+
+  always @(posedge reg_clk) reg_cycle <= reg_cycle + 1;
+
+  initial begin
+    longint reg_start;
+    forever begin
+      wait (reset_request);
+      #(reset_delay_ns);
+      if (reset_core_wanted) begin
+        rst_n = 1'b0;
+        reset_start_cycle = cycle;
+        bench_core_reset_state();
+      end
+      if (reset_register_wanted) reg_rst_n = 1'b0;
+      reg_start = reg_cycle;
+      if (reset_core_wanted) begin
+        repeat (16) @(posedge clk);
+        #(period_ns * 0.3);
+        request_at_release = reg_req;
+        rst_n = 1'b1;
+      end
+      if (reset_register_wanted) begin
+        repeat (4 - int'(reg_cycle - reg_start)) @(posedge reg_clk);
+        #1.7;
+        reg_rst_n = 1'b1;
+      end
+      reset_end_ns = $realtime;
+      reset_request = 1'b0;
+    end
+  end
+
+  task automatic start_reset(input bit core, input bit register, input real delay_ns);
+    reset_core_wanted = core;
+    reset_register_wanted = register;
+    reset_delay_ns = delay_ns;
+    reset_request = 1'b1;
+  endtask
+
+  task automatic wait_reset_done();
+    wait (!reset_request);
+  endtask
+
+  task automatic reset_both();
+    start_reset(1'b1, 1'b1, 0.0);
+    wait_reset_done();
+  endtask
+
+  task automatic program_phy(input int set, input int phy, input bit rewrite);
+    logic [31:0] word;
+    for (int t = 0; t < table_count; t++) begin
+      for (int s = 0; s < slot_count; s++) begin
+        word = calendar_word(set, phy, t, s);
+        if (rewrite || word != 0) phy_write(phy, (t == 0 ? PHY_CAL_A : PHY_CAL_B) + 12'(s), word);
+        table_shadow[phy][t][s] = {word[8], 3'b000, word[4:0]};
+      end
+    end
+    word = calendar_word(set, phy, 0, 20);
+    phy_write(phy, PHY_GROUP, word);
+    group_shadow[phy] = word[19:0];
+    main_tables[phy] = set == 0;
+  endtask
+
+  task automatic rewrite_table(input int set, input int phy, input int table_b);
+    logic [31:0] word;
+    for (int s = 0; s < slot_count; s++) begin
+      word = calendar_word(set, phy, table_b, s);
+      phy_write(phy, (table_b == 0 ? PHY_CAL_A : PHY_CAL_B) + 12'(s), word);
+      table_shadow[phy][table_b][s] = {word[8], 3'b000, word[4:0]};
+    end
+    main_tables[phy] = 1'b0;
+  endtask
+
+  task automatic set_period_at_rest(input int period);
+    logic [31:0] value;
+    top_write(TOP_OH_PERIOD, period);
+    top_read(TOP_OH_PERIOD_ACTIVE, value);
+    if (value[9:0] != 10'(period)) begin
+      fail($sformatf("OH_PERIOD %0d written with no PHY running, OH_PERIOD_ACTIVE reads %0d", period, value[9:0]));
+    end
+    period_now = int'(value[9:0]);
+    for (int p = 0; p < phy_count; p++) phy_period[p] = period_now;
+  endtask
+
+  task automatic wait_lanes_ready(input logic [7:0] phys);
+    int waited = 0;
+    bit all_ready;
+    do begin
+      @(posedge clk);
+      all_ready = 1'b1;
+      for (int p = 0; p < phy_count; p++) begin
+        if (phys[p] && phy_enabled[p] && mac_credit_init[steer[p]]) all_ready = 1'b0;
+      end
+      waited++;
+    end while (!all_ready && waited < 20000);
+    if (!all_ready) fail($sformatf("mac_credit_init stays high for PHYs %02h", phys));
+  endtask
+
+  // Writes PHY_ENABLE with the whole mask; the bench expects a start from each newly set bit.
+  task automatic write_enable(input logic [7:0] mask, input logic [7:0] starting);
+    for (int p = 0; p < phy_count; p++) begin
+      if (starting[p]) begin
+        expect_start[p] = 1'b1;
+        phy_enabled[p] = 1'b1;
+        phy_period[p] = period_now;
+        mac_configure(steer[p], p, active_table[p]);
+        flush_on_init[steer[p]] = 1'b0;
+      end
+    end
+    init_holdoff = 1 << 30;
+    top_write(TOP_PHY_ENABLE, mask);
+    init_holdoff = 200;
+  endtask
+
+  task automatic bring_up(input int set, input logic [7:0] phys, input int period, input int ready);
+    for (int p = 0; p < phy_count; p++) begin
+      if (phys[p]) program_phy(set, p, 1'b0);
+      ready_mode[p] = ready;
+      ready_phase[p] = 5 * p;
+    end
+    if (period != 1023) set_period_at_rest(period);
+    write_enable(phys, phys);
+    for (int p = 0; p < phy_count; p++) begin
+      if (phys[p]) mac_mode[steer[p]] = MAC_RUN;
+    end
+    wait_lanes_ready(phys);
+  endtask
+
+  task automatic wait_running(input logic [7:0] phys);
+    int waited = 0;
+    bit all;
+    do begin
+      @(posedge clk);
+      all = 1'b1;
+      for (int p = 0; p < phy_count; p++) if (phys[p] && !running[p]) all = 1'b0;
+      waited++;
+    end while (!all && waited < 50000);
+    if (!all) fail($sformatf("PHYs %02h never started their overhead sequence", phys));
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Quiescence, windows and counters
+
+  task automatic wait_drained(input int cycles_count);
+    int waited = 0;
+    bit busy;
+    mac_set_mode(MAC_STOP);
+    do begin
+      @(posedge clk);
+      busy = 1'b0;
+      for (int lane = 0; lane < lane_count; lane++) begin
+        for (int c = 0; c < client_count; c++) begin
+          if (in_packet[lane][c] && !client_hold[lane][c] && pool_expect[lane][c] > 0) busy = 1'b1;
+        end
+      end
+      waited++;
+    end while (busy && waited < 20000);
+    if (busy) fail("MACs could not finish their packets");
+    repeat (cycles_count) @(posedge clk);
+  endtask
+
+  // With every MAC at rest and the buffers read out, each sent block has come
+  // out and each lane holds exactly its clients' pools.
+  task automatic check_at_rest(input bit read_counters);
+    logic [31:0] value;
+    int lane;
+    int blocks_left;
+    for (int p = 0; p < phy_count; p++) begin
+      if (!phy_enabled[p] || !running[p]) continue;
+      lane = steer[p];
+      for (int c = 0; c < client_count; c++) begin
+        blocks_left = 0;
+        for (int k = 0; k < expect_size(lane, c); k++) if (expect_at(lane, c, k) != IDLE_BLOCK) blocks_left++;
+        if (blocks_left > 0) fail($sformatf("PHY %0d client %0d: %0d sent blocks never came out", p, c, blocks_left));
+        expect_clear(lane, c);
+        if (owed_size(lane, c) > 0) fail($sformatf("lane %0d client %0d: %0d credits owed at rest", lane, c, owed_size(lane, c)));
+        if (credit_count[lane][c] != pool_expect[lane][c]) begin
+          fail($sformatf("lane %0d client %0d holds %0d credits at rest, its pool is %0d",
+                         lane, c, credit_count[lane][c], pool_expect[lane][c]));
+        end
+        pool_ceiling[lane][c] = pool_expect[lane][c];
+        latency_exempt[lane][c] = 1'b0;
+      end
+      if (read_counters) begin
+        phy_read(p, PHY_OVERFLOW, value);
+        if (value[15:0] != 0) fail($sformatf("PHY %0d: OVERFLOW reads %0d", p, value[15:0]));
+        phy_read(p, PHY_UNDERRUN, value);
+        if (int'(value[15:0]) != underruns[p]) begin
+          fail($sformatf("PHY %0d: UNDERRUN reads %0d, the bench saw %0d", p, value[15:0], underruns[p]));
+        end
+        underruns[p] = 0;
+      end
+    end
+  endtask
+
+  task automatic check_misalign(input logic [7:0] mask, input logic [7:0] value, input string what);
+    logic [31:0] data;
+    top_read(TOP_MISALIGN, data);
+    if ((data[7:0] & mask) != (value & mask)) begin
+      fail($sformatf("%s: MISALIGN reads %02h, expected %02h under mask %02h", what, data[7:0], value, mask));
+    end
+  endtask
+
+  task automatic measure_window(input int length, input string prefix, output real lowest);
+    real start_ns;
+    real rate;
+    longint start_cycle;
+    for (int lane = 0; lane < lane_count; lane++) accepted[lane] = 0;
+    start_ns = $realtime;
+    start_cycle = cycle;
+    window_open = 1'b1;
+    repeat (length) @(posedge clk);
+    window_open = 1'b0;
+    lowest = 2.0;
+    for (int p = 0; p < phy_count; p++) begin
+      if (!phy_enabled[p]) continue;
+      rate = real'(accepted[steer[p]]) / real'(cycle - start_cycle);
+      $display("PHY %0d accepted %0d blocks in %0d cycles, %.4f a cycle", p, accepted[steer[p]], cycle - start_cycle, rate);
+      if (rate < lowest) lowest = rate;
+    end
+    $display("FIGURE %swindow_start_ns %.1f", prefix, start_ns);
+    $display("FIGURE %swindow_end_ns %.1f", prefix, $realtime);
+  endtask
+
+  task automatic wait_oh_index(input int phy, input int index);
+    int waited = 0;
+    while (!(synced[phy] && oh_index[phy] == index) && waited < 200000) begin
+      @(posedge clk);
+      waited++;
+    end
+    if (waited >= 200000) fail($sformatf("PHY %0d never reached overhead block %0d", phy, index));
+  endtask
+
+  // Marks the PHYs of mask as switching and widens their clients' credit bounds until the boundary.
+  task automatic request_switch(input logic [7:0] mask);
+    logic [31:0] before_count;
+    logic [31:0] after_count;
+    int lane;
+    top_read(TOP_MF_COUNT, before_count);
+    for (int p = 0; p < phy_count; p++) begin
+      if (!mask[p] || !running[p]) continue;
+      switch_requested[p] = 1'b1;
+      switch_sure[p] = 64'h7FFF_FFFF_FFFF_FFFF;
+      switch_first[p] = -1;
+      switch_last[p] = -1;
+      lane = steer[p];
+      for (int c = 0; c < client_count; c++) begin
+        int old_pool = pool_of(p, active_table[p], c);
+        int new_pool = pool_of(p, 1 - active_table[p], c);
+        pool_ceiling[lane][c] = old_pool > new_pool ? old_pool : new_pool;
+        if (old_pool != new_pool) latency_exempt[lane][c] = 1'b1;
+      end
+    end
+    top_write(TOP_CAL_SWITCH, mask);
+    top_read(TOP_MF_COUNT, after_count);
+    $display("switch of PHYs %02h written by cycle %0d, MF_COUNT %0d before and %0d after, PHY 0 at block %0d of multiframe %0d",
+             mask, cycle, before_count[3:0], after_count[3:0], oh_index[0], oh_multiframe[0]);
+    for (int p = 0; p < phy_count; p++) begin
+      if (!mask[p] || !switch_requested[p]) continue;
+      switch_first[p] = (before_count[3:0] + 2) % 16;
+      switch_last[p] = (after_count[3:0] + 2) % 16;
+      switch_sure[p] = cycle + 64;
+    end
+  endtask
+
+  task automatic wait_switched(input logic [7:0] mask);
+    int waited = 0;
+    bit busy;
+    do begin
+      @(posedge clk);
+      busy = 1'b0;
+      for (int p = 0; p < phy_count; p++) if (mask[p] && switch_requested[p]) busy = 1'b1;
+      waited++;
+    end while (busy && waited < 400000);
+    if (busy) fail($sformatf("switch of PHYs %02h never reached its boundary", mask));
+    for (int p = 0; p < phy_count; p++) begin
+      if (mask[p] && phy_enabled[p]) begin
+        for (int c = 0; c < client_count; c++) pool_expect[steer[p]][c] = pool_of(p, active_table[p], c);
+      end
+    end
+  endtask
+
+  task automatic wait_multiframe(input int phy, input int multiframe, input int index);
+    int waited = 0;
+    while (!(synced[phy] && oh_multiframe[phy] == multiframe && oh_index[phy] >= index) && waited < 400000) begin
+      @(posedge clk);
+      waited++;
+    end
+    if (waited >= 400000) fail($sformatf("PHY %0d never reached multiframe %0d", phy, multiframe));
+  endtask
+
+  task automatic request_period(input int period);
+    logic [31:0] before_count;
+    logic [31:0] after_count;
+    top_read(TOP_MF_COUNT, before_count);
+    top_write(TOP_OH_PERIOD, period);
+    top_read(TOP_MF_COUNT, after_count);
+    if (before_count != after_count) fail("period request straddled a multiframe boundary; the bench cannot place it");
+    period_multiframe = (before_count[3:0] + 2) % 16;
+    period_next = period;
+    for (int p = 0; p < phy_count; p++) period_due[p] = running[p];
+  endtask
+
+  task automatic wait_period_applied();
+    int waited = 0;
+    bit busy;
+    do begin
+      @(posedge clk);
+      busy = 1'b0;
+      for (int p = 0; p < phy_count; p++) if (period_due[p]) busy = 1'b1;
+      waited++;
+    end while (busy && waited < 400000);
+    if (busy) fail("period change never applied");
+    period_now = period_next;
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Runs
+
+  task automatic report_latency();
+    $display("FIGURE credit_latency_max %0d", latency_max);
+    if (latency_count > 0) begin
+      $display("FIGURE credit_latency_mean %.2f", real'(latency_total) / real'(latency_count));
+    end
+    $display("FIGURE credits_measured %0d", latency_count);
+    if (latency_count == 0) fail("no credit latency was measured");
+  endtask
+
+  task automatic run_workload();
+    real lowest;
+    bring_up(0, 8'hFF, 1023, READY_HIGH);
+    wait_running(8'hFF);
+    request_switch(8'hFF);
+    repeat (800) @(posedge clk);
+    measure_window(4000, "", lowest);
+    $display("FIGURE phy_blocks_per_cycle %.4f", lowest);
+    if (lowest < 1.99) fail($sformatf("a PHY accepted only %.4f blocks a cycle at full rate", lowest));
+    report_latency();
+    wait_drained(400);
+    check_at_rest(1'b0);
+  endtask
+
+  task automatic run_idle();
+    real lowest;
+    logic [31:0] value;
+    for (int p = 0; p < phy_count; p++) begin
+      expect_read(p + 1, PHY_ID, 32'h7, p, "PHY_ID of a disabled PHY");
+      expect_read(p + 1, PHY_STATUS, 32'h7, 0, "STATUS of a disabled PHY");
+    end
+    phy_write(3, PHY_CAL_A + 12'd4, 32'h103);
+    expect_read(4, PHY_CAL_A + 12'd4, 32'h11F, 32'h103, "CAL_A of a disabled PHY");
+    phy_write(3, PHY_CAL_A + 12'd4, 32'h0);
+    if ($isunknown({mac_credit_init, mac_credit_valid, pcs_valid, reg_ack, test_bist_done, test_bist_fail})) begin
+      fail("a control output is unknown after reset");
+    end
+    if (mac_credit_init != 8'hFF) fail($sformatf("mac_credit_init is %02h with every PHY disabled", mac_credit_init));
+    measure_window(4000, "", lowest);
+    if (pcs_valid != 0 || mac_credit_valid != 0) fail("idle group shows traffic");
+    top_read(TOP_PHY_STATE, value);
+    if (value[15:0] != 0) fail($sformatf("PHY_STATE reads %04h in the idle group", value[15:0]));
+  endtask
+
+  task automatic run_switch();
+    int blocks_before [3] = '{4, 2, 1};
+    underrun_allowed = 1'b1;
+    bring_up(1, 8'h03, SMALL_PERIOD, READY_HIGH);
+    client_hold[0][1] = 1'b1;
+    wait_running(8'h03);
+    repeat (1500) @(posedge clk);
+
+    for (int step = 0; step < 3; step++) begin
+      if (step == 1) begin
+        rewrite_table(2, 0, 0);
+        client_hold[0][1] = 1'b0;
+        mac_set_mode(MAC_RUN);
+        repeat (300) @(posedge clk);
+      end
+      if (step == 2) begin
+        mac_set_mode(MAC_RUN);
+        repeat (300) @(posedge clk);
+      end
+      wait_oh_index(0, 256 - blocks_before[step]);
+      request_switch(8'h03);
+      wait_switched(8'h03);
+      repeat (400) @(posedge clk);
+      wait_drained(600);
+      check_at_rest(1'b1);
+      $display("switch %0d requested %0d rounds before a boundary: PHY 0 on table %0d",
+               step, blocks_before[step] * SMALL_PERIOD, active_table[0]);
+    end
+    report_latency();
+  endtask
+
+  task automatic run_align();
+    for (int p = 0; p < phy_count; p++) program_phy(0, p, 1'b0);
+    set_period_at_rest(16);
+    for (int p = 0; p < phy_count; p++) begin
+      ready_mode[p] = READY_PATTERN;
+      ready_phase[p] = 3 * p + (p % 3) * 217;
+    end
+    write_enable(8'hFF, 8'hFF);
+    mac_set_mode(MAC_RUN);
+    wait_lanes_ready(8'hFF);
+    wait_running(8'hFF);
+    repeat (3000) @(posedge clk);
+    check_misalign(8'hFF, 8'h00, "each PHY with its own ready pattern");
+
+    ready_mode[5] = READY_LOW;
+    repeat (100) @(posedge clk);
+    ready_mode[5] = READY_PATTERN;
+    repeat (1200) @(posedge clk);
+    check_misalign(8'h20, 8'h20, "PHY 5 held 100 cycles out of step");
+
+    catch_up_reference = 4;
+    ready_phase[5] = ready_phase[4];
+    ready_mode[5] = READY_CATCH_UP;
+    while (ready_total[5] < ready_total[4]) @(posedge clk);
+    ready_mode[5] = READY_PATTERN;
+    repeat (400) @(posedge clk);
+    top_write(TOP_MISALIGN, 32'hFF);
+    repeat (1500) @(posedge clk);
+    check_misalign(8'hFF, 8'h00, "after PHY 5 caught up and MISALIGN was cleared");
+    wait_drained(800);
+    check_at_rest(1'b1);
+    report_latency();
+  endtask
+
+  task automatic run_period();
+    for (int p = 0; p < phy_count; p++) if (p % 2 == 0) program_phy(0, p, 1'b0);
+    set_period_at_rest(SMALL_PERIOD);
+    for (int p = 0; p < phy_count; p++) begin
+      ready_mode[p] = READY_PATTERN;
+      ready_phase[p] = 11 * p;
+    end
+    write_enable(8'h55, 8'h55);
+    mac_set_mode(MAC_RUN);
+    wait_lanes_ready(8'h55);
+    wait_running(8'h55);
+    wait_oh_index(0, 40);
+
+    request_period(16);
+    top_write(TOP_OH_PERIOD, 0);
+    top_write(TOP_OH_PERIOD, 8);
+    expect_read(0, TOP_ERROR, 32'h6, 32'h6, "ERROR after period 0 and a second request");
+    expect_read(0, TOP_OH_PERIOD_ACTIVE, 32'h3FF, SMALL_PERIOD, "OH_PERIOD_ACTIVE before the boundary");
+    wait_period_applied();
+    expect_read(0, TOP_OH_PERIOD_ACTIVE, 32'h3FF, 16, "OH_PERIOD_ACTIVE after the boundary");
+    repeat (3000) @(posedge clk);
+    check_misalign(8'hFF, 8'h00, "period changed from 8 to 16 in traffic");
+    top_write(TOP_ERROR, 32'h6);
+    expect_read(0, TOP_ERROR, 32'hF, 32'h0, "ERROR after clearing");
+    wait_drained(800);
+    check_at_rest(1'b1);
+    report_latency();
+  endtask
+
+  // Disable watch: when each PHY's lane raised mac_credit_init, and when the
+  // PHY first left a request without blocks.
+  logic [7:0] watch_phys = '0;
+  longint     init_rise [PHYS];
+  longint     valid_stop [PHYS];
+
+  always @(posedge clk) begin
+    for (int p = 0; p < phy_count; p++) begin
+      if (watch_phys[p]) begin
+        if (init_rise[p] == 0 && mac_credit_init[steer[p]]) init_rise[p] = cycle;
+        if (valid_stop[p] == 0 && ready_history[p][(cycle - 4) & 7] && !pcs_valid[p]) valid_stop[p] = cycle;
+      end
+    end
+  end
+
+  task automatic run_disable();
+    logic [31:0] value;
+    int waited;
+    bring_up(0, 8'h0F, SMALL_PERIOD, READY_HIGH);
+    wait_running(8'h0F);
+    repeat (1000) @(posedge clk);
+
+    // disable PHYs 2 and 3 at full fill
+    init_rise[2] = 0;
+    init_rise[3] = 0;
+    valid_stop[2] = 0;
+    valid_stop[3] = 0;
+    releasing[2] = 1'b1;
+    releasing[3] = 1'b1;
+    init_holdoff = 1 << 30;
+    watch_phys = 8'h0C;
+    top_write(TOP_PHY_ENABLE, 32'h03);
+    waited = 0;
+    do begin
+      top_read(TOP_PHY_STATE, value);
+      waited++;
+    end while ((value[15:8] != 0 || value[3:2] != 0) && waited < 100);
+    if (value[3:2] != 0 || value[15:8] != 0) fail($sformatf("PHY_STATE reads %04h after disabling PHYs 2 and 3", value[15:0]));
+    for (int p = 2; p < 4; p++) begin
+      if (init_rise[p] == 0 || valid_stop[p] == 0 || init_rise[p] > valid_stop[p]) begin
+        fail($sformatf("PHY %0d: mac_credit_init rose in cycle %0d, pcs_valid stopped in cycle %0d",
+                       p, init_rise[p], valid_stop[p]));
+      end
+      phy_enabled[p] = 1'b0;
+      running[p] = 1'b0;
+      releasing[p] = 1'b0;
+      for (int c = 0; c < client_count; c++) begin
+        expect_clear(p, c);
+        owed_clear(p, c);
+      end
+      mac_configure(p, -1, 0);
+    end
+    watch_phys = '0;
+    init_holdoff = 64;
+
+    // re-steer while disabled; a steer of an enabled PHY is ignored
+    top_write(TOP_STEER + 12'd0, 5);
+    expect_read(0, TOP_STEER + 12'd0, 32'h7, 0, "STEER of an enabled PHY");
+    expect_read(0, TOP_ERROR, 32'h8, 32'h8, "ERROR after a steer of an enabled PHY");
+    top_write(TOP_STEER + 12'd2, 3);
+    top_write(TOP_STEER + 12'd3, 2);
+    steer[2] = 3;
+    steer[3] = 2;
+    write_enable(8'h0F, 8'h0C);
+    wait_lanes_ready(8'h0C);
+    wait_running(8'h0C);
+
+    // a lane may feed one enabled PHY
+    top_write(TOP_STEER + 12'd4, 0);
+    init_holdoff = 1 << 30;
+    top_write(TOP_PHY_ENABLE, 32'h1F);
+    init_holdoff = 64;
+    repeat (40) @(posedge clk);
+    expect_read(0, TOP_PHY_ENABLE, 32'hFF, 32'h0F, "PHY_ENABLE after enabling a PHY on a busy lane");
+    expect_read(0, TOP_ERROR, 32'h9, 32'h9, "ERROR after a steer conflict");
+    top_write(TOP_ERROR, 32'hF);
+    top_write(TOP_STEER + 12'd4, 4);
+
+    repeat (1500) @(posedge clk);
+    wait_drained(600);
+    check_at_rest(1'b1);
+    check_misalign(8'hFF, 8'h00, "after disable and enable");
+    report_latency();
+  endtask
+
+  // Host access whose address is set up now and whose request rises at the
+  // first reg_clk edge after both resets have ended.
+  // The request rises at the first reg_clk edge after both resets have ended.
+  task automatic access_after_reset(input logic [15:0] address, input logic [31:0] expect_value, input string what);
+    logic [31:0] data;
+    bit completed;
+    host_call(1'b1, 1'b0, address, '0, data, completed);
+    if (!completed || data !== expect_value) begin
+      fail($sformatf("%s: read of %04h in the first cycle after reset gave %08h, expected %08h",
+                     what, address, data, expect_value));
+    end
+  endtask
+
+  task automatic traffic_phase(input logic [7:0] phys, input int period);
+    bring_up(0, phys, period, READY_HIGH);
+    wait_running(phys);
+    repeat (900) @(posedge clk);
+  endtask
+
+  // Measures one write's length in reg_clk cycles, so a sweep can cover every cycle of it.
+  task automatic measure_transfer(output int length);
+    top_write(TOP_ALIGN_WINDOW, 32);
+    length = host_transfer_cycles + 2;
+    $display("FIGURE register_transfer_cycles %0d", host_transfer_cycles);
+  endtask
+
+  task automatic run_reset_core();
+    int length;
+    traffic_phase(8'h21, SMALL_PERIOD);
+    measure_transfer(length);
+
+    // at full fill, in traffic, and a read in the first cycle after
+    start_reset(1'b1, 1'b0, 0.0);
+    #1.0;
+    access_after_reset(address_of(0, TOP_ID), DESIGN_ID, "rst_n alone in traffic");
+    wait_reset_done();
+    expect_read(0, TOP_PHY_ENABLE, 32'hFF, 0, "PHY_ENABLE after rst_n");
+    expect_read(0, TOP_PHY_STATE, 32'hFFFF, 0, "PHY_STATE after rst_n");
+    repeat (100) @(posedge clk);
+    if (mac_credit_init != 8'hFF) fail("mac_credit_init not high on every lane after rst_n");
+
+    // reset start swept over one register transfer
+    for (int k = 0; k <= length; k++) begin
+      start_reset(1'b1, 1'b0, 10.0 * k + 2.9);
+      top_write(TOP_ALIGN_WINDOW, 40 + k);
+      wait_reset_done();
+      expect_read(0, TOP_ALIGN_WINDOW, 32'hFF, request_at_release ? 40 + k : 32,
+                  $sformatf("ALIGN_WINDOW after rst_n %0d reg_clk cycles into its write", k));
+    end
+
+    // credits conserved after a reset in traffic
+    mac_reset_generators();
+    traffic_phase(8'h21, SMALL_PERIOD);
+    wait_drained(600);
+    check_at_rest(1'b1);
+    report_latency();
+  endtask
+
+  task automatic run_reset_reg();
+    int length;
+    logic [31:0] value;
+    int previous = 32;
+    traffic_phase(8'h42, SMALL_PERIOD);
+    measure_transfer(length);
+
+    for (int k = 0; k <= length; k++) begin
+      start_reset(1'b0, 1'b1, 10.0 * k + 2.9);
+      top_write(TOP_ALIGN_WINDOW, 40 + k);
+      wait_reset_done();
+      top_read(TOP_ALIGN_WINDOW, value);
+      if (value[7:0] != 8'(40 + k) && value[7:0] != 8'(previous)) begin
+        fail($sformatf("ALIGN_WINDOW reads %0d after reg_rst_n during a write of %0d", value[7:0], 40 + k));
+      end
+      previous = int'(value[7:0]);
+    end
+
+    start_reset(1'b0, 1'b1, 0.0);
+    #1.0;
+    access_after_reset(address_of(0, TOP_ID), DESIGN_ID, "reg_rst_n alone in traffic");
+    wait_reset_done();
+
+    // a read cut off by reg_rst_n is repeated
+    start_reset(1'b0, 1'b1, 25.0);
+    top_read(TOP_ID, value);
+    wait_reset_done();
+    expect_read(0, TOP_ID, 32'hFFFF_FFFF, DESIGN_ID, "ID read repeated after reg_rst_n");
+
+    repeat (500) @(posedge clk);
+    check_misalign(8'hFF, 8'h00, "reg_rst_n alone in traffic");
+    wait_drained(600);
+    check_at_rest(1'b1);
+    report_latency();
+  endtask
+
+  task automatic run_reset_both();
+    int length;
+    traffic_phase(8'h90, SMALL_PERIOD);
+    measure_transfer(length);
+    reset_both();
+    repeat (100) @(posedge clk);
+    if (mac_credit_init != 8'hFF) fail("mac_credit_init not high on every lane after both resets");
+    // The write survives only when its request rose after both resets ended.
+    for (int k = 0; k <= length; k++) begin
+      start_reset(1'b1, 1'b1, 10.0 * k + 2.9);
+      top_write(TOP_ALIGN_WINDOW, 40 + k);
+      wait_reset_done();
+      expect_read(0, TOP_ALIGN_WINDOW, 32'hFF, host_request_time > reset_end_ns ? 40 + k : 32,
+                  $sformatf("ALIGN_WINDOW after both resets %0d reg_clk cycles into its write", k));
+    end
+    start_reset(1'b1, 1'b1, 0.0);
+    #1.0;
+    access_after_reset(address_of(0, TOP_ID), DESIGN_ID, "both resets");
+    wait_reset_done();
+    mac_reset_generators();
+    traffic_phase(8'h90, SMALL_PERIOD);
+    wait_drained(600);
+    check_at_rest(1'b1);
+    report_latency();
+  endtask
+
+  task automatic run_bist();
+    logic [31:0] value;
+    int waited = 0;
+    expect_read(0, TOP_BIST, 32'hFFFF00, 0, "BIST before start");
+    top_write(TOP_BIST, 1);
+    do begin
+      repeat (200) @(posedge clk);
+      top_read(TOP_BIST, value);
+      waited++;
+    end while (value[15:8] != 8'hFF && waited < 400);
+    $display("FIGURE bist_cycles %0d", waited * 200);
+    if (value[15:8] != 8'hFF) fail($sformatf("BIST done reads %02h", value[15:8]));
+    if (value[23:16] != 8'h00) fail($sformatf("BIST fail reads %02h", value[23:16]));
+    if (!test_bist_done || test_bist_fail) fail($sformatf("test_bist_done %0d test_bist_fail %0d", test_bist_done, test_bist_fail));
+  endtask
+
+  task automatic run_queue();
+    real lowest;
+    int small_pool;
+    packet_min = 32;
+    packet_max = 64;
+    gap_max = 1;
+    if (!$value$plusargs("pool=%d", small_pool)) small_pool = SMALL_POOL;
+    bring_up(3, 8'h03, 1023, READY_HIGH);
+    client_hold[1][0] = 1'b1;
+    wait_running(8'h03);
+    repeat (400) @(posedge clk);
+    credit_reserve[1][0] = credit_count[1][0] - small_pool;
+    client_hold[1][0] = 1'b0;
+    repeat (800) @(posedge clk);
+    measure_window(3000, "queue_", lowest);
+    $display("FIGURE queue_phy_blocks_per_cycle %.4f", real'(accepted[0]) / 3000.0);
+    $display("FIGURE small_pool_credits %0d", small_pool);
+    $display("FIGURE small_pool_blocks_per_cycle %.4f", real'(accepted[1]) / 3000.0);
+    if (real'(accepted[0]) / 3000.0 < 1.69) fail("the write queue pattern fell below its 17 slots");
+    if (real'(accepted[1]) / 3000.0 < 1.99) fail($sformatf("a pool of %0d credits does not sustain full rate", small_pool));
+    report_latency();
+    wait_drained(400);
+    check_at_rest(1'b1);
+  endtask
+
+  task automatic check_reset_values();
+    expect_read(0, TOP_ID, 32'hFFFF_FFFF, DESIGN_ID, "ID");
+    expect_read(0, TOP_PHY_ENABLE, 32'hFFFF_FFFF, 0, "PHY_ENABLE reset");
+    expect_read(0, TOP_PHY_STATE, 32'hFFFF_FFFF, 0, "PHY_STATE reset");
+    expect_read(0, TOP_MISALIGN, 32'hFFFF_FFFF, 0, "MISALIGN reset");
+    expect_read(0, TOP_ALIGN_WINDOW, 32'hFFFF_FFFF, 32, "ALIGN_WINDOW reset");
+    expect_read(0, TOP_OH_PERIOD, 32'hFFFF_FFFF, 1023, "OH_PERIOD reset");
+    expect_read(0, TOP_OH_PERIOD_ACTIVE, 32'hFFFF_FFFF, 1023, "OH_PERIOD_ACTIVE reset");
+    expect_read(0, TOP_CAL_SWITCH, 32'hFFFF_FFFF, 0, "CAL_SWITCH reset");
+    expect_read(0, TOP_MF_COUNT, 32'hFFFF_FFFF, 0, "MF_COUNT reset");
+    expect_read(0, TOP_BIST, 32'hFFFF_FFFF, 0, "BIST reset");
+    expect_read(0, TOP_ERROR, 32'hFFFF_FFFF, 0, "ERROR reset");
+    for (int p = 0; p < phy_count; p++) expect_read(0, TOP_STEER + 12'(p), 32'hFFFF_FFFF, p, "STEER reset");
+  endtask
+
+  task automatic check_phy_registers(input int phy, input bit full);
+    int block = phy + 1;
+    expect_read(block, PHY_ID, 32'hFFFF_FFFF, phy, "PHY_ID");
+    expect_read(block, PHY_MARKS, 32'hFFFF_FFFF, 32'h1204, "MARKS reset");
+    if (!full) return;
+    expect_read(block, PHY_ERROR, 32'hFFFF_FFFF, 0, "PHY ERROR reset");
+    expect_read(block, PHY_STATUS, 32'hFFFF_FFFF, 0, "STATUS reset");
+    for (int r = 4; r <= 8; r++) expect_read(block, 12'(r), 32'hFFFF_FFFF, 0, "PHY counter or GROUP reset");
+    expect_read(block, PHY_CAL_A + 12'd19, 32'hFFFF_FFFF, 0, "CAL_A reset");
+    expect_read(block, PHY_CAL_B, 32'hFFFF_FFFF, 0, "CAL_B reset");
+    expect_read(block, PHY_FILL + 12'd9, 32'hFFFF_FFFF, 0, "FILL reset");
+
+    // read-write fields and the bits around them
+    phy_write(phy, PHY_MARKS, 32'hFFFF_FFFF);
+    expect_read(block, PHY_MARKS, 32'hFFFF_FFFF, 32'h1F1F, "MARKS all ones");
+    phy_write(phy, PHY_MARKS, 32'h1204);
+    phy_write(phy, PHY_GROUP, 32'hFFFF_FFFF);
+    expect_read(block, PHY_GROUP, 32'hFFFF_FFFF, 32'hFFFFF, "GROUP all ones");
+    phy_write(phy, PHY_GROUP, 0);
+    phy_write(phy, PHY_CAL_A + 12'd7, 32'hFFFF_FFFF);
+    expect_read(block, PHY_CAL_A + 12'd7, 32'hFFFF_FFFF, 32'h11F, "CAL_A all ones");
+    phy_write(phy, PHY_CAL_A + 12'd7, 0);
+    phy_write(phy, PHY_CAL_B + 12'd19, 32'h0000_0103);
+    expect_read(block, PHY_CAL_B + 12'd19, 32'hFFFF_FFFF, 32'h103, "CAL_B write");
+    phy_write(phy, PHY_CAL_B + 12'd19, 0);
+
+    // read-only registers ignore writes
+    phy_write(phy, PHY_ID, 32'hFFFF_FFFF);
+    expect_read(block, PHY_ID, 32'hFFFF_FFFF, phy, "PHY_ID after a write");
+    phy_write(phy, PHY_STATUS, 32'hFFFF_FFFF);
+    expect_read(block, PHY_STATUS, 32'hFFFF_FFFF, 0, "STATUS after a write");
+    phy_write(phy, PHY_FILL, 32'hFFFF_FFFF);
+    expect_read(block, PHY_FILL, 32'hFFFF_FFFF, 0, "FILL after a write");
+
+    // addresses that hold no register
+    for (int k = 0; k < 6; k++) begin
+      logic [11:0] offsets [6] = '{12'h009, 12'h03F, 12'h054, 12'h07F, 12'h0A0, 12'hFFF};
+      phy_write(phy, offsets[k], 32'hFFFF_FFFF);
+      expect_read(block, offsets[k], 32'hFFFF_FFFF, 0, "unmapped PHY address");
+    end
+  endtask
+
+  task automatic run_regs();
+    logic [31:0] value;
+    check_reset_values();
+
+    // top read-write and read-only behaviour
+    top_write(TOP_ALIGN_WINDOW, 32'hFFFF_FFFF);
+    expect_read(0, TOP_ALIGN_WINDOW, 32'hFFFF_FFFF, 32'h3F, "ALIGN_WINDOW all ones");
+    top_write(TOP_ALIGN_WINDOW, 32);
+    top_write(TOP_STEER + 12'd6, 32'hFFFF_FFF9);
+    expect_read(0, TOP_STEER + 12'd6, 32'hFFFF_FFFF, 1, "STEER field");
+    top_write(TOP_STEER + 12'd6, 6);
+    top_write(TOP_ID, 0);
+    top_write(TOP_OH_PERIOD_ACTIVE, 5);
+    top_write(TOP_MF_COUNT, 5);
+    top_write(TOP_PHY_STATE, 32'hFFFF);
+    expect_read(0, TOP_ID, 32'hFFFF_FFFF, DESIGN_ID, "ID after a write");
+    expect_read(0, TOP_OH_PERIOD_ACTIVE, 32'hFFFF_FFFF, 1023, "OH_PERIOD_ACTIVE after a write");
+    expect_read(0, TOP_MF_COUNT, 32'hFFFF_FFFF, 0, "MF_COUNT after a write");
+    expect_read(0, TOP_PHY_STATE, 32'hFFFF_FFFF, 0, "PHY_STATE after a write");
+    top_write(TOP_CAL_SWITCH, 32'hFF);
+    expect_read(0, TOP_CAL_SWITCH, 32'hFFFF_FFFF, 0, "CAL_SWITCH with no PHY running");
+
+    // write-one-to-clear
+    top_write(TOP_OH_PERIOD, 7);
+    expect_read(0, TOP_ERROR, 32'hFFFF_FFFF, 2, "ERROR after period 7");
+    expect_read(0, TOP_OH_PERIOD, 32'h3FF, 1023, "OH_PERIOD after a write of 7");
+    top_write(TOP_ERROR, 32'h2);
+    top_write(TOP_OH_PERIOD, 0);
+    expect_read(0, TOP_ERROR, 32'hFFFF_FFFF, 2, "ERROR after period 0");
+    expect_read(0, TOP_OH_PERIOD, 32'h3FF, 1023, "OH_PERIOD after a write of 0");
+    top_write(TOP_ERROR, 32'h0);
+    expect_read(0, TOP_ERROR, 32'hFFFF_FFFF, 2, "ERROR after writing 0");
+    top_write(TOP_ERROR, 32'h2);
+    expect_read(0, TOP_ERROR, 32'hFFFF_FFFF, 0, "ERROR after writing 1");
+    top_write(TOP_MISALIGN, 32'hFF);
+    expect_read(0, TOP_MISALIGN, 32'hFFFF_FFFF, 0, "MISALIGN after writing ones");
+
+    // blocks and top addresses that hold no register
+    for (int k = 0; k < 5; k++) begin
+      logic [11:0] offsets [5] = '{12'h00B, 12'h00F, 12'h018, 12'h100, 12'hFFF};
+      top_write(offsets[k], 32'hFFFF_FFFF);
+      expect_read(0, offsets[k], 32'hFFFF_FFFF, 0, "unmapped top address");
+    end
+    for (int block = 9; block < block_count; block++) begin
+      logic [31:0] unused;
+      bit completed;
+      reg_access(1'b1, address_of(block, 12'h001), 32'hFFFF_FFFF, unused, completed);
+      expect_read(block, 12'h001, 32'hFFFF_FFFF, 0, "block without registers");
+      expect_read(block, 12'h000, 32'hFFFF_FFFF, 0, "block without registers");
+    end
+
+    for (int p = 0; p < phy_count; p++) check_phy_registers(p, p == 0 || p == 7);
+
+    // running PHYs: table protection, switch and the counters
+    program_phy(0, 0, 1'b0);
+    program_phy(0, 3, 1'b0);
+    program_phy(0, 6, 1'b0);
+    set_period_at_rest(SMALL_PERIOD);
+    for (int p = 0; p < phy_count; p++) ready_mode[p] = READY_HIGH;
+    write_enable(8'h49, 8'h49);
+    for (int p = 0; p < phy_count; p++) mac_mode[p] = MAC_RUN;
+    wait_lanes_ready(8'h49);
+    wait_running(8'h49);
+    expect_read(4, PHY_STATUS, 32'h7, 32'h4, "STATUS of a running PHY");
+    expect_read(0, TOP_PHY_STATE, 32'hFFFF, 32'h49, "PHY_STATE with three PHYs running");
+
+    expect_read(0, TOP_ERROR, 32'hF, 32'h0, "ERROR after PHYs started");
+    top_write(TOP_STEER + 12'd3, 1);
+    expect_read(0, TOP_ERROR, 32'hF, 32'h8, "ERROR after a steer of an enabled PHY");
+    expect_read(0, TOP_STEER + 12'd3, 32'h7, 3, "STEER of an enabled PHY");
+    top_write(TOP_ERROR, 32'hF);
+
+    phy_write(3, PHY_CAL_A + 12'd2, 32'h101);
+    expect_read(4, PHY_ERROR, 32'h7, 32'h1, "PHY ERROR after a write to the active table");
+    expect_read(4, PHY_CAL_A + 12'd2, 32'h11F, table_shadow[3][0][2], "active table after a refused write");
+    phy_write(3, PHY_ERROR, 32'h1);
+    expect_read(4, PHY_ERROR, 32'h7, 32'h0, "PHY ERROR after clearing");
+    phy_write(3, PHY_CAL_B + 12'd2, {23'h0, table_shadow[3][1][2]});
+    expect_read(4, PHY_ERROR, 32'h7, 32'h0, "PHY ERROR after a write to the inactive table");
+
+    // one stray block of a client without slots is dropped and counted
+    stray_client[0] = 9;
+    repeat (50) @(posedge clk);
+    expect_read(1, PHY_OVERFLOW, 32'hFFFF, 1, "OVERFLOW after one stray block");
+    expect_read(1, PHY_OVERFLOW, 32'hFFFF, 0, "OVERFLOW read a second time");
+    expect_read(1, PHY_FILL + 12'd9, 32'h3FF, 0, "FILL of the stray client");
+    phy_read(0, PHY_FILL, value);
+    if (value[9:0] == 0 || value[9:0] > pool_expect[0][0]) fail($sformatf("FILL of client 0 reads %0d in traffic", value[9:0]));
+
+    wait_oh_index(0, 100);
+    request_switch(8'h49);
+    expect_read(0, TOP_CAL_SWITCH, 32'hFF, 32'h49, "CAL_SWITCH pending");
+    top_write(TOP_CAL_SWITCH, 32'h49);
+    expect_read(0, TOP_ERROR, 32'hF, 32'h4, "ERROR after a second switch request");
+    wait_multiframe(6, (switch_last[6] + 15) % 16, 16);
+    expect_read(7, PHY_STATUS, 32'h3, 32'h2, "STATUS with a switch pending");
+    phy_write(6, PHY_CAL_B + 12'd5, 32'h0);
+    expect_read(7, PHY_ERROR, 32'h7, 32'h1, "PHY ERROR after a table write with a switch pending");
+    expect_read(7, PHY_CAL_B + 12'd5, 32'h11F, table_shadow[6][1][5], "table after a refused write");
+    wait_switched(8'h49);
+    expect_read(7, PHY_STATUS, 32'h7, 32'h5, "STATUS after the switch");
+    expect_read(0, TOP_CAL_SWITCH, 32'hFF, 32'h0, "CAL_SWITCH after the switch");
+    repeat (600) @(posedge clk);
+
+    wait_drained(600);
+    check_at_rest(1'b1);
+    for (int p = 0; p < phy_count; p += 3) begin
+      longint first_read;
+      logic [31:0] inserted_before;
+      phy_read(p, PHY_IDLE_INSERTED, inserted_before);
+      first_read = cycle;
+      phy_read(p, PHY_IDLE_INSERTED, value);
+      if (inserted_before[15:0] == 0) fail($sformatf("PHY %0d: IDLE_INSERTED reads 0 after its MAC stopped", p));
+      if (longint'(value[15:0]) > 2 * (cycle - first_read + 64)) begin
+        fail($sformatf("PHY %0d: IDLE_INSERTED reads %0d, then %0d %0d cycles later; it does not clear on read",
+                       p, inserted_before[15:0], value[15:0], cycle - first_read));
+      end
+      phy_read(p, PHY_IDLE_DELETED, value);
+      phy_read(p, PHY_IDLE_DELETED, value);
+      if (value[15:0] != 0) fail("IDLE_DELETED does not clear on read");
+      for (int c = 0; c < client_count; c++) expect_read(p + 1, PHY_FILL + 12'(c), 32'h3FF, 0, "FILL at rest");
+    end
+    $display("FIGURE overhead_blocks_from_vectors %0d", overhead_from_vectors);
+    report_latency();
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Sequencer and watchdog
+
+  initial begin
+    real limit_us;
+    if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
+    if (!$value$plusargs("seed=%d", seed)) seed = 1;
+    void'($value$plusargs("trace=%d", trace_phy));
+    if (!$value$plusargs("limit_us=%f", limit_us)) limit_us = 600.0;
+    #(limit_us * 1000.0);
+    $display("BENCH FAIL watchdog: run %s still going after %.0f us", test_name, limit_us);
+    $finish;
+  end
+
+  initial begin
+    void'($urandom(seed));
+    test_mbist = test_name == "bist";
+    for (int lane = 0; lane < lane_count; lane++) begin
+      stray_client[lane] = -1;
+    end
+    for (int p = 0; p < phy_count; p++) begin
+      ready_mode[p] = READY_LOW;
+      ready_phase[p] = 0;
+      ready_total[p] = 0;
+      pcs_client_blocks[p] = 0;
+      overhead_seen[p] = 0;
+      idles_inserted[p] = 0;
+      for (int k = 0; k < 8; k++) ready_history[p][k] = 1'b0;
+    end
+    mac_reset_generators();
+    bench_core_reset_state();
+
+    // First reset at the least lengths, from whatever state the flops start
+    // in. It falls just after time 0, so the asynchronous stages see an edge.
+    #0.1;
+    reset_both();
+    repeat (20) @(posedge clk);
+    bench_armed = 1'b1;
+
+    case (test_name)
+      "workload":   run_workload();
+      "idle":       run_idle();
+      "switch":     run_switch();
+      "align":      run_align();
+      "reset_core": run_reset_core();
+      "reset_reg":  run_reset_reg();
+      "reset_both": run_reset_both();
+      "disable":    run_disable();
+      "period":     run_period();
+      "regs":       run_regs();
+      "bist":       run_bist();
+      "queue":      run_queue();
+      default:      fail($sformatf("unknown run %s", test_name));
+    endcase
+
+    for (int p = 0; p < phy_count; p++) begin
+      if (overhead_seen[p] > 0 || pcs_client_blocks[p] > 0) begin
+        $display("PHY %0d: %0d client blocks and %0d overhead blocks checked, %0d idles inserted, %0d underruns",
+                 p, pcs_client_blocks[p], overhead_seen[p], idles_inserted[p], underruns[p]);
+      end
+    end
+    if (ring_overflow) fail("a scoreboard ring overflowed");
+    $display("FIGURE init_after_reset_cycles %0d", init_latency_max);
+    $display("FIGURE cycles %0d", cycle);
+    if (errors == 0) $display("BENCH PASS");
+    else $display("BENCH FAIL %0d errors in run %s", errors, test_name);
+    $finish;
+  end
+
+endmodule
