@@ -51,7 +51,18 @@
     "seconds": 20,
     "instance": "dut.u_phy0",
     "plusargs": [
-      "+test=workload"
+      "+verilator+rand+reset+2 +verilator+seed+21 +test=workload",
+      "+verilator+rand+reset+2 +verilator+seed+22 +test=idle",
+      "+verilator+rand+reset+2 +verilator+seed+23 +test=switch",
+      "+verilator+rand+reset+2 +verilator+seed+24 +test=align",
+      "+verilator+rand+reset+2 +verilator+seed+11 +test=reset_core",
+      "+verilator+rand+reset+2 +verilator+seed+12 +test=reset_reg",
+      "+verilator+rand+reset+2 +verilator+seed+13 +test=reset_both",
+      "+verilator+rand+reset+2 +verilator+seed+25 +test=disable",
+      "+verilator+rand+reset+2 +verilator+seed+26 +test=period",
+      "+verilator+rand+reset+2 +verilator+seed+27 +test=regs",
+      "+verilator+rand+reset+2 +verilator+seed+28 +test=bist",
+      "+verilator+rand+reset+2 +verilator+seed+29 +test=queue"
     ]
   },
   "spec": "doc/specification.rst",

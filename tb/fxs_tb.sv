@@ -59,8 +59,8 @@ module fxs_tb;
   real period_ns;
   logic clk = 1'b0;
   logic reg_clk = 1'b0;
-  logic rst_n = 1'b1;
-  logic reg_rst_n = 1'b1;
+  logic rst_n = 1'b0;
+  logic reg_rst_n = 1'b0;
   longint cycle = 0;
 
   initial begin

@@ -258,6 +258,7 @@ module fxs_phy
   fxs_phy_write_queue u_write_queue (
     .clk         (gclk),
     .reset       (reset),
+    .rst_n       (rst_n),
     .write_valid (write_valid),
     .write_slot  (write_slot),
     .write_round (write_round),
@@ -306,6 +307,7 @@ module fxs_phy
   ) u_reader (
     .clk                (gclk),
     .reset              (reset),
+    .rst_n              (rst_n),
     .pcs_ready          (pcs_ready),
     .grp_period         (grp_period),
     .grp_start          (grp_start),

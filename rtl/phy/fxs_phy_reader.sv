@@ -11,6 +11,7 @@ module fxs_phy_reader
 ) (
   input  logic         clk,
   input  logic         reset,
+  input  logic         rst_n,
 
   input  logic         pcs_ready,
   input  logic [9:0]   grp_period,
@@ -153,6 +154,13 @@ module fxs_phy_reader
     for (int k = 0; k < 2; k++) begin
       position_header[k] = header[bank[k]];
       written[k] = position_header[k] != 2'b00;
+    end
+  end
+
+  // Both positions of a read cycle lie in different banks
+  always_ff @(posedge clk) begin
+    if (rst_n && !reset && go) begin
+      assert (bank[0] != bank[1]);
     end
   end
 

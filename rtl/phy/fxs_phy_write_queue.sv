@@ -7,6 +7,7 @@ module fxs_phy_write_queue
 (
   input  logic        clk,
   input  logic        reset,
+  input  logic        rst_n,
 
   input  logic [1:0]  write_valid,
   input  logic [4:0]  write_slot [2],
@@ -103,9 +104,11 @@ module fxs_phy_write_queue
     assign bank_row[b] = empty ? first.row : entry[read_pointer].row;
     assign bank_block[b] = empty ? first.block : entry[read_pointer].block;
 
-    // The specification bounds the occupancy below the depth
+    // The specification bounds the occupancy below the depth. The raw reset
+    // also guards the check, because the datapath reset is itself a register
+    // that holds any value before the first reset has reached it.
     always_ff @(posedge clk) begin
-      if (!reset) begin
+      if (rst_n && !reset) begin
         assert (dropped[b] == 2'd0);
       end
     end
