@@ -375,8 +375,11 @@ address name          type reset    fields
 0x080+c FILL          RO   0        [9:0] blocks of client c accepted and not yet read
 ======= ============= ==== ======== ===============================================================
 
-RC registers clear on read. A write to a slot of the active table, or to
-either table while a switch is pending, is ignored and sets ERROR[0]. A slot
+RC registers clear on read, and an event in the cycle of the clearing read
+counts towards the next read. A write to a slot of the active table, or to
+either table while a switch is pending, is ignored and sets ERROR[0]. Before
+the PHY's overhead sequence has started, the active table can be written
+too, because no switch can load the first calendar. A slot
 whose client is ``N_CLIENTS`` or above counts as unused. A change of a
 register of the active table is never needed: the inactive table is written
 and a switch is requested.

@@ -68,7 +68,9 @@ The buffer is indexed by time. The reader keeps an absolute slot count
 round and ``s`` the slot. Position ``(R, s)`` is stored in bank
 ``(s + floor(s/4) + R) mod 4`` at row ``6 s + floor((R mod 24) / 4)``. The
 sync header of each of the 480 positions is held in flops, and header 00
-marks an empty position. The reader clears a header when it reads it.
+marks an empty position. The reader clears a header when it reads it. A
+block that arrives with header 00, which 64b/66b never sends, is stored
+with header 11 so that its position does not read as empty.
 
 Two positions read in one cycle are consecutive, ``(R, s)`` and ``(R, s+1)``
 or ``(R, 19)`` and ``(R+1, 0)``, and always fall in different banks. The read
@@ -283,7 +285,9 @@ The CRC is computed over 128 bits, the payload of block 0 from bit 0 to
 bit 63 and then the payload of block 1 from bit 0 to bit 63. The register
 starts at 0xFFFF, and for each bit ``d`` the feedback ``x = crc[15] ^ d``
 gives ``crc = {crc[14:0], 1'b0} ^ (x ? 16'h1021 : 0)``. There is no final
-inversion.
+inversion. When a sequence starts in the middle of a frame, that frame's
+CRC covers only the blocks 0 and 1 that were sent, with the register still
+starting at 0xFFFF.
 
 The sequence starts on ``grp_start`` at the block given by ``grp_start_mf``
 and ``grp_start_index``, with the period ``grp_period``. Until then the PHY
@@ -518,7 +522,10 @@ Memory BIST
 In ``mbist`` mode, ``mbist_start`` runs March C- over the 128 rows of all
 four banks at speed, then raises ``mbist_done``, with ``mbist_fail`` high if
 any read differed. The elements are up(w0), up(r0,w1), up(r1,w0), down(r0,w1),
-down(r1,w0), up(r0), with data 0 and all ones.
+down(r1,w0), up(r0), with data 0 and all ones. A run takes 740 cycles.
+``mbist_start`` acts only while ``test_mbist`` is high, a start during a
+run restarts it, and ``mbist_done`` and ``mbist_fail`` hold until the next
+start or reset.
 
 Top ``fxs_top``
 ---------------
