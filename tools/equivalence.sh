@@ -33,6 +33,9 @@ if grep -qE '^(x|undriven|full_case|parallel_case)\b' "$work/in/ref.findings"; t
   echo "equivalence: the reference leaves values open (in/ref.findings), so golden_x is dont_care"
 fi
 
+# Keys that the hints of synthesis ask of the job, such as clock_gates for inferred gates
+hint_keys=$(sed -n 's/^# the job needs //p' "$work/in/stages/hints.lec" 2>/dev/null || true)
+
 list() { local out=""; for word in "$@"; do out="$out${out:+, }'$word'"; done; echo "[$out]"; }
 map() { local out=""; for word in "$@"; do out="$out${out:+, }${word%%=*}: ${word#*=}"; done; echo "{$out}"; }
 
@@ -50,6 +53,7 @@ clock: ['clk']
 constants: $(map $constants)
 ignored_cells: $(list $ignored)
 hints: ['in/stages']
+$hint_keys
 threads: $THREADS
 budget_wall_s: 1800
 report_json: report.json

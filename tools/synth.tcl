@@ -37,7 +37,17 @@ if {[llength $gates]} {
   set_dont_touch $gates
 }
 
+# Inferred clock gates for the enables of register banks. The hints that eqcheck needs to
+# pair the gated registers are written beside the stages.
+set clock_gate $::env(SYNTH_CLOCK_GATE)
+if {$clock_gate ne ""} {
+  set_clock_gating -cells $clock_gate
+}
+
 synthesize -stages $out/stages
+if {$clock_gate ne ""} {
+  write_hints $out/hints
+}
 
 # Netlist and reports
 write_netlist $out/$top.v

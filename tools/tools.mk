@@ -10,11 +10,12 @@ THREADS ?= 4
 
 # Synthesis of one level, by tools/synth.tcl.
 #   $(call synthesize,TOP,OUT_DIR,FILES,SDC,BLACKBOXES,PARAMETERS)
-# SYNTH_LIBS and SYNTH_DONT_USE come from the Makefile.
+# SYNTH_LIBS, SYNTH_DONT_USE and SYNTH_CLOCK_GATE (the cell for inferred gates, empty for
+# none) come from the Makefile.
 synthesize = mkdir -p $(2) && \
   SYNTH_TOP='$(1)' SYNTH_OUT='$(2)' SYNTH_FILES='$(3)' SYNTH_SDC='$(4)' \
   SYNTH_BLACKBOX='$(5)' SYNTH_PARAMETERS='$(6)' SYNTH_THREADS='$(THREADS)' \
-  SYNTH_LIBS='$(SYNTH_LIBS)' SYNTH_DONT_USE='$(SYNTH_DONT_USE)' \
+  SYNTH_LIBS='$(SYNTH_LIBS)' SYNTH_DONT_USE='$(SYNTH_DONT_USE)' SYNTH_CLOCK_GATE='$(SYNTH_CLOCK_GATE)' \
   $(SYNTH_TOOL) tools/synth.tcl > $(2)/synth.log 2>&1 \
   || { tail -20 $(2)/synth.log; exit 1; }
 
@@ -32,3 +33,14 @@ export FLOW_HOOK_PLACED_REPORT := tools/hooks/placed_report.tcl
 # The checker refuses paths through links, so the script works in WORK_DIR's real folder.
 equivalence = SYNTH_TOOL='$(SYNTH_TOOL)' EQUIV_TOOL='$(EQUIV_TOOL)' THREADS='$(THREADS)' \
   EQUIV_LIBS='$(SYNTH_LIBS)' tools/equivalence.sh '$(1)' '$(2)' '$(3)' '$(4)' '$(5)' '$(6)' '$(7)' '$(8)'
+
+# Simulator runs of the netlists: four states, from X, the kit's cell models without delays.
+#   $(call check_simulate,LOG,TOPS,FILES,PLUSARGS)
+#   $(call check_simulate_activity,LOG,TOPS,FILES,PLUSARGS,SAIF,SCOPE,FROM_PS)
+# The status goes into the log, whose verdict reads it, so that a failed run never stops make
+# before the verdict.
+check_simulate = taskset -c $(CHECK_CPUS) $(SIM_TOOL) sim $(3) -v $(CHECK_CELL_MODELS) $(addprefix --top ,$(2)) \
+  -nospecify --threads $(THREADS) --seed 1 $(4) > $(1) 2>&1; echo "EXIT $$?" >> $(1)
+check_simulate_activity = taskset -c $(CHECK_CPUS) $(SIM_TOOL) sim $(3) -v $(CHECK_CELL_MODELS) \
+  $(addprefix --top ,$(2)) -nospecify --threads $(THREADS) --seed 1 $(4) \
+  --activity $(5) --activity-scope $(6) --activity-from $(7) > $(1) 2>&1; echo "EXIT $$?" >> $(1)
