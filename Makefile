@@ -26,10 +26,19 @@ SLOW_LIBS := $(foreach vt,$(VT), \
   $(KIT_LIB)/asap7sc7p5t_OA_$(vt)_SS_nldm_211120.lib.gz \
   $(KIT_LIB)/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib \
   $(KIT_LIB)/asap7sc7p5t_SIMPLE_$(vt)_SS_nldm_211120.lib.gz)
+corner_libs = $(foreach vt,$(VT), \
+  $(KIT_LIB)/asap7sc7p5t_AO_$(vt)_$(1)_nldm_211120.lib.gz \
+  $(KIT_LIB)/asap7sc7p5t_INVBUF_$(vt)_$(1)_nldm_220122.lib.gz \
+  $(KIT_LIB)/asap7sc7p5t_OA_$(vt)_$(1)_nldm_211120.lib.gz \
+  $(KIT_LIB)/asap7sc7p5t_SEQ_$(vt)_$(1)_nldm_220123.lib \
+  $(KIT_LIB)/asap7sc7p5t_SIMPLE_$(vt)_$(1)_nldm_211120.lib.gz)
 SRAM := fakeregfile_128x64
 SRAM_LIB := $(KIT_LIB)/$(SRAM).lib
 SRAM_LEF := $(KIT_LEF)/$(SRAM).lef
 SYNTH_LIBS := $(SLOW_LIBS) $(SRAM_LIB)
+# The SRAM has only one view, which serves every corner under a wider derate.
+FAST_LIBS := $(call corner_libs,FF) $(SRAM_LIB)
+TYPICAL_LIBS := $(call corner_libs,TT) $(SRAM_LIB)
 TECH_LEF := $(KIT_LEF)/asap7_tech_1x_201209.lef
 CELL_LEFS := $(foreach vt,$(VT),$(KIT_LEF)/asap7sc7p5t_28_$(call vt_tag,$(vt))_1x_220121a.lef) $(SRAM_LEF)
 
@@ -67,12 +76,17 @@ all: place-phy
 
 # Synthesis
 
+# The partition's register enables become clock gates of the smallest size, whose trees
+# layout builds. Its scan enable is joined to scan_en with the scan flops.
+PHY_CLOCK_GATE := ICGx1_ASAP7_75t_R
+
 synth-phy: $(PHY)/synth/fxs_phy.v
 
-$(PHY)/synth/fxs_phy.stamp: STAGE_SETTINGS = $(SYNTH_TOOL) $(SYNTH_DONT_USE) $(THREADS)
+$(PHY)/synth/fxs_phy.stamp: STAGE_SETTINGS = $(SYNTH_TOOL) $(SYNTH_DONT_USE) $(THREADS) $(PHY_CLOCK_GATE)
 $(PHY)/synth/fxs_phy.stamp: $(PHY_FILES) $(wildcard $(PHY_DESIGN)) $(SYNTH_LIBS) constraints/fxs_phy.sdc tools/synth.tcl FORCE
 	$(stamp)
 
+$(PHY)/synth/fxs_phy.v: private SYNTH_CLOCK_GATE = $(PHY_CLOCK_GATE)
 $(PHY)/synth/fxs_phy.v: $(PHY)/synth/fxs_phy.stamp
 	$(call synthesize,fxs_phy,$(PHY)/synth,$(PHY_FILES),constraints/fxs_phy.sdc,,)
 	@cat $(PHY)/synth/area.json
@@ -172,6 +186,97 @@ $(PHY)/4_3_detail.odb: $(PHY)/4_3_detail.stamp
 	$(call layout,flow/phy/detail_place.tcl,$(PHY)/4_3_detail.log)
 	@cat $(PHY)/reports/4_3_detail.summary
 
+# Clock tree, timing repair at the slow and fast corners, and detailed placement
+cts-phy: $(PHY)/5_cts.odb
+
+$(PHY)/5_cts.stamp: STAGE_SETTINGS = $(PHY_LAYOUT_SETTINGS)
+$(PHY)/5_cts.stamp: $(PHY)/4_3_detail.odb flow/phy/clock_tree.tcl flow/common/report_stage.tcl \
+  flow/common/check_macros.tcl flow/common/check_supplies.tcl $(FAST_LIBS) $(PHY_LAYOUT_INPUTS) FORCE
+	$(stamp)
+
+$(PHY)/5_cts.odb: private export FLOW_IN = $(PHY)/4_3_detail.odb
+$(PHY)/5_cts.odb: private export FLOW_FAST_LIBS = $(FAST_LIBS)
+$(PHY)/5_cts.odb: $(PHY)/5_cts.stamp
+	$(call layout,flow/phy/clock_tree.tcl,$(PHY)/5_cts.log)
+	@cat $(PHY)/reports/5_cts.summary
+
+# Global route and repair on its wires; it stops on overflow and on a setup miss that
+# detailed routing can't be expected to close.
+$(PHY)/6_1_groute.stamp: STAGE_SETTINGS = $(PHY_LAYOUT_SETTINGS)
+$(PHY)/6_1_groute.stamp: $(PHY)/5_cts.odb flow/phy/global_route.tcl flow/common/report_stage.tcl \
+  flow/common/check_macros.tcl flow/common/check_supplies.tcl $(FAST_LIBS) $(PHY_LAYOUT_INPUTS) FORCE
+	$(stamp)
+
+$(PHY)/6_1_groute.odb: private export FLOW_IN = $(PHY)/5_cts.odb
+$(PHY)/6_1_groute.odb: private export FLOW_FAST_LIBS = $(FAST_LIBS)
+$(PHY)/6_1_groute.odb: $(PHY)/6_1_groute.stamp
+	$(call layout,flow/phy/global_route.tcl,$(PHY)/6_1_groute.log)
+	@cat $(PHY)/reports/6_1_groute.summary
+
+# Detailed route on 8 threads, repair on extracted wires and fill, and the routed database as
+# final.odb and final.def
+ROUTE_THREADS := 8
+
+route-phy: $(PHY)/final.def
+
+$(PHY)/6_2_route.stamp: private THREADS = $(ROUTE_THREADS)
+$(PHY)/6_2_route.stamp: STAGE_SETTINGS = $(PHY_LAYOUT_SETTINGS)
+$(PHY)/6_2_route.stamp: $(PHY)/6_1_groute.odb flow/phy/detail_route.tcl flow/common/report_stage.tcl \
+  flow/common/check_macros.tcl flow/common/check_supplies.tcl $(FAST_LIBS) $(PHY_LAYOUT_INPUTS) FORCE
+	$(stamp)
+
+$(PHY)/6_2_route.odb: private THREADS = $(ROUTE_THREADS)
+$(PHY)/6_2_route.odb: private export FLOW_IN = $(PHY)/6_1_groute.odb
+$(PHY)/6_2_route.odb: private export FLOW_FAST_LIBS = $(FAST_LIBS)
+$(PHY)/6_2_route.odb: $(PHY)/6_2_route.stamp
+	$(call layout,flow/phy/detail_route.tcl,$(PHY)/6_2_route.log)
+	@cat $(PHY)/reports/6_2_route.summary
+
+$(PHY)/final.def: $(PHY)/6_2_route.odb
+	cp $(PHY)/6_2_route.odb $(PHY)/final.odb
+	cp $(PHY)/6_2_route.v $(PHY)/final.v
+	cp $(PHY)/6_2_route.def $@
+
+# Layout of the routed partition with the cells' GDS. The SRAM model has no GDS, so its cell
+# stays empty.
+KLAYOUT_TECH := $(PLATFORM)/KLayout/asap7.lyt
+CELL_GDS := $(foreach vt,$(VT),$(PLATFORM)/gds/asap7sc7p5t_28_$(call vt_tag,$(vt))_220121a.gds)
+
+gds-phy: $(PHY)/final.gds
+
+$(PHY)/final.gds: $(PHY)/final.def scripts/gds_merge.py
+	$(PYTHON_EXE) scripts/gds_merge.py --def $(PHY)/final.def --top fxs_phy --tech $(KLAYOUT_TECH) \
+	  --lefs $(TECH_LEF) $(CELL_LEFS) --gds $(CELL_GDS) --allow-empty '$(SRAM)' -o $@ > $(PHY)/gds.log 2>&1 \
+	  || { tail -20 $(PHY)/gds.log; exit 1; }
+	@tail -1 $(PHY)/gds.log
+
+# Views for the top: the abstract and a timing model of each corner, each corner in a session of
+# its own, on extracted wires and from the constraints without input drivers
+VIEWS := $(PHY)/views
+PHY_VIEW_LIBS = $(VIEWS)/fxs_phy_slow.lib $(VIEWS)/fxs_phy_typical.lib $(VIEWS)/fxs_phy_fast.lib
+
+views-phy: $(PHY_VIEW_LIBS) $(VIEWS)/fxs_phy.lef
+
+$(VIEWS)/fxs_phy.lef: $(VIEWS)/fxs_phy_slow.lib
+
+$(VIEWS)/fxs_phy_slow.lib: private export FLOW_LIBS = $(SYNTH_LIBS)
+$(VIEWS)/fxs_phy_typical.lib: private export FLOW_LIBS = $(TYPICAL_LIBS)
+$(VIEWS)/fxs_phy_fast.lib: private export FLOW_LIBS = $(FAST_LIBS)
+$(VIEWS)/fxs_phy_%.lib: export FLOW_PLATFORM = $(PLATFORM)
+$(VIEWS)/fxs_phy_%.lib: export FLOW_SETTINGS = $(PHY_SETTINGS)
+$(VIEWS)/fxs_phy_%.lib: export FLOW_DONT_USE = $(LAYOUT_DONT_USE)
+$(VIEWS)/fxs_phy_%.lib: export FLOW_SDC = constraints/fxs_phy.sdc
+$(VIEWS)/fxs_phy_%.lib: export FLOW_TOP = fxs_phy
+$(VIEWS)/fxs_phy_%.lib: export FLOW_REPORTS = $(PHY)/reports
+$(VIEWS)/fxs_phy_%.lib: export FLOW_IN = $(PHY)/final.odb
+$(VIEWS)/fxs_phy_%.lib: export FLOW_OUT = $(VIEWS)/fxs_phy_$*
+$(VIEWS)/fxs_phy_%.lib: export FLOW_VIEWS = $(VIEWS)
+$(VIEWS)/fxs_phy_%.lib: export FLOW_VIEW_CORNER = $*
+$(VIEWS)/fxs_phy_%.lib: export SDC_VIEWS = 1
+$(VIEWS)/fxs_phy_%.lib: $(PHY)/final.def flow/phy/views.tcl constraints/fxs_phy.sdc
+	@mkdir -p $(VIEWS)
+	$(call layout,flow/phy/views.tcl,$(VIEWS)/fxs_phy_$*.log)
+
 # Floorplan check of the placed partition, and of a case that must fail
 CHECK_FLOORPLAN = python3 scripts/check_floorplan.py --settings flow/phy/floorplan.toml \
   --limits signoff/fxs_phy.limits.toml --lefs $(TECH_LEF) $(CELL_LEFS)
@@ -185,9 +290,10 @@ check-floorplan-case: $(PHY)/4_3_detail.odb
 	done
 
 # Equivalence of the placed netlist with the RTL, in functional mode: scan_en held at 0 and
-# the scan outputs taken off both designs
+# the scan outputs taken off both designs. The hints of synthesis hold its stages and the
+# inferred clock gates.
 equiv-phy: $(PHY)/4_3_detail.odb
-	$(call equivalence,fxs_phy,$(PHY)/equiv,$(PHY)/4_3_detail.v,$(PHY_FILES),$(PHY)/synth/stages,scan_en=0,scan_out,TAPCELL_ASAP7_75t_R)
+	$(call equivalence,fxs_phy,$(PHY)/equiv,$(PHY)/4_3_detail.v,$(PHY_FILES),$(PHY)/synth/hints,scan_en=0,scan_out,TAPCELL_ASAP7_75t_R)
 
 # CI: synthesis through placement, whose stages stop at an unconstrained endpoint, a
 # constraint that matches nothing, an illegal macro or an unconnected supply; then the
@@ -207,6 +313,18 @@ picture-phy: $(PHY)/4_3_detail.odb
 	QT_QPA_PLATFORM=offscreen FLOW_TECH_LEF=$(TECH_LEF) FLOW_CELL_LEFS='$(CELL_LEFS)' \
 	  FLOW_DEF=$(PHY)/4_3_detail.def FLOW_IMAGE=$(PHY)/placed.png \
 	  openroad -exit -no_init flow/common/picture.tcl > $(PHY)/picture.log 2>&1
+
+# Picture of the routed partition
+picture-route-phy: $(PHY)/final.def
+	QT_QPA_PLATFORM=offscreen FLOW_TECH_LEF=$(TECH_LEF) FLOW_CELL_LEFS='$(CELL_LEFS)' \
+	  FLOW_DEF=$(PHY)/final.def FLOW_IMAGE=$(PHY)/routed.png \
+	  openroad -exit -no_init flow/common/picture.tcl > $(PHY)/picture_route.log 2>&1
+
+# Sign-off of the routed partition, whole, in the background of a working session; between
+# layouts, SIGNOFF_CHECKS=slack,electrical,clocks runs a part
+SIGNOFF_JOBS := 8
+signoff-phy: $(PHY)/final.gds $(PHY_VIEW_LIBS) $(VIEWS)/fxs_phy.lef
+	signoff run signoff/fxs_phy.toml -j $(SIGNOFF_JOBS) $(if $(SIGNOFF_CHECKS),--only $(SIGNOFF_CHECKS) --out $(BUILD)/signoff/fxs_phy_quick)
 
 clean-phy:
 	rm -rf $(PHY)

@@ -52,3 +52,20 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped and stitched after the floorplan"
+
+# Power of the peak workload at the typical corner, fed over the M6 supply pins
+[power]
+mode = "func"
+
+# The core reset of the partition
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_reset_sync.reset_stage[*].u_flop"]
+reason = "rst_n is asserted asynchronously and released through the partition's reset synchronizer of three stages"
+
+[[allow]]
+what = "unread_input"
+names = ["cfg_wdata[20]", "cfg_wdata[21]", "cfg_wdata[22]", "cfg_wdata[23]", "cfg_wdata[24]", "cfg_wdata[25]",
+  "cfg_wdata[26]", "cfg_wdata[27]", "cfg_wdata[28]", "cfg_wdata[29]", "cfg_wdata[30]", "cfg_wdata[31]", "test_mode"]
+reason = "the partition's registers are at most 20 bits wide on the 32-bit register bus, and its clock gates take their test enable from scan_en, so these inputs pass through the port and reach no logic"

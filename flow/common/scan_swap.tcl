@@ -55,3 +55,26 @@ puts "scan: $swapped flops swapped, [llength $kept] kept off the chains"
 foreach name $kept {
   puts "scan: kept $name"
 }
+
+# Test enables of the inferred clock gates
+# Synthesis ties the test enable of the gates that it infers low. Each goes to scan_en, so
+# that shift mode opens every gate, and a tie cell left without loads goes too.
+set joined 0
+foreach inst [$block getInsts] {
+  if {![regexp {^ICGx} [[$inst getMaster] getName]]} continue
+  set test_enable [$inst findITerm SE]
+  set old_net [$test_enable getNet]
+  if {$old_net eq $scan_enable} continue
+  $test_enable disconnect
+  $test_enable connect $scan_enable
+  incr joined
+  if {$old_net eq "NULL" || [llength [$old_net getBTerms]]} continue
+  set drivers [lmap iterm [$old_net getITerms] {expr {[$iterm isOutputSignal] ? [$iterm getInst] : [continue]}}]
+  if {[llength [$old_net getITerms]] == [llength $drivers]} {
+    foreach driver $drivers {
+      odb::dbInst_destroy $driver
+    }
+    odb::dbNet_destroy $old_net
+  }
+}
+puts "scan: $joined clock gates joined to scan_en"

@@ -18,8 +18,22 @@ if {[llength $banks] != $floorplan(macros.count)} {
 set bank_width $floorplan(macro_width_um)
 set bank_height $floorplan(macro_height_um)
 set stack [expr {2 * $bank_height + $floorplan(macros.stack_gap_um)}]
-set lower_y [expr {round(($height - $stack) / 2 / $row_height) * $row_height}]
-set upper_y [expr {$lower_y + $bank_height + $floorplan(macros.stack_gap_um)}]
+
+# The banks' pins run along their edge on one layer, and the router reaches them only on that
+# layer's tracks, so each bank's y is a whole number of track pitches from the pins' phase.
+set master [[ord::get_db] findMaster $floorplan(macros.master)]
+foreach mterm [$master getMTerms] {
+  if {[$mterm getSigType] eq "SIGNAL"} break
+}
+set pin_shape [lindex [[lindex [$mterm getMPins] 0] getGeometry] 0]
+set pin_centre [expr {([$pin_shape yMin] + [$pin_shape yMax]) / 2}]
+set track_y [[$block findTrackGrid [$pin_shape getTechLayer]] getGridY]
+set track_pitch [expr {[lindex $track_y 1] - [lindex $track_y 0]}]
+set track_phase [expr {([lindex $track_y 0] - $pin_centre) % $track_pitch}]
+set lower_steps [expr {round((($height - $stack) / 2 * 1000 - $track_phase) / $track_pitch)}]
+set lower_y [expr {($lower_steps * $track_pitch + $track_phase) / 1000.0}]
+set gap_steps [expr {int(ceil(($bank_height + $floorplan(macros.stack_gap_um)) * 1000 / $track_pitch))}]
+set upper_y [expr {$lower_y + $gap_steps * $track_pitch / 1000.0}]
 
 set places [list \
   [list 0 $lower_y $floorplan(macros.west_orientation)] \

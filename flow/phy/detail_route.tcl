@@ -1,0 +1,39 @@
+# fxs_phy detailed route, repair on extracted wires, fill and the routed database
+
+set ::clock_tree_built 1
+source flow/common/open.tcl
+
+set stage [file tail $::env(FLOW_OUT)]
+set reports $::env(FLOW_REPORTS)
+set rules $::env(FLOW_PLATFORM)/rcx_patterns.rules
+
+detailed_route -output_drc $reports/$stage.first.drc.rpt -verbose 1
+
+# Repair on extracted wires
+# Hold at the fast corner reads some 20 ps worse on extracted wires than on the routes'
+# estimate, mostly at the port registers, so it is mended here, before the rows are filled.
+extract_parasitics -ext_model_file $rules -for_timing -exact
+report_checks -corner fast -path_delay min -group_path_count 5 -digits 1 > $reports/$stage.before_repair.hold.txt
+repair_routed_timing -setup_margin 0 -hold_margin $floorplan(repair.routed_hold_margin_ps) \
+  -extract_args [list -ext_model_file $rules]
+
+# Fill of every row, and the router again, since the decaps' first metal can meet a wire
+filler_placement $floorplan(route.fill_cells)
+global_connect
+check_placement -verbose
+detailed_route -output_drc $reports/$stage.drc.rpt -verbose 1
+
+# The kit has no antenna rules, so this must find nothing.
+set antenna_violations [check_antennas -report_file $reports/$stage.antenna.rpt]
+if {$antenna_violations} {
+  error "route: $antenna_violations antenna violations"
+}
+
+source flow/common/check_macros.tcl
+set check_grid 1
+source flow/common/check_supplies.tcl
+source flow/common/save.tcl
+
+# Timing on extracted wires
+extract_parasitics -ext_model_file $rules -for_timing -exact
+source flow/common/report_stage.tcl
