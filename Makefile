@@ -331,3 +331,6 @@ clean-phy:
 
 # Top layout, on the same conventions
 -include flow/top/top.mk
+
+# The project's own checks of the final netlists and layouts
+include checks.mk
