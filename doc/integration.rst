@@ -14,7 +14,7 @@ the Bluefish-FXS specification.
 Placing the block
 -----------------
 
-The block is a rectangle of 494.208 x 302.4 um. It is placed as it is,
+The block is a rectangle of 542.592 x 336.96 um. It is placed as it is,
 without rotation, so that its PCS edges face the PCS lanes in the north
 and south and its west edge faces the MACs and the chip's control logic.
 The block uses every metal layer: signals route on M1 to M7, and M8 and M9

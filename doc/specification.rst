@@ -779,7 +779,7 @@ are on the ungated clock.
 Floorplan
 ---------
 
-The die is a rectangle of 494.208 x 302.4 um. It holds two rows of four
+The die is a rectangle of 542.592 x 336.96 um. It holds two rows of four
 partitions with the spine between them. The upper row (``u_phy0`` to
 ``u_phy3``, west to east) is placed R0 and the lower row (``u_phy4`` to
 ``u_phy7``) MX, so every partition has its south edge, with every port but
@@ -791,17 +791,17 @@ edge, within the height of the spine.
 ======================== ============== ==============================================
 item                     size           how it is set
 ======================== ============== ==============================================
-partition outline        110.592 x      core = (1.3 x synthesized cell area + SRAM
-                         95.04 um       area) / 0.54, width on the 1.728 um grid and
-                         (estimate)     height on the 8.64 um grid
+partition outline        122.688 x      core = (1.3 x synthesized cell area + SRAM
+                         112.32 um      area) / 0.54, width on the 1.728 um grid and
+                                        height on the 8.64 um grid
 channel between columns  10.368 um      at most 12 um, on the 1.728 um grid
-column pitch             120.96 um      outline width plus channel
+column pitch             133.056 um     outline width plus channel
 spine height             95.04 um       11 x 8.64 um, for the wires below
 west margin              15.552 um      room to bring the west pins into the spine
 east margin              5.184 um
 north and south margins  8.64 um
-die width                494.208 um     15.552 + 4 x 120.96 - 10.368 + 5.184
-die height               302.4 um       8.64 + 95.04 + 95.04 + 95.04 + 8.64
+die width                542.592 um     15.552 + 4 x 133.056 - 10.368 + 5.184
+die height               336.96 um      8.64 + 112.32 + 95.04 + 112.32 + 8.64
 ======================== ============== ==============================================
 
 The factor 1.3 covers scan, repair, hold buffers and the clock tree, which
@@ -810,9 +810,13 @@ cells, taps and macros over the core area) is measured on the routed
 partition. The height cannot go below the bank stack. Two banks of 33.6 um
 with a 4 um gap and 2 um halos take 75.2 um, and the ingress band in the
 south and the output band in the north take at least 8.64 um each, which
-gives 92.48 um and 95.04 um on the grid. The width follows from the area.
-The first estimate of 110.592 x 95.04 um (10,511 um2) stands for about
-3,500 um2 of synthesized cells beside the 1,124 um2 of the four banks.
+gives 92.48 um and 95.04 um on the grid. The height is taken for the
+plan's aspect ratio of 1.16 (its first estimate was 110.592 x 95.04 um for
+about 3,500 um2 of synthesized cells), and the width follows from the area.
+The partition synthesized to 29,558 cells and 4,819 um2 at ``N_CLIENTS`` of
+10 with clock gates (run phy-route-2), so the core is (1.3 x 4,819 + 1,124)
+/ 0.54 = 13,683 um2, which gives 122.688 x 112.32 um on the grid. It routed
+at 53.4%.
 
 Every margin, channel and spine height is a whole number of grid steps,
 1.728 um (32 sites) in x and 8.64 um (32 rows) in y. Every partition origin
@@ -980,9 +984,12 @@ The planned sizes are 24,000 cells per partition and 16,000 at the top.
 chosen after the trial synthesis as the count, between 10 and 20, that
 comes nearest 24,000 cells.
 
-*Placeholder:* the run record of the trial synthesis that sets
-``N_CLIENTS`` is still to be written, and the value in the table of numbers
-is to be confirmed against it.
+The trial synthesis (run trial-synth) gave 28,012 cells at 10 clients and
+31,529 at 20, both with clock gates, so ``N_CLIENTS`` is 10. Most of the
+partition is storage that the client count does not change: the 16-deep
+write queue of four banks and the 480 header flops. With scan, repair and
+the clock tree the routed partition holds 35,197 cells, and the top's own
+logic synthesized to 15,437 cells.
 
 The reference model and the self-checking top-level testbench follow this
 specification. The testbench's workload run prints ``FIGURE

@@ -29,7 +29,8 @@ The calendars come in four sets:
 - queue: PHY 0 has four 20G clients whose slots fall in one bank in every
   round (slots 7, 10, 13 and 16, slots 1, 4, 11 and 14, slots 2, 5, 8 and 15,
   slots 3, 6, 9 and 12) and a client on slot 0, and PHY 1 has one 100G
-  client.
+  client. PHYs 6 and 7 take PHY 0's tables, so every FIFO of their write
+  queues also takes two entries in one cycle.
 
 The MAC model keeps a credit counter for each client, clears every counter
 while ``mac_credit_init`` is high, and takes revokes on slot 2. It sends one
@@ -39,6 +40,13 @@ terminate types, with up to 3 idles between packets. It stays with one
 client for a whole packet while it has credits, turns to the others in
 order, prefers a client that can fill both blocks of the cycle, and starts a
 packet only with enough credits for it (8 at most).
+
+Two variations serve particular runs. In the disable, regs and queue runs
+one data block in 16 is sent with sync header 00, and the bench expects it
+back with header 11. A trickled client sends one block every 3 cycles,
+which is slower than its slots are read, so its fill falls below the
+writer's lead inside a packet. Its underruns are then allowed, and they
+must still match ``UNDERRUN`` at rest.
 
 Checks in every run
 -------------------
@@ -70,6 +78,11 @@ throughout that:
   4 cycles after a reset on (the longest time it took is printed as
   ``init_after_reset_cycles``);
 - ``reg_ack`` is never high once a reset has lasted 3 ``reg_clk`` cycles;
+- a PHY started at a group strobe while every PHY has ``pcs_ready`` high
+  presents its first overhead block 13 cycles after the strobe of a PHY that
+  started at once, with the same multiframe and index, and every later
+  overhead block at the same distance in blocks (26 blocks, or 25 when
+  the strobe was block 1 of its pair);
 - no write FIFO overflows (an assertion in the write queue).
 
 At rest, after the MACs have finished their packets, the bench checks that
@@ -117,16 +130,20 @@ Runs
        expected after 3,000 cycles. PHY 5's ready is then held low for 100
        cycles and ``MISALIGN[5]`` is expected. PHY 5 catches up with PHY 4,
        ``MISALIGN`` is cleared, and no flag is expected 1,500 cycles later.
-     - R3, the alignment window, ``MISALIGN``
+       Before PHY 5 is held, every PHY refuses a write to one slot of its
+       active table with ``ERROR[0]`` and takes a write to the same slot of
+       the other table.
+     - R3, the alignment window, ``MISALIGN``, table protection
    * - reset_core
      - Traffic on PHYs 0 and 5 at ``P`` = 8. ``rst_n`` alone for 16 cycles
        in traffic, with a read of ``ID`` whose request rises at the first
        ``reg_clk`` edge after the reset. Then ``rst_n`` is asserted at each
        ``reg_clk`` cycle of an ``ALIGN_WINDOW`` write in turn, expecting the
        written value when ``reg_req`` was still high at the release and the
-       reset value otherwise. Traffic is brought up again and checked at
-       rest. It prints ``register_transfer_cycles``.
-     - R10, D4, the least ``rst_n``, an access right after the reset
+       reset value otherwise. Traffic is brought up again, client 1 of each
+       PHY trickles for 2,000 cycles, and the run ends at rest. It prints
+       ``register_transfer_cycles``.
+     - R10, D4, the least ``rst_n``, an access right after the reset, rule 4
    * - reset_reg
      - Traffic on PHYs 1 and 6 at ``P`` = 8. ``reg_rst_n`` for 4 cycles at each
        ``reg_clk`` cycle of an ``ALIGN_WINDOW`` write, expecting the new or
@@ -139,29 +156,36 @@ Runs
        lengths in traffic, then at each ``reg_clk`` cycle of a write,
        expecting the written value when its request rose after both resets
        had ended and the reset value otherwise, and once with a read right
-       after them. Traffic is brought up again and checked at rest.
-     - R10, D4, both resets together
+       after them. Traffic is brought up again, client 1 of each PHY
+       trickles for 2,000 cycles, and the run ends at rest.
+     - R10, D4, both resets together, rule 4
    * - disable
      - Main set on PHYs 0 to 3 at ``P`` = 8. PHYs 2 and 3 are disabled at full
        fill, and ``mac_credit_init`` must rise no later than ``pcs_valid``
        stops. A ``STEER`` write to enabled PHY 0 must be ignored with
        ``ERROR[3]``. PHYs 2 and 3 are steered to each other's lane and
-       enabled while PHYs 0 and 1 run. PHY 4 is steered to lane 0 and its
-       enable must be refused with ``ERROR[0]``. The run ends at rest with
-       no flag.
-     - R9, S3, lane conflicts, a start at a group strobe
+       enabled while PHYs 0 and 1 run. PHYs 4 and 7 are steered to lanes 0
+       and 1, and their enables must be refused with ``ERROR[0]``. PHY 4 is
+       steered back, and PHY 7 is steered to lane 4 and enabled in the same
+       write as PHY 4, which starts while PHY 7 is refused. PHY 0 is disabled
+       and enabled again at a group strobe of the others. The run ends at
+       rest with no flag.
+     - R9, S3, lane conflicts, starts at a group strobe
    * - period
      - PHYs 0, 2, 4 and 6 at ``P`` = 8, each on a ready pattern at its own
        phase. At overhead block 40 of PHY 0 the period is set to 16, and
        writes of 0 and 8 must set ``ERROR[1]`` and ``ERROR[2]`` and leave
-       ``OH_PERIOD_ACTIVE`` at 8. Every PHY must take 16 at the multiframe
-       named, and no flag is expected after it.
-     - R11, D3, the period command
+       ``OH_PERIOD_ACTIVE`` at 8. Once the command has gone out, PHY 1 is
+       enabled and must get it again. Every PHY must take 16 at the
+       multiframe named, and no flag is expected after it.
+     - R11, D3, the period command and its repeat
    * - regs
      - Reset values, read-write fields, read-only and unmapped addresses of
        the top, of blocks 9 to 15 and of the PHYs (all eight briefly, PHYs 0
-       and 7 in full), write-one-to-clear of ``ERROR`` and ``MISALIGN``.
-       Then PHYs 0, 3 and 6 run at ``P`` = 8: no ``ERROR`` bit, ``STATUS``,
+       and 7 in full), write-one-to-clear of ``ERROR`` and ``MISALIGN``, every
+       ``STEER`` written and read back, and every slot of both tables of
+       every PHY written with its own value and read back.
+       Then PHYs 0, 3, 4 and 6 run at ``P`` = 8: no ``ERROR`` bit, ``STATUS``,
        ``PHY_STATE``, a refused ``STEER`` write, a refused write to the active
        table, one stray block of a
        client without slots (``OVERFLOW`` 1, then 0 on the second read), a
@@ -179,11 +203,13 @@ Runs
      - R4 (BIST from reset), March C-
    * - queue
      - Packets of 32 to 64 blocks with at most one idle between them. Queue
-       set, PHY 0 on its one-bank clients and PHY 1 on one 100G client. The
+       set, PHY 0 on its one-bank clients and PHY 1 on one 100G client, and
+       PHYs 6 and 7 on PHY 0's tables. The
        MAC of lane 1 first collects its client's whole pool and then keeps
        all but ``+pool=N`` credits unspent (100 by default), which tries a
        smaller pool. Over 3,000 cycles PHY 0 must accept at least 1.69
-       blocks a cycle and PHY 1 at least 1.99. It prints
+       blocks a cycle and PHY 1 at least 1.99. Client 3 of PHYs 6 and 7 then
+       trickles for 1,500 cycles. It prints
        ``queue_phy_blocks_per_cycle``, ``small_pool_credits`` and
        ``small_pool_blocks_per_cycle``.
      - H2, the smallest pool of R1, S2 and D1 in part
@@ -191,17 +217,19 @@ Runs
 Not yet covered
 ---------------
 
-- An assertion that the two reads of every cycle use different banks (H1).
 - A switch requested in each of the last 30 rounds before a boundary (R2),
   where the switch run takes three.
 - A switch while the PHYs run on different ready patterns (S4).
 - The rule 4 case of S2 and the skip pattern of D1, with ``MARKS`` written
   to a low mark of 10, steered on purpose.
+- The worst write queue pattern of the specification (16 entries into one
+  bank in 8 cycles). The MAC model stays with one client for a packet, so
+  no FIFO holds more than 4 entries in any run.
 - A period change from 1023 to 16 in traffic, as R11 asks, where the
   period run changes it from 8 to 16.
 - A PHY started at a group strobe with ``ALIGN_WINDOW`` at a small value.
 - Resets started at each ``clk`` cycle of a register transfer, where the
   sweeps step by ``reg_clk`` cycles.
-- Two values of the specification in the bench: pools of 20 times the
-  client's slots, where the bench expects 22, and six bits of
-  ``ALIGN_WINDOW``, where regs expects eight.
+- A least delay from a block's arrival to its PCS cycle, which would show a
+  write placed nearer than 40 slots ahead that still arrives in time. The
+  trickled clients show such writes only when they arrive too late.
