@@ -13,8 +13,10 @@ trial-synth      fxs_phy   synthesis         -89       n/a       n/a        n/a 
 trial-synth      fxs_top   synthesis         +9        0         n/a        n/a      n/a   2,437      `Trial synthesis`_
 phy-place-1      fxs_phy   detailed place    -32.4     -240.4    +11.9      n/a      n/a   6,203      `First partition placement`_
 top-place-1      fxs_top   global route      n/a       n/a       n/a        0        n/a   n/a        `First top floorplan`_
+phy-route-2      fxs_phy   sign-off          +34.4     0         +10.0      0        0     7,308      `Partition to GDS`_
 ================ ========= ================= ========= ========= ========== ======== ===== ========== ============================
 
 .. _Trial synthesis: trial_synthesis.rst
 .. _First partition placement: phy_place_1.rst
 .. _First top floorplan: top_floorplan_1.rst
+.. _Partition to GDS: phy_route.rst
