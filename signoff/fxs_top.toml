@@ -66,3 +66,16 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped and stitched after the floorplan"
+
+# The project's own checks, each seen to fail on a planted fault.
+[[fault]]
+patch = "tests/faults/reader_bank_mapping.patch"
+fails = "bench:run/verilator+rand+reset+2,verilator+seed+23,test=switch"
+
+[[fault]]
+patch = "tests/faults/write_queue_depth.patch"
+fails = "bench:run/verilator+rand+reset+2,verilator+seed+29,test=queue"
+
+[[fault]]
+patch = "tests/faults/crc_polynomial.patch"
+fails = "bench:run/verilator+rand+reset+2,verilator+seed+26,test=period"

@@ -14,6 +14,7 @@ module fxs_tb;
   localparam int INIT_AFTER_RESET = 4;
   localparam int SMALL_PERIOD = 8;
   localparam int SMALL_POOL = 100;
+  localparam int FOLLOW_LAG = 13;
 
   // Loops run to these variables rather than to the constants, so the
   // simulator keeps them as loops instead of unrolling every call site.
@@ -186,6 +187,7 @@ module fxs_tb;
   logic [8:0]  table_shadow [PHYS][2][SLOTS];
   logic [19:0] group_shadow [PHYS];
   bit          main_tables [PHYS];
+  int          table_source [PHYS];
   int          steer [PHYS];
   int          period_now;
   int          block_count = 16;
@@ -353,6 +355,9 @@ module fxs_tb;
   bit  latency_exempt [LANES][CLIENTS];
   bit  ceiling_reported [LANES][CLIENTS];
   int  stray_client [LANES];
+  int  trickle_every [LANES][CLIENTS];
+  bit  underrun_exempt [LANES][CLIENTS];
+  bit  junk_headers = 1'b0;
   int  mac_mode [LANES];
   int  current_client [LANES];
   bit  flush_on_init [LANES];
@@ -461,6 +466,7 @@ module fxs_tb;
     end
     if (data_left[lane][client] > 0) begin
       data_left[lane][client]--;
+      if (junk_headers && $urandom_range(15, 0) == 0) return {2'b00, random64()};
       return {2'b01, random64()};
     end
     in_packet[lane][client] = 1'b0;
@@ -469,13 +475,22 @@ module fxs_tb;
     return {2'b10, random64() & 64'hFFFF_FFFF_FFFF_FF00 | 64'(terminate_types[$urandom_range(7, 0)])};
   endfunction
 
+  // A block with header 00 is stored and sent with header 11.
+  function automatic logic [65:0] as_stored(input logic [65:0] block);
+    if (block[65:64] == 2'b00) block[65:64] = 2'b11;
+    return block;
+  endfunction
+
   // A client with a reserve leaves that many credits unspent, which is how
   // the bench tries a pool smaller than the one the PHY grants.
   function automatic int spendable(input int lane, input int client);
     return credit_count[lane][client] - credit_reserve[lane][client];
   endfunction
 
+  // A trickled client sends one block every few cycles, slower than its slots
+  // are read, so its fill runs down inside a packet.
   function automatic bit can_send(input int lane, input int client);
+    if (trickle_every[lane][client] > 0 && cycle % trickle_every[lane][client] != 0) return 1'b0;
     return !client_hold[lane][client] && mac_mode[lane] != MAC_OFF && spendable(lane, client) > 0;
   endfunction
 
@@ -574,7 +589,7 @@ module fxs_tb;
         stray_client[lane] = -1;
       end
       if (chosen >= 0) begin
-        count = spendable(lane, chosen) >= 2 ? 2 : 1;
+        count = spendable(lane, chosen) >= 2 && trickle_every[lane][chosen] == 0 ? 2 : 1;
         block0 = next_block(lane, chosen);
         if (count == 2 && mac_mode[lane] == MAC_STOP && !in_packet[lane][chosen]) count = 1;
         if (count == 2) block1 = next_block(lane, chosen);
@@ -583,8 +598,8 @@ module fxs_tb;
         credit_count[lane][chosen] -= count;
         current_client[lane] = chosen;
         if (trace_phy == lane) $display("TRACE %0d lane %0d sends client %0d %s %s %0d size %0d", cycle, lane, chosen, hex66(block0), hex66(block1), count, expect_size(lane, chosen));
-        expect_push(lane, chosen, block0);
-        if (count == 2) expect_push(lane, chosen, block1);
+        expect_push(lane, chosen, as_stored(block0));
+        if (count == 2) expect_push(lane, chosen, as_stored(block1));
         if (window_open) accepted[lane] += count;
       end
     end
@@ -621,6 +636,8 @@ module fxs_tb;
       client_hold[lane][c] = 1'b0;
       credit_reserve[lane][c] = 0;
       latency_exempt[lane][c] = 1'b0;
+      trickle_every[lane][c] = 0;
+      underrun_exempt[lane][c] = 1'b0;
     end
   endtask
 
@@ -690,6 +707,16 @@ module fxs_tb;
   int     underruns [PHYS];
   int     idles_inserted [PHYS];
   bit     underrun_allowed = 1'b0;
+
+  // A PHY started at a group strobe presents its first overhead block
+  // FOLLOW_LAG cycles after its leader's strobe, while both have pcs_ready
+  // high. The follower's first block is block 0 of its pair, so counted in
+  // items (two a cycle) it runs 2 FOLLOW_LAG or one less behind, and the
+  // distance then stays the same.
+  int     follow_leader [PHYS];
+  int     follow_items [PHYS];
+  longint oh_item_time [PHYS][4096];
+  int     item_position;
 
   function automatic bit ready_value(input int phy);
     longint position = cycle + longint'(ready_phase[phy]);
@@ -803,6 +830,8 @@ module fxs_tb;
 
   task automatic overhead_item(input int phy, input logic [65:0] block);
     logic [65:0] expect_block;
+    int number;
+    longint distance;
     overhead_seen[phy]++;
     if (!synced[phy]) begin
       if (block[65:64] == 2'b10 && block[7:0] == 8'h4B) begin
@@ -822,6 +851,22 @@ module fxs_tb;
     if (block !== expect_block) begin
       fail($sformatf("PHY %0d: overhead block %0d of multiframe %0d is %s, expected %s",
                      phy, oh_index[phy], oh_multiframe[phy], hex66(block), hex66(expect_block)));
+    end
+
+    // lockstep with the leader
+    number = oh_multiframe[phy] * 256 + oh_index[phy];
+    oh_item_time[phy][number] = 2 * cycle + item_position;
+    if (follow_leader[phy] >= 0) begin
+      distance = oh_item_time[phy][number] - oh_item_time[follow_leader[phy]][number];
+      if (follow_items[phy] < 0 && (distance == 2 * FOLLOW_LAG || distance == 2 * FOLLOW_LAG - 1)) begin
+        follow_items[phy] = int'(distance);
+      end
+      if (distance != longint'(follow_items[phy])) begin
+        fail($sformatf("PHY %0d: overhead block %0d of multiframe %0d comes %0d items after PHY %0d's, expected %0d",
+                       phy, oh_index[phy], oh_multiframe[phy], distance, follow_leader[phy],
+                       follow_items[phy] < 0 ? 2 * FOLLOW_LAG : follow_items[phy]));
+        follow_items[phy] = int'(distance);
+      end
     end
 
     oh_index[phy]++;
@@ -847,7 +892,9 @@ module fxs_tb;
     end
     if (block == ERROR_BLOCK && reader_inside[phy][client]) begin
       underruns[phy]++;
-      if (!underrun_allowed && cycle >= startup_until[lane]) fail($sformatf("PHY %0d: underrun of client %0d", phy, client));
+      if (!underrun_allowed && !underrun_exempt[lane][client] && cycle >= startup_until[lane]) begin
+        fail($sformatf("PHY %0d: underrun of client %0d", phy, client));
+      end
       return;
     end
 
@@ -934,7 +981,9 @@ module fxs_tb;
       fail($sformatf("PHY %0d: blocks %s %s presented while not running", phy, hex66(block0), hex66(block1)));
     end
     if (valid && running[phy]) begin
+      item_position = 0;
       pcs_item(phy, block0);
+      item_position = 1;
       pcs_item(phy, block1);
     end
   endtask
@@ -987,6 +1036,9 @@ module fxs_tb;
       running[p] = 1'b0;
       expect_start[p] = 1'b0;
       releasing[p] = 1'b0;
+      follow_leader[p] = -1;
+      follow_items[p] = -1;
+      table_source[p] = p;
       settling[p] = 4;
       phy_enabled[p] = 1'b0;
       steer[p] = p;
@@ -1076,11 +1128,12 @@ module fxs_tb;
     wait_reset_done();
   endtask
 
+  // A PHY may take the tables of another PHY of the set (table_source).
   task automatic program_phy(input int set, input int phy, input bit rewrite);
     logic [31:0] word;
     for (int t = 0; t < table_count; t++) begin
       for (int s = 0; s < slot_count; s++) begin
-        word = calendar_word(set, phy, t, s);
+        word = calendar_word(set, table_source[phy], t, s);
         if (rewrite || word != 0) phy_write(phy, (t == 0 ? PHY_CAL_A : PHY_CAL_B) + 12'(s), word);
         table_shadow[phy][t][s] = {word[8], 3'b000, word[4:0]};
       end
@@ -1088,7 +1141,7 @@ module fxs_tb;
     word = calendar_word(set, phy, 0, 20);
     phy_write(phy, PHY_GROUP, word);
     group_shadow[phy] = word[19:0];
-    main_tables[phy] = set == 0;
+    main_tables[phy] = set == 0 && table_source[phy] == phy;
   endtask
 
   task automatic rewrite_table(input int set, input int phy, input int table_b);
@@ -1434,6 +1487,7 @@ module fxs_tb;
     wait_running(8'hFF);
     repeat (3000) @(posedge clk);
     check_misalign(8'hFF, 8'h00, "each PHY with its own ready pattern");
+    for (int p = 0; p < phy_count; p++) check_table_protection(p);
 
     ready_mode[5] = READY_LOW;
     repeat (100) @(posedge clk);
@@ -1456,7 +1510,8 @@ module fxs_tb;
   endtask
 
   task automatic run_period();
-    for (int p = 0; p < phy_count; p++) if (p % 2 == 0) program_phy(0, p, 1'b0);
+    int late_phy = 1;
+    for (int p = 0; p < phy_count; p++) if (p % 2 == 0 || p == late_phy) program_phy(0, p, 1'b0);
     set_period_at_rest(SMALL_PERIOD);
     for (int p = 0; p < phy_count; p++) begin
       ready_mode[p] = READY_PATTERN;
@@ -1473,6 +1528,15 @@ module fxs_tb;
     top_write(TOP_OH_PERIOD, 8);
     expect_read(0, TOP_ERROR, 32'h6, 32'h6, "ERROR after period 0 and a second request");
     expect_read(0, TOP_OH_PERIOD_ACTIVE, 32'h3FF, SMALL_PERIOD, "OH_PERIOD_ACTIVE before the boundary");
+
+    // The command has gone out once the window of block 0 of the multiframe
+    // before the boundary has closed, so this PHY must get it again.
+    wait_multiframe(0, (period_multiframe + 15) % 16, 16);
+    write_enable(8'h55 | 8'(1 << late_phy), 8'(1 << late_phy));
+    mac_mode[steer[late_phy]] = MAC_RUN;
+    period_due[late_phy] = 1'b1;
+    wait_lanes_ready(8'(1 << late_phy));
+    wait_running(8'(1 << late_phy));
     wait_period_applied();
     expect_read(0, TOP_OH_PERIOD_ACTIVE, 32'h3FF, 16, "OH_PERIOD_ACTIVE after the boundary");
     repeat (3000) @(posedge clk);
@@ -1499,30 +1563,37 @@ module fxs_tb;
     end
   end
 
-  task automatic run_disable();
+  // Disables the PHYs of leaving and keeps the rest of keep enabled. Each
+  // lane's mac_credit_init must rise no later than its PHY's pcs_valid stops.
+  task automatic disable_phys(input logic [7:0] keep, input logic [7:0] leaving);
     logic [31:0] value;
     int waited;
-    bring_up(0, 8'h0F, SMALL_PERIOD, READY_HIGH);
-    wait_running(8'h0F);
-    repeat (1000) @(posedge clk);
-
-    // disable PHYs 2 and 3 at full fill
-    init_rise[2] = 0;
-    init_rise[3] = 0;
-    valid_stop[2] = 0;
-    valid_stop[3] = 0;
-    releasing[2] = 1'b1;
-    releasing[3] = 1'b1;
+    for (int p = 0; p < phy_count; p++) begin
+      if (follow_leader[p] >= 0 && leaving[follow_leader[p]]) begin
+        follow_leader[p] = leader_for(p, leaving);
+        follow_items[p] = -1;
+      end
+    end
+    for (int p = 0; p < phy_count; p++) begin
+      if (!leaving[p]) continue;
+      init_rise[p] = 0;
+      valid_stop[p] = 0;
+      releasing[p] = 1'b1;
+      follow_leader[p] = -1;
+    end
     init_holdoff = 1 << 30;
-    watch_phys = 8'h0C;
-    top_write(TOP_PHY_ENABLE, 32'h03);
+    watch_phys = leaving;
+    top_write(TOP_PHY_ENABLE, keep);
     waited = 0;
     do begin
       top_read(TOP_PHY_STATE, value);
       waited++;
-    end while ((value[15:8] != 0 || value[3:2] != 0) && waited < 100);
-    if (value[3:2] != 0 || value[15:8] != 0) fail($sformatf("PHY_STATE reads %04h after disabling PHYs 2 and 3", value[15:0]));
-    for (int p = 2; p < 4; p++) begin
+    end while ((value[15:8] != 0 || (value[7:0] & leaving) != 0) && waited < 100);
+    if ((value[7:0] & leaving) != 0 || value[15:8] != 0) begin
+      fail($sformatf("PHY_STATE reads %04h after disabling PHYs %02h", value[15:0], leaving));
+    end
+    for (int p = 0; p < phy_count; p++) begin
+      if (!leaving[p]) continue;
       if (init_rise[p] == 0 || valid_stop[p] == 0 || init_rise[p] > valid_stop[p]) begin
         fail($sformatf("PHY %0d: mac_credit_init rose in cycle %0d, pcs_valid stopped in cycle %0d",
                        p, init_rise[p], valid_stop[p]));
@@ -1530,14 +1601,48 @@ module fxs_tb;
       phy_enabled[p] = 1'b0;
       running[p] = 1'b0;
       releasing[p] = 1'b0;
+      follow_leader[p] = -1;
       for (int c = 0; c < client_count; c++) begin
-        expect_clear(p, c);
-        owed_clear(p, c);
+        expect_clear(steer[p], c);
+        owed_clear(steer[p], c);
       end
-      mac_configure(p, -1, 0);
+      mac_configure(steer[p], -1, 0);
     end
     watch_phys = '0;
     init_holdoff = 64;
+  endtask
+
+  // The leader of a PHY that starts at a group strobe is a running PHY that
+  // itself started at once.
+  function automatic int leader_for(input int phy, input logic [7:0] leaving);
+    for (int p = 0; p < phy_count; p++) begin
+      if (p != phy && !leaving[p] && running[p] && phy_enabled[p] && follow_leader[p] < 0) return p;
+    end
+    return -1;
+  endfunction
+
+  // Enables the PHYs of starting while others run, so each starts at a group strobe.
+  task automatic enable_following(input logic [7:0] mask, input logic [7:0] starting);
+    for (int p = 0; p < phy_count; p++) begin
+      if (!starting[p]) continue;
+      follow_leader[p] = leader_for(p, 8'h00);
+      follow_items[p] = -1;
+    end
+    write_enable(mask, starting);
+    for (int p = 0; p < phy_count; p++) if (starting[p]) mac_mode[steer[p]] = MAC_RUN;
+    wait_lanes_ready(starting);
+    wait_running(starting);
+  endtask
+
+  task automatic run_disable();
+    junk_headers = 1'b1;
+    program_phy(0, 4, 1'b0);
+    bring_up(0, 8'h0F, SMALL_PERIOD, READY_HIGH);
+    wait_running(8'h0F);
+    repeat (1000) @(posedge clk);
+
+    // disable PHYs 2 and 3 at full fill
+    disable_phys(8'h03, 8'h0C);
 
     // re-steer while disabled; a steer of an enabled PHY is ignored
     top_write(TOP_STEER + 12'd0, 5);
@@ -1547,20 +1652,34 @@ module fxs_tb;
     top_write(TOP_STEER + 12'd3, 2);
     steer[2] = 3;
     steer[3] = 2;
-    write_enable(8'h0F, 8'h0C);
-    wait_lanes_ready(8'h0C);
-    wait_running(8'h0C);
+    enable_following(8'h0F, 8'h0C);
 
     // a lane may feed one enabled PHY
     top_write(TOP_STEER + 12'd4, 0);
+    top_write(TOP_STEER + 12'd7, 1);
     init_holdoff = 1 << 30;
-    top_write(TOP_PHY_ENABLE, 32'h1F);
+    top_write(TOP_PHY_ENABLE, 32'h9F);
     init_holdoff = 64;
     repeat (40) @(posedge clk);
-    expect_read(0, TOP_PHY_ENABLE, 32'hFF, 32'h0F, "PHY_ENABLE after enabling a PHY on a busy lane");
+    expect_read(0, TOP_PHY_ENABLE, 32'hFF, 32'h0F, "PHY_ENABLE after enabling PHYs on busy lanes");
     expect_read(0, TOP_ERROR, 32'h9, 32'h9, "ERROR after a steer conflict");
     top_write(TOP_ERROR, 32'hF);
     top_write(TOP_STEER + 12'd4, 4);
+
+    // the lower-numbered of two PHYs enabled on one free lane in one write starts
+    top_write(TOP_STEER + 12'd7, 4);
+    enable_following(8'h9F, 8'h10);
+    expect_read(0, TOP_PHY_ENABLE, 32'hFF, 32'h1F, "PHY_ENABLE after two PHYs on one lane");
+    expect_read(0, TOP_ERROR, 32'hF, 32'h1, "ERROR after two PHYs on one lane");
+    top_write(TOP_ERROR, 32'hF);
+    top_write(TOP_STEER + 12'd7, 7);
+    expect_read(0, TOP_STEER + 12'd7, 32'h7, 7, "STEER of a refused PHY");
+
+    // PHY 0 leaves and comes back at a group strobe of the others
+    repeat (500) @(posedge clk);
+    disable_phys(8'h1E, 8'h01);
+    repeat (200) @(posedge clk);
+    enable_following(8'h1F, 8'h01);
 
     repeat (1500) @(posedge clk);
     wait_drained(600);
@@ -1579,6 +1698,23 @@ module fxs_tb;
     if (!completed || data !== expect_value) begin
       fail($sformatf("%s: read of %04h in the first cycle after reset gave %08h, expected %08h",
                      what, address, data, expect_value));
+    end
+  endtask
+
+  // One client of each PHY of phys trickles inside its packets for a while,
+  // so its fill runs below the lead and the writer's rule 4 leaves gaps that
+  // come out as underruns.
+  task automatic trickle_phase(input logic [7:0] phys, input int client, input int cycles_count);
+    for (int p = 0; p < phy_count; p++) begin
+      if (!phys[p]) continue;
+      trickle_every[steer[p]][client] = 3;
+      underrun_exempt[steer[p]][client] = 1'b1;
+    end
+    repeat (cycles_count) @(posedge clk);
+    for (int p = 0; p < phy_count; p++) begin
+      if (!phys[p]) continue;
+      trickle_every[steer[p]][client] = 0;
+      $display("PHY %0d: %0d underruns seen while client %0d trickled", p, underruns[p], client);
     end
   endtask
 
@@ -1622,6 +1758,7 @@ module fxs_tb;
     // credits conserved after a reset in traffic
     mac_reset_generators();
     traffic_phase(8'h21, SMALL_PERIOD);
+    trickle_phase(8'h21, 1, 2000);
     wait_drained(600);
     check_at_rest(1'b1);
     report_latency();
@@ -1684,6 +1821,7 @@ module fxs_tb;
     wait_reset_done();
     mac_reset_generators();
     traffic_phase(8'h90, SMALL_PERIOD);
+    trickle_phase(8'h90, 1, 2000);
     wait_drained(600);
     check_at_rest(1'b1);
     report_latency();
@@ -1712,9 +1850,13 @@ module fxs_tb;
     packet_max = 64;
     gap_max = 1;
     if (!$value$plusargs("pool=%d", small_pool)) small_pool = SMALL_POOL;
-    bring_up(3, 8'h03, 1023, READY_HIGH);
+    junk_headers = 1'b1;
+    // PHYs 6 and 7 take PHY 0's one-bank clients too, for the FIFOs of their own banks
+    table_source[6] = 0;
+    table_source[7] = 0;
+    bring_up(3, 8'hC3, 1023, READY_HIGH);
     client_hold[1][0] = 1'b1;
-    wait_running(8'h03);
+    wait_running(8'hC3);
     repeat (400) @(posedge clk);
     credit_reserve[1][0] = credit_count[1][0] - small_pool;
     client_hold[1][0] = 1'b0;
@@ -1725,6 +1867,7 @@ module fxs_tb;
     $display("FIGURE small_pool_blocks_per_cycle %.4f", real'(accepted[1]) / 3000.0);
     if (real'(accepted[0]) / 3000.0 < 1.69) fail("the write queue pattern fell below its 17 slots");
     if (real'(accepted[1]) / 3000.0 < 1.99) fail($sformatf("a pool of %0d credits does not sustain full rate", small_pool));
+    trickle_phase(8'hC0, 3, 1500);
     report_latency();
     wait_drained(400);
     check_at_rest(1'b1);
@@ -1787,6 +1930,46 @@ module fxs_tb;
     end
   endtask
 
+  // Every entry of both tables holds its own value, distinct from its
+  // neighbours and from the other table's entry of the same slot.
+  function automatic logic [31:0] walk_entry(input int table_b, input int slot);
+    if (table_b == 0) return {23'h0, 1'(slot % 2), 3'h0, 5'(slot)};
+    return {23'h0, 1'((slot + 1) % 2), 3'h0, 5'(31 - slot)};
+  endfunction
+
+  task automatic check_table_storage(input int phy);
+    for (int t = 0; t < table_count; t++) begin
+      for (int s = 0; s < slot_count; s++) begin
+        phy_write(phy, (t == 0 ? PHY_CAL_A : PHY_CAL_B) + 12'(s), walk_entry(t, s));
+      end
+    end
+    for (int t = 0; t < table_count; t++) begin
+      for (int s = 0; s < slot_count; s++) begin
+        expect_read(phy + 1, (t == 0 ? PHY_CAL_A : PHY_CAL_B) + 12'(s), 32'hFFFF_FFFF, walk_entry(t, s),
+                    $sformatf("table %s slot %0d after a walk", t == 0 ? "A" : "B", s));
+      end
+    end
+  endtask
+
+  // A running PHY refuses a write to its active table with ERROR[0] and
+  // takes one to the inactive table.
+  task automatic check_table_protection(input int phy);
+    int slot = (3 * phy + 1) % SLOTS;
+    int active = active_table[phy];
+    logic [11:0] active_base = active == 0 ? PHY_CAL_A : PHY_CAL_B;
+    logic [11:0] other_base = active == 0 ? PHY_CAL_B : PHY_CAL_A;
+    logic [8:0] entry = table_shadow[phy][active][slot];
+    expect_read(phy + 1, PHY_ERROR, 32'h1, 32'h0, "PHY ERROR of a running PHY");
+    phy_write(phy, active_base + 12'(slot), {23'h0, entry ^ 9'h001});
+    expect_read(phy + 1, PHY_ERROR, 32'h1, 32'h1, "PHY ERROR after a write to the active table");
+    expect_read(phy + 1, active_base + 12'(slot), 32'h11F, {23'h0, entry}, "active table after a refused write");
+    phy_write(phy, PHY_ERROR, 32'h1);
+    phy_write(phy, other_base + 12'(slot), {23'h0, table_shadow[phy][1 - active][slot]});
+    expect_read(phy + 1, PHY_ERROR, 32'h1, 32'h0, "PHY ERROR after a write to the inactive table");
+    expect_read(phy + 1, other_base + 12'(slot), 32'h11F, {23'h0, table_shadow[phy][1 - active][slot]},
+                "inactive table after a write");
+  endtask
+
   task automatic run_regs();
     logic [31:0] value;
     check_reset_values();
@@ -1798,6 +1981,10 @@ module fxs_tb;
     top_write(TOP_STEER + 12'd6, 32'hFFFF_FFF9);
     expect_read(0, TOP_STEER + 12'd6, 32'hFFFF_FFFF, 1, "STEER field");
     top_write(TOP_STEER + 12'd6, 6);
+    for (int p = 0; p < phy_count; p++) top_write(TOP_STEER + 12'(p), (p + 3) % 8);
+    for (int p = 0; p < phy_count; p++) expect_read(0, TOP_STEER + 12'(p), 32'hFFFF_FFFF, (p + 3) % 8, "STEER walk");
+    for (int p = 0; p < phy_count; p++) top_write(TOP_STEER + 12'(p), p);
+    for (int p = 0; p < phy_count; p++) expect_read(0, TOP_STEER + 12'(p), 32'hFFFF_FFFF, p, "STEER restored");
     top_write(TOP_ID, 0);
     top_write(TOP_OH_PERIOD_ACTIVE, 5);
     top_write(TOP_MF_COUNT, 5);
@@ -1839,19 +2026,22 @@ module fxs_tb;
     end
 
     for (int p = 0; p < phy_count; p++) check_phy_registers(p, p == 0 || p == 7);
+    for (int p = 0; p < phy_count; p++) check_table_storage(p);
 
     // running PHYs: table protection, switch and the counters
-    program_phy(0, 0, 1'b0);
-    program_phy(0, 3, 1'b0);
-    program_phy(0, 6, 1'b0);
+    junk_headers = 1'b1;
+    program_phy(0, 0, 1'b1);
+    program_phy(0, 3, 1'b1);
+    program_phy(0, 4, 1'b1);
+    program_phy(0, 6, 1'b1);
     set_period_at_rest(SMALL_PERIOD);
     for (int p = 0; p < phy_count; p++) ready_mode[p] = READY_HIGH;
-    write_enable(8'h49, 8'h49);
+    write_enable(8'h59, 8'h59);
     for (int p = 0; p < phy_count; p++) mac_mode[p] = MAC_RUN;
-    wait_lanes_ready(8'h49);
-    wait_running(8'h49);
+    wait_lanes_ready(8'h59);
+    wait_running(8'h59);
     expect_read(4, PHY_STATUS, 32'h7, 32'h4, "STATUS of a running PHY");
-    expect_read(0, TOP_PHY_STATE, 32'hFFFF, 32'h49, "PHY_STATE with three PHYs running");
+    expect_read(0, TOP_PHY_STATE, 32'hFFFF, 32'h59, "PHY_STATE with four PHYs running");
 
     expect_read(0, TOP_ERROR, 32'hF, 32'h0, "ERROR after PHYs started");
     top_write(TOP_STEER + 12'd3, 1);
@@ -1877,16 +2067,16 @@ module fxs_tb;
     if (value[9:0] == 0 || value[9:0] > pool_expect[0][0]) fail($sformatf("FILL of client 0 reads %0d in traffic", value[9:0]));
 
     wait_oh_index(0, 100);
-    request_switch(8'h49);
-    expect_read(0, TOP_CAL_SWITCH, 32'hFF, 32'h49, "CAL_SWITCH pending");
-    top_write(TOP_CAL_SWITCH, 32'h49);
+    request_switch(8'h59);
+    expect_read(0, TOP_CAL_SWITCH, 32'hFF, 32'h59, "CAL_SWITCH pending");
+    top_write(TOP_CAL_SWITCH, 32'h59);
     expect_read(0, TOP_ERROR, 32'hF, 32'h4, "ERROR after a second switch request");
     wait_multiframe(6, (switch_last[6] + 15) % 16, 16);
     expect_read(7, PHY_STATUS, 32'h3, 32'h2, "STATUS with a switch pending");
     phy_write(6, PHY_CAL_B + 12'd5, 32'h0);
     expect_read(7, PHY_ERROR, 32'h7, 32'h1, "PHY ERROR after a table write with a switch pending");
     expect_read(7, PHY_CAL_B + 12'd5, 32'h11F, table_shadow[6][1][5], "table after a refused write");
-    wait_switched(8'h49);
+    wait_switched(8'h59);
     expect_read(7, PHY_STATUS, 32'h7, 32'h5, "STATUS after the switch");
     expect_read(0, TOP_CAL_SWITCH, 32'hFF, 32'h0, "CAL_SWITCH after the switch");
     repeat (600) @(posedge clk);
