@@ -301,10 +301,12 @@ equiv-phy: $(PHY)/4_3_detail.odb
 ci-flow: place-phy
 	$(MAKE) check-floorplan check-floorplan-case equiv-phy
 
-# Landing check: the sign-off command on the sources and on each level's constraints, then
-# the CI flow
+# Landing check: the sign-off command on the sources (bench, coverage and mutants of the
+# whole design at the top, the partition's own bench), then the CI flow and each level's
+# constraints. Each run has its own folder, because a run empties the one it writes.
 ci: ci-flow synth-top
-	signoff run signoff/fxs_phy.toml --only lock,design,bench
+	signoff run signoff/fxs_top.toml -j 8 --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ci_top
+	signoff run signoff/fxs_phy.toml -j 8 --only lock,design,bench --out $(BUILD)/signoff/ci_phy
 	signoff run signoff/fxs_phy.toml --early $(PHY)/4_3_detail.def
 	signoff run signoff/fxs_top.toml --early $(TOP)/synth/fxs_top.v
 
