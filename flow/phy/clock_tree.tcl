@@ -97,7 +97,9 @@ estimate_parasitics -placement
 # Repair at both corners
 repair_design
 repair_timing -setup -setup_margin $floorplan(repair.setup_margin_ps)
+unset_dont_use [get_lib_cells $floorplan(repair.hold_cells)]
 repair_timing -hold -hold_margin $floorplan(repair.hold_margin_ps)
+set_dont_use [get_lib_cells $floorplan(repair.hold_cells)]
 detailed_placement
 check_placement -verbose
 

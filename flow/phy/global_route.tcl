@@ -17,7 +17,9 @@ report_checks -path_delay max -group_path_count 5 -digits 1 > $reports/$stage.be
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $floorplan(repair.setup_margin_ps)
+unset_dont_use [get_lib_cells $floorplan(repair.hold_cells)]
 repair_timing -hold -hold_margin $floorplan(repair.hold_margin_ps)
+set_dont_use [get_lib_cells $floorplan(repair.hold_cells)]
 detailed_placement
 global_route -end_incremental
 estimate_parasitics -global_routing
