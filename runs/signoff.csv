@@ -1,0 +1,30 @@
+name,figure,value
+fxs_phy,bench_bist_cycles,600
+fxs_phy,bench_credit_latency_max,3
+fxs_phy,bench_credit_latency_mean,3
+fxs_phy,bench_credits_measured,74622
+fxs_phy,bench_cycles,37262
+fxs_phy,bench_init_after_reset_cycles,1
+fxs_phy,bench_overhead_blocks_from_vectors,1184
+fxs_phy,bench_phy_blocks_per_cycle,2
+fxs_phy,bench_queue_phy_blocks_per_cycle,1.7057
+fxs_phy,bench_queue_window_end_ns,17245.7
+fxs_phy,bench_queue_window_start_ns,14419.7
+fxs_phy,bench_register_transfer_cycles,7
+fxs_phy,bench_small_pool_blocks_per_cycle,2
+fxs_phy,bench_small_pool_credits,100
+fxs_phy,bench_window_end_ns,34459.8
+fxs_phy,bench_window_start_ns,30691.8
+fxs_phy,cell_area_um2,6215.88
+fxs_phy,core_area_um2,13714.1
+fxs_phy,die_area_um2,13780.3
+fxs_phy,excepted_endpoints,18
+fxs_phy,exceptions,9
+fxs_phy,hold_slack_ns,0.015874
+fxs_phy,max_delays_ns,0.941
+fxs_phy,period_ns,0.941
+fxs_phy,power_mw,15.6397
+fxs_phy,setup_slack_ns,0.046793
+fxs_phy,synth_cells,29558
+fxs_phy,timed_endpoints,56198
+fxs_phy,wire_length_um,243907
