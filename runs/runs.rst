@@ -14,9 +14,11 @@ trial-synth      fxs_top   synthesis         +9        0         n/a        n/a 
 phy-place-1      fxs_phy   detailed place    -32.4     -240.4    +11.9      n/a      n/a   6,203      `First partition placement`_
 top-place-1      fxs_top   global route      n/a       n/a       n/a        0        n/a   n/a        `First top floorplan`_
 phy-route-2      fxs_phy   sign-off          +34.4     0         +10.0      0        0     7,308      `Partition to GDS`_
+phy-route-3      fxs_phy   SIGNOFF PASS      +46.8     0         +15.9      0        0     7,340      `Partition signed off`_
 ================ ========= ================= ========= ========= ========== ======== ===== ========== ============================
 
 .. _Trial synthesis: trial_synthesis.rst
 .. _First partition placement: phy_place_1.rst
 .. _First top floorplan: top_floorplan_1.rst
 .. _Partition to GDS: phy_route.rst
+.. _Partition signed off: phy_signoff_pass.rst
