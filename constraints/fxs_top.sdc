@@ -97,19 +97,49 @@ set reg_out [get_ports {reg_ack reg_rdata*}]
 set_output_delay {*}$reg_outside -max 4000 $reg_out
 set_output_delay {*}$reg_outside -min 0 $reg_out
 
-# Test access: 40% of the core period on either side
+# Test access: 40% of the core period on either side. Chains 0 to 31 pass through to the
+# partitions and chain 32 holds the top's clk flops; chain 33 holds its reg_clk flops.
 set test_budget [expr {0.4 * $clk_period}]
-set test_in [get_ports {scan_en test_mode test_mbist scan_in*}]
+set core_chain_in {}
+set core_chain_out {}
+for {set chain 0} {$chain <= 32} {incr chain} {
+  lappend core_chain_in "scan_in\[$chain\]"
+  lappend core_chain_out "scan_out\[$chain\]"
+}
+set test_in [get_ports [concat {scan_en test_mode test_mbist} $core_chain_in]]
 set_input_delay {*}$core_outside -max $test_budget $test_in
 set_input_delay {*}$core_outside -min 0 $test_in
 # test_mbist is a static mode pin that the top takes through a synchronizer, so its path to
-# the first stage keeps only a bound of one functional period.
-set_max_delay -ignore_clock_latency $func_period -from [get_ports test_mbist]
+# the first stage keeps only a bound of one functional period beyond its budget.
+set_max_delay -ignore_clock_latency [expr {$test_budget + $func_period}] -from [get_ports test_mbist]
 # test_mbist changes only between test runs and has no hold relation to clk.
 set_false_path -hold -from [get_ports test_mbist]
-set test_out [get_ports {scan_out* test_bist_done test_bist_fail}]
+set test_out [get_ports [concat {test_bist_done test_bist_fail} $core_chain_out]]
 set_output_delay {*}$core_outside -max $test_budget $test_out
 set_output_delay {*}$core_outside -min 0 $test_out
+
+# Register clock chain
+set register_test_budget [expr {0.4 * $reg_period}]
+set_input_delay {*}$reg_outside -max $register_test_budget [get_ports {scan_in[33]}]
+set_input_delay {*}$reg_outside -min 0 [get_ports {scan_in[33]}]
+set_output_delay {*}$reg_outside -max $register_test_budget [get_ports {scan_out[33]}]
+set_output_delay {*}$reg_outside -min 0 [get_ports {scan_out[33]}]
+
+# Chains out of shift
+if {$mode in {layout func mbist}} {
+  # The chains shift only in shift mode, at the 10 ns test clock, where their ports are timed.
+  # Elsewhere scan_en is 0 and every scan flop takes D, but the partitions' timing views keep
+  # the arcs of their scan ports whatever scan_en is, so their setup is left out here and
+  # their hold is kept.
+  set_false_path -setup -from [get_ports scan_in*]
+  # As above, for the chains' outputs, which leave the partitions straight to the west edge.
+  set_false_path -setup -to [get_ports scan_out*]
+}
+if {$mode eq "layout"} {
+  # The layout mode has the functional period with scan_en and test_mode free, but these
+  # change only at the test clock, so their setup is left out and their hold is repaired.
+  set_false_path -setup -from [get_ports {scan_en test_mode}]
+}
 
 # Resets
 set_input_delay {*}$core_outside -max 0 [get_ports rst_n]

@@ -28,11 +28,19 @@ sdc = ["constraints/fxs_top.sdc"]
 name = "mbist"
 sdc = ["constraints/fxs_top.sdc"]
 
-# Clocks, resets and test pins on the west edge.
+# Clocks and test pins on the west edge: 40% of the core period.
 [[timing.port]]
-name = ["clk", "reg_clk", "rst_n", "reg_rst_n", "scan_*", "test_*"]
+name = ["clk", "reg_clk", "scan_*", "test_*"]
 input_ns = [0.0, 0.3764]
 output_ns = [0.0, 0.3764]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 3.0
+
+# Resets are asserted asynchronously and released through the reset synchronizers, so they
+# arrive with the clock and keep a bound of one period to every synchronizer.
+[[timing.port]]
+name = ["rst_n", "reg_rst_n"]
+input_ns = [0.0, 0.0]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 3.0
 
@@ -79,3 +87,40 @@ fails = "bench:run/verilator+rand+reset+2,verilator+seed+29,test=queue"
 [[fault]]
 patch = "tests/faults/crc_polynomial.patch"
 fails = "bench:run/verilator+rand+reset+2,verilator+seed+26,test=period"
+
+# Clock-domain crossings and asynchronous inputs
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_core_reset_sync.reset_stage[*].u_flop", "u_reg_reset_sync.reset_stage[*].u_flop"]
+reason = "rst_n is asserted asynchronously and released through the spine's reset synchronizer of three stages on clk, and with reg_rst_n through that of reg_clk"
+
+[[crossing]]
+scheme = "reset"
+from = ["reg_rst_n"]
+to = ["u_reg_reset_sync.reset_stage[*].u_flop"]
+reason = "reg_rst_n is asserted asynchronously and released through the register port's reset synchronizer of three stages on reg_clk"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n"]
+to = ["u_phy*.rst_n"]
+reason = "each partition releases rst_n through its own reset synchronizer of three stages, which the partition's own sign-off checks"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_reg_port.request", "u_reg_port.acknowledge"]
+reason = "the register request crosses to clk and its acknowledge back to reg_clk through synchronizers of two stages"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_reg_port.held_addr", "u_reg_port.held_write", "u_reg_port.held_wdata", "u_reg_port.read_data"]
+to = ["u_reg_port.access_addr", "u_reg_port.access_write", "u_reg_port.access_wdata", "u_reg_port.reg_rdata"]
+reason = "address, write data and read data are held steady from the request until its acknowledge, and are taken only when the synchronized request or acknowledge says so"
+
+[[crossing]]
+scheme = "static"
+from = ["scan_in"]
+to = ["u_phy*.scan_in"]
+modes = ["func", "mbist"]
+reason = "the partitions' chains shift only in shift mode; in these modes scan_en is 0, so scan_in is static"

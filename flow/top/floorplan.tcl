@@ -129,6 +129,32 @@ tapcell -distance 25 \
   -halo_width_x $halo_x \
   -halo_width_y $halo_y
 
+# The west margin beside the partitions is a dead end, whose wires would all have to turn
+# round the partitions' corners into the spine. Its rows go, with their taps, but for one
+# band right above the spine, where the synchronizers of the west-edge inputs stand.
+set block [ord::get_db_block]
+set keep_y0 [expr {round($spine_top * $micron)}]
+set keep_y1 [expr {round(($spine_top + $grid_y) * $micron)}]
+set spine_y0 [expr {round($spine_bottom * $micron)}]
+set margin_x1 [expr {round($margin_west * $micron)}]
+set removed 0
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  if {[$box xMax] > $margin_x1} continue
+  if {[$box yMin] >= $spine_y0 && [$box yMax] <= $keep_y0} continue
+  if {[$box yMin] >= $keep_y0 && [$box yMax] <= $keep_y1} continue
+  foreach inst [$block getInsts] {
+    set cell [$inst getBBox]
+    if {[$cell xMin] >= [$box xMin] && [$cell xMax] <= [$box xMax] && [$cell yMin] >= [$box yMin] \
+        && [$cell yMax] <= [$box yMax]} {
+      odb::dbInst_destroy $inst
+    }
+  }
+  odb::dbRow_destroy $row
+  incr removed
+}
+puts "floorplan: $removed rows of the west margin removed"
+
 add_global_connection -net VDD -inst_pattern {.*} -pin_pattern {^VDD$} -power
 add_global_connection -net VSS -inst_pattern {.*} -pin_pattern {^VSS$} -ground
 

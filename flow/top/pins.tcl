@@ -44,26 +44,40 @@ foreach port $pcs_ports {
   }
 }
 
-# West edge, within the spine's height. Each MAC lane stays together.
+# West edge, within the spine's height
 set west_pins [lmap bterm [$block getBTerms] {
   set name [$bterm getName]
   if {[$bterm getSigType] in {POWER GROUND}} continue
   if {$name in $pcs_pins} continue
   set name
 }]
-set_io_pin_constraint -region left:$spine_bottom-$spine_top -pin_names $west_pins
+# The resets and test_mbist enter at the top of the spine's west edge, beside their
+# synchronizers in the margin above it.
+set synchronized_pins {rst_n reg_rst_n test_mbist}
+set west_pins [lmap name $west_pins {expr {$name in $synchronized_pins ? [continue] : $name}}]
+set_io_pin_constraint -region left:[expr {$spine_top - 4.32}]-$spine_top -pin_names $synchronized_pins
+set_io_pin_constraint -region left:$spine_bottom-[expr {$spine_top - 4.32}] -pin_names $west_pins
 
-set lane_ports {mac_valid 2 mac_client 5 mac_block0 66 mac_block1 66 mac_credit_valid 3
-  mac_credit_client 15 mac_credit_revoke 1 mac_credit_init 1}
-for {set lane 0} {$lane < 8} {incr lane} {
-  set lane_pins {}
-  foreach {port width} $lane_ports {
+# MAC lanes, sliced by bit: bit i of all eight lanes stand together, so that the crossbar
+# mux of bit i for every column, and the credit mux of bit i for every lane, find their
+# inputs in one place and the crossbar needs no wires along the edge.
+proc sliced_pins {ports} {
+  set pins {}
+  foreach {port width} $ports {
     for {set bit 0} {$bit < $width} {incr bit} {
-      lappend lane_pins "$port\[[expr {$lane * $width + $bit}]\]"
+      for {set lane 0} {$lane < 8} {incr lane} {
+        lappend pins "$port\[[expr {$lane * $width + $bit}]\]"
+      }
     }
   }
-  set_io_pin_constraint -group -order -pin_names $lane_pins
+  return $pins
 }
+# A group must fit the edge on one layer, so each block is a group of its own.
+foreach ports {{mac_valid 2 mac_client 5} {mac_block0 66} {mac_block1 66}} {
+  set_io_pin_constraint -group -order -pin_names [sliced_pins $ports]
+}
+set_io_pin_constraint -group -order -pin_names [sliced_pins {mac_credit_valid 3 mac_credit_client 15 \
+  mac_credit_revoke 1 mac_credit_init 1}]
 
 place_pins -hor_layers {M4 M6} -ver_layers {M5} -corner_avoidance 2.0
 

@@ -1,62 +1,294 @@
 # Placement of the spine, with the MAC lane registers at the west end and each column's registers under its partition
 
-foreach lib $::env(FLOW_LIBS) {
-  read_liberty $lib
-}
-read_db $::env(FLOW_IN)
-source $::env(FLOW_PLATFORM)/setRC.tcl
-set_dont_use $::env(FLOW_DONT_USE)
-set_routing_layers -signal M2-M7 -clock M4-M7
-source flow/top/figures.tcl
+source flow/top/open.tcl
 
 set block [ord::get_db_block]
 set micron [$block getDbUnitsPerMicron]
 set spine_bottom [dict get $figures spine_bottom]
 set spine_top [dict get $figures spine_top]
 
+# M7 over the partitions. The top's wires there could run only north and south, with no
+# row to repeat them from, so M7 is closed over every partition to signal wires, and they
+# keep to the spine, the channels and the margins. The supply straps stand already.
+set m7 [[ord::get_db_tech] findLayer M7]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "fxs_phy"} continue
+  set box [$inst getBBox]
+  odb::dbObstruction_create $block $m7 [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+}
+
+# Scan flops
+set scan_exclude $floorplan(scan.exclude)
+source flow/common/scan_swap.tcl
+global_connect
+
 # Regions. Members are found by the module names that synthesis keeps on the
-# registers; the unnamed logic between them follows its nets.
-proc make_region {block micron name box pattern} {
+# registers, together with the logic that feeds only them.
+proc is_logic {inst} {
+  set master [$inst getMaster]
+  if {[$master isBlock] || [$master getType] ne "CORE"} {
+    return 0
+  }
+  return [expr {![regexp {^(SDF|DFF|ICG|TIE)} [$master getName]]}]
+}
+
+# Logic cells that drive an input of one of the given cells
+proc drivers {cells} {
+  set found {}
+  foreach inst $cells {
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+      set driver [$net getFirstOutput]
+      if {$driver ne "NULL" && [is_logic [$driver getInst]]} {
+        lappend found [$driver getInst]
+      }
+    }
+  }
+  return $found
+}
+
+# Instances whose names match one of the patterns
+proc matching {block patterns {except {}}} {
+  set found {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    set hit 0
+    foreach pattern $patterns {
+      if {[string match $pattern $name]} {
+        set hit 1
+      }
+    }
+    foreach pattern $except {
+      if {[string match $pattern $name]} {
+        set hit 0
+      }
+    }
+    if {$hit} {
+      lappend found $inst
+    }
+  }
+  return $found
+}
+
+# Up to six levels of ungrouped logic before the targets that feed nothing but the targets
+# and each other
+proc cone {targets} {
+  set inside [dict create]
+  foreach inst $targets {
+    dict set inside $inst 1
+  }
+  set cone [dict create]
+  set frontier $targets
+  for {set level 0} {$level < 6} {incr level} {
+    set next {}
+    foreach cell [drivers $frontier] {
+      if {[dict exists $cone $cell] || [$cell getGroup] ne "NULL"} continue
+      dict set cone $cell 1
+      lappend next $cell
+    }
+    set frontier $next
+  }
+  set kept {}
+  dict for {cell _} $cone {
+    set shared 0
+    foreach iterm [$cell getITerms] {
+      if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+      if {[llength [[$iterm getNet] getBTerms]]} {
+        set shared 1
+      }
+      foreach load [[$iterm getNet] getITerms] {
+        set other [$load getInst]
+        if {$other ne $cell && ![dict exists $inside $other] && ![dict exists $cone $other]} {
+          set shared 1
+        }
+      }
+    }
+    if {!$shared} {
+      lappend kept $cell
+    }
+  }
+  return $kept
+}
+
+proc make_region {block micron name box members} {
+  if {![llength $members]} {
+    error "region $name has no members"
+  }
   set region [odb::dbRegion_create $block $name]
   $region setRegionType INCLUSIVE
   lassign $box x0 y0 x1 y1
   odb::dbBox_create $region [expr {round($x0 * $micron)}] [expr {round($y0 * $micron)}] \
     [expr {round($x1 * $micron)}] [expr {round($y1 * $micron)}]
   set group [odb::dbGroup_create $region $name]
-  set members 0
-  foreach inst [$block getInsts] {
-    if {[string match $pattern [$inst getName]]} {
-      $group addInst $inst
-      incr members
-    }
+  foreach inst $members {
+    $group addInst $inst
   }
-  if {$members == 0} {
-    error "region $name: no instance matches $pattern"
-  }
-  puts [format "place: region %-8s %4d instances in (%.3f %.3f) (%.3f %.3f)" $name $members $x0 $y0 $x1 $y1]
+  puts [format "place: region %-9s %5d instances in (%.3f %.3f) (%.3f %.3f)" \
+    $name [llength $members] $x0 $y0 $x1 $y1]
   return $region
 }
 
-# The MAC lane registers face the west-edge pins.
-set lane_width 17.28
-set regions [list [make_region $block $micron lanes [list 0 $spine_bottom $lane_width $spine_top] {lane*.u_lane.*}]]
-
-# Each column's registers sit in a band along its partition's spine-side edge,
-# the top of the spine for the upper row and its bottom for the lower row.
-set band 8.64
-for {set column 0} {$column < 4} {incr column} {
-  set x0 [expr {[dict get $figures margin_west] + $column * [dict get $figures column_pitch]}]
-  set x1 [expr {$x0 + [dict get $figures phy_width]}]
-  lappend regions [make_region $block $micron column$column \
-    [list $x0 [expr {$spine_top - $band}] $x1 $spine_top] "u_col$column.*"]
-  set lower [expr {$column + 4}]
-  lappend regions [make_region $block $micron column$lower \
-    [list $x0 $spine_bottom $x1 [expr {$spine_bottom + $band}]] "u_col$lower.*"]
+# Logic of the cells whose inputs all come from the given sources or from each other
+proc fed_only_by {cells sources} {
+  set kept [dict create]
+  foreach cell $cells {
+    dict set kept $cell 1
+  }
+  set allowed [dict create]
+  foreach inst $sources {
+    dict set allowed $inst 1
+  }
+  set changed 1
+  while {$changed} {
+    set changed 0
+    dict for {cell _} $kept {
+      foreach iterm [$cell getITerms] {
+        if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
+        set driver [[$iterm getNet] getFirstOutput]
+        if {$driver eq "NULL"} continue
+        set source [$driver getInst]
+        if {![dict exists $kept $source] && ![dict exists $allowed $source]} {
+          dict unset kept $cell
+          set changed 1
+          break
+        }
+      }
+    }
+  }
+  return [dict keys $kept]
 }
 
-# Placement. The spine holds few cells for its area, so the density target
-# only keeps clusters from piling up.
-global_placement -density 0.5 -pad_left 1 -pad_right 1
+# The crossbar stands at the west end beside the lanes: each column's mux and its lane
+# select. A mux output then runs to its own column alone, where a lane's data would
+# otherwise run to all eight. The gating of the ingress registers by the column's reset
+# stays in the column, so the mux takes nothing but lane data and select.
+set lane_width $floorplan(placement.lane_width_um)
+set crossbar_x1 [expr {$lane_width + $floorplan(placement.crossbar_width_um)}]
+set crossbar {}
+set lane_registers [matching $block {lane*.u_lane.*}]
+for {set column 0} {$column < 8} {incr column} {
+  set select [matching $block [list "u_col$column.lane_select*"]]
+  set mux [cone [matching $block [list "u_col$column.in_valid*" "u_col$column.in_client*" \
+    "u_col$column.in_block*"]]]
+  lappend crossbar {*}$select {*}[fed_only_by $mux [concat $lane_registers $select]]
+}
+
+# Copies of the column gates for the lane selects
+# A lane select is clocked by its column's gate, 450 um east of it. The tree builder then
+# drove the far selects through one long unbuffered gated net, so each column's gate gets a
+# copy in the crossbar, on the same clock, enable and test enable, for the selects alone.
+for {set column 0} {$column < 8} {incr column} {
+  set gate [$block findInst "u_col$column.u_clock_gate.u_icg"]
+  set copy [odb::dbInst_create $block [$gate getMaster] "u_col$column.u_clock_gate.u_icg_select"]
+  foreach pin {CLK ENA SE} {
+    [$copy findITerm $pin] connect [[$gate findITerm $pin] getNet]
+  }
+  set select_clock [odb::dbNet_create $block "u_col$column.select_clk"]
+  [$copy findITerm GCLK] connect $select_clock
+  foreach inst [matching $block [list "u_col$column.lane_select*"]] {
+    [$inst findITerm CLK] disconnect
+    [$inst findITerm CLK] connect $select_clock
+  }
+  lappend crossbar $copy
+}
+
+set band $floorplan(placement.band_um)
+set regions [list [make_region $block $micron crossbar \
+  [list $lane_width [expr {$spine_bottom + $band}] $crossbar_x1 [expr {$spine_top - $band}]] $crossbar]]
+
+# The sequencers, the group timer, the register block and port and the BIST collection sit
+# east of the crossbar, between the lanes that they steer and the columns that they drive.
+set control_x1 [expr {$crossbar_x1 + $floorplan(placement.control_width_um)}]
+set control [matching $block {sequencer*.u_sequencer.* u_group_timer.* u_registers.* u_reg_port.* u_bist.*} \
+  {u_bist.u_mode_sync.*}]
+lappend regions [make_region $block $micron control \
+  [list $crossbar_x1 [expr {$spine_bottom + $band}] $control_x1 [expr {$spine_top - $band}]] \
+  [concat $control [cone $control]]]
+
+# The reset synchronizers and the synchronizer of test_mbist stand in the west margin right
+# above the spine, near their pins, because the bound on those inputs counts from the mean
+# clock arrival and leaves little time for wire.
+set synchronizers [matching $block {u_core_reset_sync.* u_reg_reset_sync.* u_bist.u_mode_sync.*}]
+set margin_x1 [dict get $figures margin_west]
+lappend regions [make_region $block $micron synchronizers \
+  [list 0 $spine_top $margin_x1 [expr {$spine_top + $floorplan(placement.band_um)}]] \
+  [concat $synchronizers [cone $synchronizers]]]
+
+# The MAC lane registers face the west-edge pins.
+set lanes [matching $block {lane*.u_lane.*}]
+lappend regions [make_region $block $micron lanes [list 0 $spine_bottom $lane_width $spine_top] \
+  [concat $lanes [cone $lanes]]]
+
+# Each column's registers sit in a band along its partition's spine-side pins, at the top of
+# the spine for the upper row and at its bottom for the lower row.
+for {set column 0} {$column < 4} {incr column} {
+  set phy_x [expr {[dict get $figures margin_west] + $column * [dict get $figures column_pitch]}]
+  set x0 [expr {$phy_x + $floorplan(placement.band_x0_um)}]
+  set x1 [expr {$phy_x + $floorplan(placement.band_x1_um)}]
+  foreach phy [list $column [expr {$column + 4}]] \
+      y0 [list [expr {$spine_top - $band}] $spine_bottom] y1 [list $spine_top [expr {$spine_bottom + $band}]] {
+    set registers [matching $block [list "u_col$phy.*"] {*.lane_select* *.u_icg_select}]
+    lappend regions [make_region $block $micron column$phy [list $x0 $y0 $x1 $y1] \
+      [concat $registers [cone $registers]]]
+  }
+}
+
+# Timing-driven placement. The spine holds few cells for its area, so the density
+# target only keeps clusters from piling up.
+global_placement -timing_driven -density $floorplan(placement.density) -pad_left 1 -pad_right 1
+
+# Reset of the partitions
+# rst_n feeds the spine's synchronizers beside its pin and the eight partitions far along the
+# spine. The partitions get a branch of their own behind one buffer at the pin, so that the
+# buffering of that long branch stays off the way to the synchronizers.
+set reset_net [[$block findBTerm rst_n] getNet]
+set branch_net [odb::dbNet_create $block rst_n_partitions]
+set branch_buffer [odb::dbInst_create $block [[ord::get_db] findMaster $floorplan(placement.reset_buffer)] \
+  rst_n_partitions_buffer]
+foreach iterm [$reset_net getITerms] {
+  if {[[[$iterm getInst] getMaster] getName] eq "fxs_phy"} {
+    $iterm disconnect
+    $iterm connect $branch_net
+  }
+}
+[$branch_buffer findITerm A] connect $reset_net
+[$branch_buffer findITerm Y] connect $branch_net
+set pin_box [[lindex [[$block findBTerm rst_n] getBPins] 0] getBBox]
+$branch_buffer setLocation [expr {[$pin_box xMax] + round(2 * $micron)}] [$pin_box yMin]
+$branch_buffer setPlacementStatus PLACED
+global_connect
+
+# Chains by location
+source flow/top/scan_chains.tcl
+source flow/common/check_constraints.tcl
+
+# Port buffers, and repair of slews and loads, which also builds the tree of scan_en
+buffer_ports
+
+# The buffers of the west-edge ports join the lanes, or they crowd into the first free
+# place beside the full lane region, which is the corner of the spine.
+set lanes_group [lindex [[lindex $regions [lsearch [lmap region $regions {$region getName}] lanes]] getGroups] 0]
+set west_buffers 0
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$bterm getSigType] ne "SIGNAL"} continue
+  set pin_box [[lindex [$bterm getBPins] 0] getBBox]
+  if {[$pin_box xMin] > 0} continue
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[regexp {^(input|output)\d+$} [$inst getName]] && [$inst getGroup] eq "NULL"} {
+      $lanes_group addInst $inst
+      incr west_buffers
+    }
+  }
+}
+puts "place: $west_buffers buffers of west-edge ports in the lane region"
+estimate_parasitics -placement
+repair_design
+eliminate_dead_logic
+
 detailed_placement
 check_placement -verbose
 
@@ -75,4 +307,10 @@ foreach region $regions {
 }
 puts "place: $outside region members outside their region"
 
+source flow/common/check_macros.tcl
+set check_grid 1
+source flow/common/check_supplies.tcl
+source flow/common/report_placed.tcl
+puts [format "place: setup WNS %.1f ps, TNS %.1f ps at the slow corner, ideal clocks" \
+  [worst_slack -max] [total_negative_slack -max]]
 source flow/common/save.tcl

@@ -1,0 +1,42 @@
+# fxs_top detailed route, repair on extracted wires, fill and the routed database
+
+set ::clock_tree_built 1
+source flow/top/open.tcl
+
+set stage [file tail $::env(FLOW_OUT)]
+set reports $::env(FLOW_REPORTS)
+set rules $::env(FLOW_PLATFORM)/rcx_patterns.rules
+
+detailed_route -bottom_routing_layer M1 -top_routing_layer $floorplan(routing.max_layer) \
+  -output_drc $reports/$stage.first.drc.rpt -verbose 1
+
+# Repair on extracted wires
+extract_parasitics -ext_model_file $rules
+report_checks -corner fast -path_delay min -group_path_count 5 -digits 1 > $reports/$stage.before_repair.hold.txt
+repair_routed_timing -setup_margin $floorplan(repair.routed_setup_margin_ps) -hold_margin $floorplan(repair.routed_hold_margin_ps) \
+  -extract_args [list -ext_model_file $rules]
+
+# Fill of every row, and the router again, since the decaps' first metal can meet a wire
+filler_placement $floorplan(route.fill_cells)
+global_connect
+check_placement -verbose
+detailed_route -bottom_routing_layer M1 -top_routing_layer $floorplan(routing.max_layer) \
+  -output_drc $reports/$stage.drc.rpt -verbose 1
+
+# The kit has no antenna rules, so this must find nothing.
+set antenna_violations [check_antennas -report_file $reports/$stage.antenna.rpt]
+if {$antenna_violations} {
+  error "route: $antenna_violations antenna violations"
+}
+
+source flow/common/check_macros.tcl
+set check_grid 1
+source flow/common/check_supplies.tcl
+source flow/common/save.tcl
+
+# Timing on extracted wires
+extract_parasitics -ext_model_file $rules
+source flow/common/report_stage.tcl
+puts [format "route: slow setup WNS %.1f ps, TNS %.1f ps; fast hold WNS %.1f ps, TNS %.1f ps" \
+  [worst_slack -corner slow -max] [total_negative_slack -corner slow -max] \
+  [worst_slack -corner fast -min] [total_negative_slack -corner fast -min]]

@@ -1,0 +1,48 @@
+# fxs_top layout settings by stage, in the keys of the partition's settings
+
+# Routing
+set floorplan(routing.min_layer) M2
+set floorplan(routing.max_layer) M7
+set floorplan(routing.clock_min_layer) M4
+
+# Scan
+# The top's flops form one chain for each clock, after the partitions' 32 chains.
+set floorplan(scan.chains) {clk 32 reg_clk 33}
+set floorplan(scan.exclude) {{*sync_stage[0]*}}
+# Flops are visited in columns of this width, turning at the end of each.
+set floorplan(scan.column_um) 8.64
+
+# Placement
+# Each column's registers stand in a band along its partition's spine-side pins, which span
+# x 32.1 to 90.6 um of the partition. The band reaches a little further on both sides.
+set floorplan(placement.band_um) 8.64
+set floorplan(placement.band_x0_um) 25.92
+set floorplan(placement.band_x1_um) 96.768
+set floorplan(placement.lane_width_um) 25.92
+set floorplan(placement.crossbar_width_um) 34.56
+set floorplan(placement.control_width_um) 25.92
+set floorplan(placement.reset_buffer) BUFx12f_ASAP7_75t_R
+set floorplan(placement.density) 0.5
+
+# Clock tree
+set floorplan(clock.buffers) {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set floorplan(clock.root_buffer) BUFx12f_ASAP7_75t_L
+set floorplan(clock.max_skew_ps) 30
+set floorplan(clock.may_skew_ps) 20
+set floorplan(clock.wire_layer) M5
+# The lane gates take their clock this many levels above their place in the balanced tree.
+set floorplan(clock.lane_gate_levels) 1
+
+# Repair
+# Percent of area that 1% of the period is worth in repairs
+set floorplan(repair.area_per_period) 20
+set floorplan(repair.setup_margin_ps) 5
+set floorplan(repair.hold_margin_ps) 10
+set floorplan(repair.routed_hold_margin_ps) 5
+# Fill after the routed repair cost up to 6 ps of setup.
+set floorplan(repair.routed_setup_margin_ps) 10
+
+# Routing stages
+set floorplan(route.layer_adjustment) 0.1
+set floorplan(route.setup_miss_limit_ps) 30
+set floorplan(route.fill_cells) {FILLERxp5_ASAP7_75t_* FILLER_ASAP7_75t_* DECAPx1_ASAP7_75t_* DECAPx2_ASAP7_75t_* DECAPx4_ASAP7_75t_* DECAPx6_ASAP7_75t_* DECAPx10_ASAP7_75t_*}
