@@ -70,9 +70,17 @@ define stamp
 endef
 
 .PHONY: all synth-phy synth-top floorplan-phy place-phy check-floorplan check-floorplan-case \
-  equiv-phy ci-flow ci picture-phy clean-phy
+  equiv-phy ci-flow ci picture-phy clean-phy signoff handoff
 
-all: place-phy
+# Every result of both levels: GDS, abstract, timing views, netlists and parasitics
+all: gds-phy views-phy gds-top
+
+# The whole sign-off of both levels, the partition first because the top's check of the
+# levels reads its run, then flat timing across the hierarchy and the project's own checks
+signoff:
+	$(MAKE) signoff-phy
+	$(MAKE) signoff-top
+	$(MAKE) flat-timing checks
 
 # Synthesis
 
@@ -336,3 +344,17 @@ clean-phy:
 
 # The project's own checks of the final netlists and layouts
 include checks.mk
+
+# Hand-off views for chip integration, copied from the results of both levels: layout,
+# abstract and timing views of the partition, netlists, parasitics and constraints
+HANDOFF := $(BUILD)/handoff
+handoff: gds-phy views-phy gds-top $(TOP)/flat/fxs_top.spef $(TOP)/flat/fxs_phy.spef
+	mkdir -p $(HANDOFF)
+	cp $(PHY)/final.gds $(HANDOFF)/fxs_phy.gds
+	cp $(TOP)/final.gds $(HANDOFF)/fxs_top.gds
+	cp $(VIEWS)/fxs_phy.lef $(VIEWS)/fxs_phy_slow.lib $(VIEWS)/fxs_phy_typical.lib $(VIEWS)/fxs_phy_fast.lib $(HANDOFF)/
+	cp $(PHY)/final.v $(HANDOFF)/fxs_phy.v
+	cp $(TOP)/final.v $(HANDOFF)/fxs_top.v
+	cp $(TOP)/flat/fxs_phy.spef $(TOP)/flat/fxs_top.spef $(HANDOFF)/
+	cp constraints/fxs_phy.sdc constraints/fxs_top.sdc flow/top/bumps.csv $(HANDOFF)/
+	ls -l $(HANDOFF)
