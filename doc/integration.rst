@@ -23,8 +23,8 @@ carry its power mesh only, so no chip wire may cross the block.
 ========================== ===================== ============ ========== =====
 pins                       edge                  within       layers     count
 ========================== ===================== ============ ========== =====
-MAC lanes                  west                  y 103.68 to  M4, M6     1,272
-                                                 198.72 um
+MAC lanes                  west                  y 120.96 to  M4, M6     1,272
+                                                 216.0 um 
 register port              west                  same         M4, M6     83
 clocks, resets, test       west                  same         M4, M6     77
 PCS lanes of PHY 0 to 3    north                 over each    M5         536
@@ -33,8 +33,10 @@ PCS lanes of PHY 4 to 7    south                 over each    M5         536
                                                  partition
 ========================== ===================== ============ ========== =====
 
-The west pins stay within the height of the spine, and the pins of each MAC
-lane stay together in bit order. Each PCS pin lies straight across the
+The west pins stay within the height of the spine. The MAC pins are
+grouped by bit across the eight lanes (bit ``i`` of every lane together),
+because grouped by lane the crossbar at the west end overflowed in global
+routing. Each PCS pin lies straight across the
 8.64 um margin from the partition pin of the same bit, so PHY ``p`` of the
 upper row has its 134 pins over partition ``p`` (PHY 0 at the west end) and
 PHY ``p + 4`` has them under partition ``p + 4``.
@@ -43,8 +45,8 @@ Power entry
 -----------
 
 The block is fed by bumps at 50 um pitch over its whole area, with VDD and
-VSS alternating in both directions: 10 columns by 6 rows, centred on the
-block, 30 bumps a rail, each with a pad of 16 um. The bump map of the
+VSS alternating in both directions: 11 columns by 7 rows, centred on the
+block, 39 bumps on VDD and 38 on VSS, each with a pad of 16 um. The bump map of the
 hand-off gives each bump's name, net, centre and pad size. Each bump lands
 on the M9 straps of its net under its pad, and the block has no other
 supply pins. The supply is 0.7 V, and timing is signed off at the slow
@@ -53,13 +55,14 @@ corner of 0.63 V and 100 C.
 The static drop inside the block is held to 2.4% of the supply at the peak
 workload, 2.0% from the bumps to the partitions' pins and 0.4% inside a
 partition, which is 3% at 1.25 times peak power. The package and the bumps
-themselves are outside that budget and belong to the chip. Our estimate of
-the peak power at the typical corner is about 215 mW, 25 mW per partition
-and 15 mW for the spine, with all eight PHYs at full rate and a calendar
-switch in flight. It is an estimate, because the SRAM model is abstract and
-every SRAM is counted at 2.0 mW. With the group unprovisioned the clock
-trees of every PHY, column and lane stop, and the idle power is to be
-measured against a limit of 15% of full load.
+themselves are outside that budget and belong to the chip. The sign-off's power of the workload at the typical corner is 15.6 mW per
+partition and 5.8 mW for the spine's own logic, about 131 mW in all. The
+project's own power check, from the activity of the sustained window of
+the workload on the final netlists, reads 152.9 mW of standard-cell power
+and 216.9 mW with every SRAM counted at 2.0 mW. These are estimates,
+because the SRAM model is abstract. With the group unprovisioned the clock
+trees of every PHY, column and lane stop, and the standard-cell power falls
+to 13.9 mW, 9.1% of full load against the limit of 15%.
 
 Clocks and resets
 -----------------
