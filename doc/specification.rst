@@ -976,6 +976,16 @@ In ``mbist`` mode each partition runs March C- on its four banks at speed
 ``test_bist_done`` and ``test_bist_fail`` and, for each PHY, in the ``BIST``
 register.
 
+RTL freeze
+----------
+
+The RTL is frozen at commit bda0f82, after the first full pass had taken
+the partition to SIGNOFF PASS and the top through routing. Later RTL
+changes need a reason from a report, a review or a failing test. At the
+freeze the routed partition fills its 122.688 x 112.32 um outline to 53.9%,
+against the target of 54%, so the die outline of 542.592 x 336.96 um can be
+held as a limit from here on.
+
 Sizes
 -----
 
