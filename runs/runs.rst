@@ -15,6 +15,7 @@ phy-place-1      fxs_phy   detailed place    -32.4     -240.4    +11.9      n/a 
 top-place-1      fxs_top   global route      n/a       n/a       n/a        0        n/a   n/a        `First top floorplan`_
 phy-route-2      fxs_phy   sign-off          +34.4     0         +10.0      0        0     7,308      `Partition to GDS`_
 phy-route-3      fxs_phy   SIGNOFF PASS      +46.8     0         +15.9      0        0     7,340      `Partition signed off`_
+top-route-1      fxs_top   detailed route    +26.9     0         +7.6       0        open  n/a        `Top to GDS`_
 ================ ========= ================= ========= ========= ========== ======== ===== ========== ============================
 
 .. _Trial synthesis: trial_synthesis.rst
@@ -22,3 +23,4 @@ phy-route-3      fxs_phy   SIGNOFF PASS      +46.8     0         +15.9      0   
 .. _First top floorplan: top_floorplan_1.rst
 .. _Partition to GDS: phy_route.rst
 .. _Partition signed off: phy_signoff_pass.rst
+.. _Top to GDS: top_route.rst

@@ -1,0 +1,63 @@
+Top to GDS and flat timing
+==========================
+
+The top was laid out on the partition's abstract and timing views of the
+third partition layout (the one later signed off), on a die of 542.592 x
+336.96 um with 39 VDD and 38 VSS bumps. Figures are the flow's, at the
+slow corner for setup and the fast one for hold, unless marked.
+
+=============== ===================== =================== ======== =====================================
+stage           cells                 setup WNS (ps)      hold     note
+=============== ===================== =================== ======== =====================================
+synthesis       15,437 (2,436 um2)    n/a                 n/a      4,387 registers
+placement       27,973                -277.5 (before      n/a      chains 32 (clk, 4,295 flops) and 33
+                                      repair)                      (reg_clk, 86 flops)
+clock tree      30,261                +31.1               +10.0    tree skew 83 ps
+global route    32,684                +67.9               +11.5    no overflow
+detailed route  34,088                +10.3               +7.6     router DRC 0
+sign-off timing                       +26.9               +7.6     far-column crossbar hop at +27 ps
+flat timing                           +10.3 (func,        +7.7     both netlists, each partition's
+                                      mbist), +12.5                SPEF by path, six sessions
+                                      (shift)
+=============== ===================== =================== ======== =====================================
+
+The first global route of the top overflowed at the west end, where the
+crossbar took each lane's bits from pins grouped by lane. With the MAC pins
+grouped by bit across the eight lanes, every bit's eight sources sit
+together beside the mux that selects among them, and global routing left
+no overflow. The tree builder left a 450 um gated net unbuffered where one
+clock gate served every column's lane-select registers, so each column now
+has its own copy of that gate, placed in the crossbar (8 ICGx4 more); the
+equivalence and RTL checks still pass. Each lane's clock gate takes its
+clock one level higher in the tree, which about halved the hold buffers on
+the MAC inputs.
+
+The first quick sign-off failed on the scan ports:
+
+::
+
+  slack  func and mbist: -0.26 ns into scan_in, -0.47 ns out of scan_out
+  slack  shift: chain 33's ports were timed against clk
+
+Chain 33 holds the reg_clk flops, so its ports are now timed against
+reg_clk. In func and mbist, scan_en is held at 0 and every scan flop takes
+its D input, but the partitions' timing views keep the arcs of their scan
+ports whatever scan_en is, so setup from scan_in and to scan_out is left
+out in those modes and hold is kept.
+
+Sign-off of the top
+-------------------
+
+The first whole run was ended by the kernel's out-of-memory killer after
+the power check, at 11.6 GB with other runs on the machine. It had passed
+lock, size, structure, design, placement, equiv, rtl, bench, coverage,
+grid, parasitics, electrical, corners, slack (63 of 63) and power, and
+failed crossings on 132 unlisted crossings, which are now listed with their
+schemes. A second run of the rest passed crossings, macros, lvs, ir (0.54%
+on VDD and 0.58% on VSS against the top's 2.0%), exceptions, clocks,
+constrained, sdc and routing. Its DRC was stopped after 143 of 374 windows,
+about two minutes a window on four jobs. Read by hand, those windows showed
+markers in classes that the stock blocks do not have (GCUT.AUX.1 186,
+M4.W.5 172, M5.W.5 46, and a few of M1.A.1, M2.A.1, M3.A.1, V1.M2.EN.2,
+M2.S.2 and M2.S.6), on ordinary cells and fill in the spine, whose cause
+is not found. The top is therefore not signed off.
