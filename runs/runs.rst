@@ -18,6 +18,9 @@ phy-route-3      fxs_phy   SIGNOFF PASS      +46.8     0         +15.9      0   
 top-route-1      fxs_top   detailed route    +26.9     0         +7.6       0        open  n/a        `Top to GDS`_
 ================ ========= ================= ========= ========= ========== ======== ===== ========== ============================
 
+The RTL was frozen at commit bda0f82, after phy-route-3 and top-route-1
+showed no further need to change it.
+
 .. _Trial synthesis: trial_synthesis.rst
 .. _First partition placement: phy_place_1.rst
 .. _First top floorplan: top_floorplan_1.rst
