@@ -61,3 +61,39 @@ markers in classes that the stock blocks do not have (GCUT.AUX.1 186,
 M4.W.5 172, M5.W.5 46, and a few of M1.A.1, M2.A.1, M3.A.1, V1.M2.EN.2,
 M2.S.2 and M2.S.6), on ordinary cells and fill in the spine, whose cause
 is not found. The top is therefore not signed off.
+
+A third run on the same layout took every check but DRC, the mutants and
+the record, with the crossings listed: ``signoff run signoff/fxs_top.toml
+-j 5 --only ...`` (all 28 checks it ran passed, gatesim and the check of
+the levels among them). The mutant check ran in CI on the same RTL and
+bench and passed (90% of 30, 90% of 20 in control).
+
+::
+
+  PASS  slack        63 of 63 items passed
+  PASS  clocks       24 of 24 items passed
+  PASS  gatesim      24 of 24 items passed
+  PASS  ir           2 of 2 items passed
+  PASS  lvs          7 of 7 items passed
+  PASS  levels       1 of 1 items passed    (build/signoff/fxs_phy/report.json says PASS)
+  PASS  goals        1 of 1 items passed
+  SIGNOFF PARTIAL fxs_top (not signed off): 28 passed; not applicable: antenna;
+    not run: mutants, frozen, drc, rebuilt, record
+
+================================== ================================
+figure                             value
+================================== ================================
+setup at SS (func, mbist)          +26.9 ps
+setup at SS (shift)                +220.5 ps
+hold at FF                         +7.6 ps
+clock skew, port skew              38.6 ps, 20.9 ps
+clock slew at TT                   35.8 ps (limit 60)
+drop on VDD, VSS (limit 2.0%)      0.54%, 0.58%
+power, workload at TT              130.9 mW with the partitions' own runs (estimate)
+cells of both levels               251,849
+top cells placed                   34,088
+================================== ================================
+
+The whole run of the top, which the sign-off needs in one piece, and its
+DRC are still open.
+
