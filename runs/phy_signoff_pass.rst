@@ -18,6 +18,15 @@ ended in SIGNOFF PASS:
   PASS  record       31 of 31 items passed
   SIGNOFF PASS fxs_phy: 28 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults
 
+.. image:: ../doc/images/fxs_phy_routed.png
+   :width: 320
+   :alt: routed fxs_phy, banks at the west and east edges
+
+The routed partition, drawn by ``flow/common/picture.tcl`` from its final
+DEF: the four banks stand at the west and east edges with their pins
+facing the core, ingress at the south edge towards the spine and the PCS
+output at the north edge.
+
 Grid at the edge rows
 ---------------------
 
