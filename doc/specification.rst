@@ -691,8 +691,12 @@ and the next group strobe opens the next window.
 A PHY that starts at once gets the next number on ``grp_start_mf`` and
 ``grp_start_index``. A PHY that starts at a group strobe gets that strobe's
 number, because the others have just sent that block, and its own first
-strobe, which repeats the number, is not counted. Such a PHY runs 13 cycles
-behind the PHY whose strobe started it when both have ``pcs_ready`` high.
+strobe, which repeats the number, is not counted. Such a PHY runs 25 or 26
+blocks behind the PHY whose strobe started it when both have ``pcs_ready``
+high, and that distance in blocks never changes. In cycles its first
+overhead block comes 13 cycles after the other's, and later ones 12 or 13
+cycles after, as the overhead block falls in the first or second block of
+a pair.
 
 Commands
 ~~~~~~~~
