@@ -130,7 +130,8 @@ if {$mode in {layout func mbist}} {
   # The chains shift only in shift mode, at the 10 ns test clock, where their ports are timed.
   # Elsewhere scan_en is 0 and every scan flop takes D, but the partitions' timing views keep
   # the arcs of their scan ports whatever scan_en is, so their setup is left out here and
-  # their hold is kept.
+  # their hold is kept. The equivalence checks prove it at both levels: with scan_en held at 0
+  # the final netlists equal the RTL, in which no register reads scan_in.
   set_false_path -setup -from [get_ports scan_in*]
   # As above, for the chains' outputs, which leave the partitions straight to the west edge.
   set_false_path -setup -to [get_ports scan_out*]
