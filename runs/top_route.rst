@@ -13,7 +13,8 @@ synthesis       15,437 (2,436 um2)    n/a                 n/a      4,387 registe
 placement       27,973                -277.5 (before      n/a      chains 32 (clk, 4,295 flops) and 33
                                       repair)                      (reg_clk, 86 flops)
 clock tree      30,261                +31.1               +10.0    tree skew 83 ps
-global route    32,684                +67.9               +11.5    no overflow
+global route    32,684                +67.9               +11.5    443 tracks over the adjusted capacity,
+                                                                   none short of real tracks
 detailed route  34,088                +10.3               +7.6     router DRC 0
 sign-off timing                       +26.9               +7.6     far-column crossbar hop at +27 ps
 flat timing                           +10.3 (func,        +7.7     both netlists, each partition's
@@ -25,7 +26,9 @@ The first global route of the top overflowed at the west end, where the
 crossbar took each lane's bits from pins grouped by lane. With the MAC pins
 grouped by bit across the eight lanes, every bit's eight sources sit
 together beside the mux that selects among them, and global routing left
-no overflow. The tree builder left a 450 um gated net unbuffered where one
+no gcell edge short of tracks (431 edges stay 443 tracks over the capacity
+after the layer adjustments, all with free tracks, and detailed routing
+ended with no violation). The tree builder left a 450 um gated net unbuffered where one
 clock gate served every column's lane-select registers, so each column now
 has its own copy of that gate, placed in the crossbar (8 ICGx4 more); the
 equivalence and RTL checks still pass. Each lane's clock gate takes its
