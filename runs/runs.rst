@@ -15,7 +15,7 @@ phy-place-1      fxs_phy   detailed place    -32.4     -240.4    +11.9      n/a 
 top-place-1      fxs_top   global route      n/a       n/a       n/a        0        n/a   n/a        `First top floorplan`_
 phy-route-2      fxs_phy   sign-off          +34.4     0         +10.0      0        0     7,308      `Partition to GDS`_
 phy-route-3      fxs_phy   SIGNOFF PASS      +46.8     0         +15.9      0        0     7,340      `Partition signed off`_
-top-route-1      fxs_top   sign-off in parts +26.9     0         +7.6       0        0     n/a        `Top to GDS`_
+top-route-1      fxs_top   SIGNOFF PASS      +26.9     0         +7.6       0        0     n/a        `Top to GDS`_
 ================ ========= ================= ========= ========= ========== ======== ===== ========== ============================
 
 The RTL was frozen at commit bda0f82, after phy-route-3 and top-route-1

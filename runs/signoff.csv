@@ -28,3 +28,32 @@ fxs_phy,setup_slack_ns,0.046793
 fxs_phy,synth_cells,29558
 fxs_phy,timed_endpoints,56198
 fxs_phy,wire_length_um,243907
+fxs_top,bench_bist_cycles,600
+fxs_top,bench_credit_latency_max,3
+fxs_top,bench_credit_latency_mean,3
+fxs_top,bench_credits_measured,74622
+fxs_top,bench_cycles,37262
+fxs_top,bench_init_after_reset_cycles,1
+fxs_top,bench_overhead_blocks_from_vectors,1184
+fxs_top,bench_phy_blocks_per_cycle,2
+fxs_top,bench_queue_phy_blocks_per_cycle,1.7057
+fxs_top,bench_queue_window_end_ns,17245.7
+fxs_top,bench_queue_window_start_ns,14419.7
+fxs_top,bench_register_transfer_cycles,7
+fxs_top,bench_small_pool_blocks_per_cycle,2
+fxs_top,bench_small_pool_credits,100
+fxs_top,bench_window_end_ns,34459.8
+fxs_top,bench_window_start_ns,30691.8
+fxs_top,cell_area_um2,4810.15
+fxs_top,core_area_um2,182539
+fxs_top,die_area_um2,182832
+fxs_top,excepted_endpoints,756
+fxs_top,exceptions,19
+fxs_top,hold_slack_ns,0.007566
+fxs_top,max_delays_ns,17.1994
+fxs_top,period_ns,0.941
+fxs_top,power_mw,130.95
+fxs_top,setup_slack_ns,0.026912
+fxs_top,synth_cells,15437
+fxs_top,timed_endpoints,35505
+fxs_top,wire_length_um,837744

@@ -111,7 +111,25 @@ the classes that stock blocks break too:
 Its only failure was the pending row kept for the DRC itself. The markers
 that the stopped run showed in other classes all lay in the 0.6 um clip
 margins of their windows, which the sign-off does not count, as in the
-partition's passed run. Every check of the top has now passed in some run
-on this layout, but the sign-off needs them in one whole run, which is
-still to finish.
+partition's passed run.
 
+Top signed off
+--------------
+
+With that row removed, one whole recorded run of the top on the same
+layout, ``signoff run signoff/fxs_top.toml -j 14 --record``, passed every
+check:
+
+::
+
+  PASS  slack        63 of 63 items passed
+  PASS  gatesim      24 of 24 items passed
+  PASS  ir           2 of 2 items passed
+  PASS  mutants      2 of 2 items passed
+  PASS  drc          3 of 3 items passed
+  PASS  levels       1 of 1 items passed
+  PASS  faults       3 of 3 items passed
+  N/A   record       29 figures were written to runs/signoff.csv, not compared
+  SIGNOFF PASS fxs_top: 30 passed; not applicable: frozen, antenna, rebuilt, record
+
+The next run of the top compares its figures with the recorded ones.
