@@ -27,6 +27,7 @@ layout = $(LAYOUT_TOOL) -threads $(THREADS) -no_init -no_splash -exit $(1) > $(2
 
 # Hooks that a layout stage sources when they are set
 export FLOW_HOOK_PLACED_REPORT := tools/hooks/placed_report.tcl
+export FLOW_HOOK_REPAIR := tools/hooks/repair.tcl
 
 # Equivalence of a netlist with the RTL, by tools/equivalence.sh.
 #   $(call equivalence,TOP,WORK_DIR,NETLIST,FILES,STAGES,CONSTANTS,REMOVED_PORTS,IGNORED_CELLS)
@@ -44,3 +45,14 @@ check_simulate = taskset -c $(CHECK_CPUS) $(SIM_TOOL) sim $(3) -v $(CHECK_CELL_M
 check_simulate_activity = taskset -c $(CHECK_CPUS) $(SIM_TOOL) sim $(3) -v $(CHECK_CELL_MODELS) \
   $(addprefix --top ,$(2)) -nospecify --threads $(THREADS) --seed 1 $(4) \
   --activity $(5) --activity-scope $(6) --activity-from $(7) > $(1) 2>&1; echo "EXIT $$?" >> $(1)
+
+# The long runs of the RTL testbench, compiled once with assertions on. Each run starts from the
+# random register state that sign-off's bench uses. A run that stops before its END line (a
+# failed assertion, the watchdog, too many errors) gets a FAIL line that names it and quotes
+# the first message.
+#   $(call bench_build,DIR,TOP,FILES)               program DIR/obj/bench, log DIR/build.log
+#   $(call bench_run,LOG,DIR,PLUSARGS,CPUS,NAME)
+bench_build = $(SIM_TOOL) verilate --binary --timing --assert -Wno-fatal -Wno-lint -Wno-style -DFUNCTIONAL \
+  --Mdir $(1)/obj --top-module $(2) -o bench -j $(THREADS) $(3) > $(1)/build.log 2>&1; echo "EXIT $$?" >> $(1)/build.log
+bench_run = taskset -c $(4) nice -n 10 $(2)/obj/bench +verilator+rand+reset+2 $(3) > $(1) 2>&1; echo "EXIT $$?" >> $(1); \
+  grep -q '^END ' $(1) || echo "FAIL $(5) stopped early: $$(grep -m1 -e '%Error' -e '^BENCH FAIL' -e '^BENCH ERROR' $(1))" >> $(1)
