@@ -70,17 +70,21 @@ define stamp
 endef
 
 .PHONY: all synth-phy synth-top floorplan-phy place-phy check-floorplan check-floorplan-case \
-  equiv-phy ci-flow ci picture-phy clean-phy signoff handoff
+  equiv-phy ci-flow ci picture-phy clean-phy signoff handoff eco-phy
 
 # Every result of both levels: GDS, abstract, timing views, netlists and parasitics
 all: gds-phy views-phy gds-top
 
 # The whole sign-off of both levels, the partition first because the top's check of the
 # levels reads its run, then flat timing across the hierarchy and the project's own checks
+# The long runs of the testbench need no layout, so they go beside the levels' sign-off.
 signoff:
+	$(MAKE) -j 2 signoff-levels long-runs
+	$(MAKE) flat-timing checks
+
+signoff-levels:
 	$(MAKE) signoff-phy
 	$(MAKE) signoff-top
-	$(MAKE) flat-timing checks
 
 # Synthesis
 
@@ -221,8 +225,7 @@ $(PHY)/6_1_groute.odb: $(PHY)/6_1_groute.stamp
 	$(call layout,flow/phy/global_route.tcl,$(PHY)/6_1_groute.log)
 	@cat $(PHY)/reports/6_1_groute.summary
 
-# Detailed route on 8 threads, repair on extracted wires and fill, and the routed database as
-# final.odb and final.def
+# Detailed route on 8 threads, repair on extracted wires and fill
 ROUTE_THREADS := 8
 
 route-phy: $(PHY)/final.def
@@ -240,10 +243,28 @@ $(PHY)/6_2_route.odb: $(PHY)/6_2_route.stamp
 	$(call layout,flow/phy/detail_route.tcl,$(PHY)/6_2_route.log)
 	@cat $(PHY)/reports/6_2_route.summary
 
-$(PHY)/final.def: $(PHY)/6_2_route.odb
-	cp $(PHY)/6_2_route.odb $(PHY)/final.odb
-	cp $(PHY)/6_2_route.v $(PHY)/final.v
-	cp $(PHY)/6_2_route.def $@
+# Post-route ECO: repair on extracted wires and incremental routing of the touched nets. A
+# routed database that misses nothing passes through unchanged. Its result is final.odb,
+# final.v and final.def.
+eco-phy: $(PHY)/7_eco.odb
+
+$(PHY)/7_eco.stamp: private THREADS = $(ROUTE_THREADS)
+$(PHY)/7_eco.stamp: STAGE_SETTINGS = $(PHY_LAYOUT_SETTINGS)
+$(PHY)/7_eco.stamp: $(PHY)/6_2_route.odb flow/phy/eco.tcl flow/common/eco.tcl flow/common/report_stage.tcl \
+  flow/common/check_macros.tcl flow/common/check_supplies.tcl $(FAST_LIBS) $(PHY_LAYOUT_INPUTS) FORCE
+	$(stamp)
+
+$(PHY)/7_eco.odb: private THREADS = $(ROUTE_THREADS)
+$(PHY)/7_eco.odb: private export FLOW_IN = $(PHY)/6_2_route.odb
+$(PHY)/7_eco.odb: private export FLOW_FAST_LIBS = $(FAST_LIBS)
+$(PHY)/7_eco.odb: $(PHY)/7_eco.stamp
+	$(call layout,flow/phy/eco.tcl,$(PHY)/7_eco.log)
+	@grep '^eco:' $(PHY)/7_eco.log
+
+$(PHY)/final.def: $(PHY)/7_eco.odb
+	cp $(PHY)/7_eco.odb $(PHY)/final.odb
+	cp $(PHY)/7_eco.v $(PHY)/final.v
+	cp $(PHY)/7_eco.def $@
 
 # Layout of the routed partition with the cells' GDS. The SRAM model has no GDS, so its cell
 # stays empty.
@@ -334,6 +355,7 @@ picture-route-phy: $(PHY)/final.def
 # layouts, SIGNOFF_CHECKS=slack,electrical,clocks runs a part
 SIGNOFF_JOBS := 8
 signoff-phy: $(PHY)/final.gds $(PHY_VIEW_LIBS) $(VIEWS)/fxs_phy.lef
+	$(MAKE) handoff-phy
 	signoff run signoff/fxs_phy.toml -j $(SIGNOFF_JOBS) $(if $(SIGNOFF_CHECKS),--only $(SIGNOFF_CHECKS) --out $(BUILD)/signoff/fxs_phy_quick)
 
 clean-phy:
@@ -345,16 +367,5 @@ clean-phy:
 # The project's own checks of the final netlists and layouts
 include checks.mk
 
-# Hand-off views for chip integration, copied from the results of both levels: layout,
-# abstract and timing views of the partition, netlists, parasitics and constraints
-HANDOFF := $(BUILD)/handoff
-handoff: gds-phy views-phy gds-top $(TOP)/flat/fxs_top.spef $(TOP)/flat/fxs_phy.spef
-	mkdir -p $(HANDOFF)
-	cp $(PHY)/final.gds $(HANDOFF)/fxs_phy.gds
-	cp $(TOP)/final.gds $(HANDOFF)/fxs_top.gds
-	cp $(VIEWS)/fxs_phy.lef $(VIEWS)/fxs_phy_slow.lib $(VIEWS)/fxs_phy_typical.lib $(VIEWS)/fxs_phy_fast.lib $(HANDOFF)/
-	cp $(PHY)/final.v $(HANDOFF)/fxs_phy.v
-	cp $(TOP)/final.v $(HANDOFF)/fxs_top.v
-	cp $(TOP)/flat/fxs_phy.spef $(TOP)/flat/fxs_top.spef $(HANDOFF)/
-	cp constraints/fxs_phy.sdc constraints/fxs_top.sdc flow/top/bumps.csv $(HANDOFF)/
-	ls -l $(HANDOFF)
+# Hand-off views for chip integration
+include handoff.mk

@@ -10,19 +10,18 @@ CHECK_CASES := tests/cases/checks
 # Every check keeps to four threads on four cores of its own.
 CHECK_CPUS ?= 11-14
 
-# Netlists and layouts, unless given: the newest of the placed stages, because a later stage
-# can be left from an older outline while the flow is rebuilt. The top's synthesized netlist
-# stands in only before its first placement.
-newest = $(firstword $(shell ls -t $(wildcard $(1)) 2>/dev/null))
-CHECK_PHY_NETLIST ?= $(call newest,$(BUILD)/signoff/fxs_phy/layout/final.v $(PHY)/final.v $(PHY)/[4-9]_*.v)
-CHECK_TOP_NETLIST ?= $(or $(call newest,$(BUILD)/signoff/fxs_top/layout/final.v $(TOP)/final.v \
-  $(TOP)/[4-9]_*.v),$(TOP)/synth/fxs_top.v)
-CHECK_PHY_DEF ?= $(CHECK_PHY_NETLIST:.v=.def)
-CHECK_TOP_DEF ?= $(CHECK_TOP_NETLIST:.v=.def)
-CHECK_PHY_LEF ?= $(call newest,$(PHY)/views/fxs_phy.lef $(PHY)/fxs_phy.lef $(TOP)/abstract/fxs_phy.lef)
-# Extracted parasitics where sign-off has written them beside its layout, else an estimate
-CHECK_PHY_SPEF ?= $(wildcard $(dir $(CHECK_PHY_DEF))../parasitics/TT.spef)
-CHECK_TOP_SPEF ?= $(wildcard $(dir $(CHECK_TOP_DEF))../parasitics/TT.spef)
+# Netlists, layouts and views of the build, unless given. The parasitics are those that
+# sign-off extracted from the same layouts, so the checks run after the sign-off of each level;
+# give CHECK_PHY_SPEF= or CHECK_TOP_SPEF= empty to estimate the wires instead.
+CHECK_PHY_NETLIST ?= $(PHY)/final.v
+CHECK_TOP_NETLIST ?= $(TOP)/final.v
+CHECK_PHY_DEF ?= $(PHY)/final.def
+CHECK_TOP_DEF ?= $(TOP)/final.def
+CHECK_PHY_LEF ?= $(VIEWS)/fxs_phy.lef
+CHECK_PHY_SIGNOFF ?= $(BUILD)/signoff/fxs_phy
+CHECK_TOP_SIGNOFF ?= $(BUILD)/signoff/fxs_top_full
+CHECK_PHY_SPEF ?= $(CHECK_PHY_SIGNOFF)/parasitics/TT.spef
+CHECK_TOP_SPEF ?= $(CHECK_TOP_SIGNOFF)/parasitics/TT.spef
 CHECK_BUMPS ?= flow/top/bumps.csv
 # Chosen once, when make starts, while the flow may still write newer ones
 CHECK_PHY_NETLIST := $(CHECK_PHY_NETLIST)
@@ -80,7 +79,8 @@ checks: scan-shift x-check bist-netlist targets power-ratio ir-map
 
 # Each NAME-case target runs its check on the failing cases in tests/cases/checks, and passes
 # only when the check fails there on the items that each case names.
-checks-cases: scan-shift-case x-check-case bist-netlist-case targets-case power-ratio-case ir-map-case
+checks-cases: scan-shift-case x-check-case bist-netlist-case targets-case power-ratio-case ir-map-case \
+  long-runs-case
 
 # Scan shift
 # The chains are traced in the netlist, which gives each one's length and polarity (SDFH has
@@ -348,3 +348,6 @@ ir-map-case: check-activity
 	$(call drop_map,$(IR_CASE_DIR),$(POWER_DIR),$(POWER_IN)/bumps.csv,$(CHECK_CASES)/bumps_west_top.json)
 	@$(check_verdict) --check ir-map-case --report $(IR_CASE_DIR)/verdict.txt \
 	  --case $(CHECK_CASES)/bumps_west_top.json $(addprefix $(IR_CASE_DIR)/,$(DROP_LOGS))
+
+# Long runs of the RTL testbench
+include long.mk

@@ -1,5 +1,7 @@
 # Design of a stage: the netlist at the floorplan, the last stage's database after it
 
+source $::env(FLOW_HOOK_REPAIR)
+
 # After the placement, the stages time and repair the slow and the fast corner at once.
 if {[info exists ::env(FLOW_FAST_LIBS)] && $::env(FLOW_FAST_LIBS) ne ""} {
   set flow_corners {slow fast}

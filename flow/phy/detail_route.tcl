@@ -13,11 +13,10 @@ detailed_route -output_drc $reports/$stage.first.drc.rpt -verbose 1
 # Hold at the fast corner reads worse on extracted wires than on the routes' estimate, so it
 # is mended here, before the rows are filled. Only the ends under the margin are padded: by
 # default the repair also pads ends that meet it, some 750 scan hops for 0.3% of the core.
-extract_parasitics -ext_model_file $rules -for_timing -exact
+extract_parasitics -ext_model_file $rules {*}$::flow_extract_timing
 report_checks -corner fast -path_delay min -group_path_count 5 -digits 1 > $reports/$stage.before_repair.hold.txt
 unset_dont_use [get_lib_cells $floorplan(repair.hold_cells)]
-repair_routed_timing -setup_margin 0 -hold_margin $floorplan(repair.routed_hold_margin_ps) \
-  -extract_args [list -ext_model_file $rules] -hold_args [list -hold_missed_only]
+flow_routed_repair 0 $floorplan(repair.routed_hold_margin_ps) $rules 1
 set_dont_use [get_lib_cells $floorplan(repair.hold_cells)]
 
 # Fill of every row, and the router again, since the decaps' first metal can meet a wire
@@ -38,5 +37,5 @@ source flow/common/check_supplies.tcl
 source flow/common/save.tcl
 
 # Timing on extracted wires
-extract_parasitics -ext_model_file $rules -for_timing -exact
+extract_parasitics -ext_model_file $rules {*}$::flow_extract_timing
 source flow/common/report_stage.tcl

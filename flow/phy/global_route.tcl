@@ -18,7 +18,7 @@ global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $floorplan(repair.setup_margin_ps)
 unset_dont_use [get_lib_cells $floorplan(repair.hold_cells)]
-repair_timing -hold -hold_margin $floorplan(repair.hold_margin_ps)
+repair_timing -hold -hold_margin $floorplan(repair.hold_margin_ps) {*}$::flow_hold_missed_only
 set_dont_use [get_lib_cells $floorplan(repair.hold_cells)]
 detailed_placement
 global_route -end_incremental

@@ -47,63 +47,44 @@ add_pdn_connect -grid banks -layers [list M5 $floorplan(grid.pin_layer)]
 pdngen
 
 # Edge rails
-# The signal pins of the south and north edges fill the M5 band over the outermost rails, so
-# pdngen cuts the straps back and leaves those rails without stacks under the pin groups. Each
-# strap that stops short of an edge rail gets an M3 jumper with a via at each end from that rail
-# to the next rail of the same net, which the strap does reach. The jumper stands three M3 tracks
-# west of the strap, clear of the stack's pads, because M3 takes only plain rectangles.
+# Every core strap must reach the outermost rail of its net at both edges, because the pins keep
+# off the strap columns. A strap that pdngen cut back leaves the edge rows without stacks.
 set block [ord::get_db_block]
 set tech [ord::get_db_tech]
 set rail_layer [$tech findLayer M2]
-set jumper_layer [$tech findLayer M3]
 set strap_layer [$tech findLayer $floorplan(grid.strap_layer)]
-set jumper_via [$tech findVia VIA23]
-foreach box [$jumper_via getBoxes] {
-  if {[$box getTechLayer] eq $jumper_layer} {
-    set enclosure [$box yMax]
-  }
-}
-set jumper_width [$jumper_layer getWidth]
-set track_x [[$block findTrackGrid $jumper_layer] getGridX]
-set track_start [lindex $track_x 0]
-set track_pitch [expr {[lindex $track_x 1] - $track_start}]
-
-set rails {}
-set straps {}
+set strap_width [expr {round($floorplan(grid.strap_width_um) * 1000)}]
+set strap_pitch [expr {round($floorplan(grid.strap_pitch_um) * 1000)}]
+set strap_offset [expr {round($floorplan(grid.strap_offset_um) * 1000) + [[$block getCoreArea] xMin]}]
+set pair_step [expr {$strap_width + round($floorplan(grid.strap_spacing_um) * 1000)}]
+set short_straps 0
 foreach net_name {VDD VSS} {
-  set swire [lindex [[$block findNet $net_name] getSWires] 0]
-  foreach box [$swire getWires] {
-    if {[$box isVia]} continue
-    if {[$box getTechLayer] eq $rail_layer && [$box getDX] > [$box getDY]} {
-      lappend rails [list [$box yCenter] $net_name $swire]
-    } elseif {[$box getTechLayer] eq $strap_layer} {
-      lappend straps [list [$box xCenter] [$box yMin] [$box yMax] $net_name]
+  set rails {}
+  set straps [dict create]
+  foreach swire [[$block findNet $net_name] getSWires] {
+    foreach box [$swire getWires] {
+      if {[$box isVia]} continue
+      if {[$box getTechLayer] eq $rail_layer && [$box getDX] > [$box getDY]} {
+        lappend rails [$box yCenter]
+      } elseif {[$box getTechLayer] eq $strap_layer && [$box getDX] == $strap_width
+                && (([$box xCenter] - $strap_offset) % $strap_pitch) in [list 0 $pair_step]} {
+        dict lappend straps [$box xCenter] [list [$box yMin] [$box yMax]]
+      }
     }
   }
-}
-set rails [lsort -integer -index 0 $rails]
-set net_pitch [expr {round($floorplan(grid.rail_pitch_um) * 1000)}]
-
-set jumpers 0
-foreach edge [list [lindex $rails 0] [lindex $rails end]] inward {1 -1} {
-  lassign $edge rail_y net_name swire
-  set next_y [expr {$rail_y + $inward * $net_pitch}]
-  if {[lsearch -exact $rails [list $next_y $net_name $swire]] < 0} {
-    error "pdn: no $net_name rail at [expr {$next_y / 1000.0}] um beside the edge rail"
+  set rails [lsort -integer $rails]
+  set lowest [lindex $rails 0]
+  set highest [lindex $rails end]
+  dict for {x spans} $straps {
+    set bottom [tcl::mathfunc::min {*}[lmap span $spans {lindex $span 0}]]
+    set top [tcl::mathfunc::max {*}[lmap span $spans {lindex $span 1}]]
+    if {$bottom > $lowest || $top < $highest} {
+      puts "pdn: $net_name strap at [expr {$x / 1000.0}] um spans [expr {$bottom / 1000.0}] to [expr {$top / 1000.0}] um, rails [expr {$lowest / 1000.0}] to [expr {$highest / 1000.0}] um"
+      incr short_straps
+    }
   }
-  foreach strap $straps {
-    lassign $strap strap_x strap_bottom strap_top strap_net
-    set strap_end [expr {$inward > 0 ? $strap_bottom : $strap_top}]
-    set short [expr {($strap_end - $rail_y) * $inward}]
-    if {$strap_net ne $net_name || $short <= 0 || $short > $net_pitch} continue
-    set x [expr {$track_start + (round(double($strap_x - $track_start) / $track_pitch) - 3) * $track_pitch}]
-    set low [expr {min($rail_y, $next_y) - $enclosure}]
-    set high [expr {max($rail_y, $next_y) + $enclosure}]
-    odb::dbSBox_create $swire $jumper_layer [expr {$x - $jumper_width / 2}] $low \
-      [expr {$x + $jumper_width / 2}] $high STRIPE
-    odb::dbSBox_create $swire $jumper_via $x $rail_y STRIPE
-    odb::dbSBox_create $swire $jumper_via $x $next_y STRIPE
-    incr jumpers
-  }
+  puts "pdn: $net_name [dict size $straps] straps, edge rails at [expr {$lowest / 1000.0}] and [expr {$highest / 1000.0}] um"
 }
-puts "pdn: $jumpers M3 jumpers to the edge rails"
+if {$short_straps} {
+  error "pdn: $short_straps straps stop short of an edge rail"
+}

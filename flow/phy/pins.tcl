@@ -20,6 +20,29 @@ set track_x [lmap x [$tracks getGridX] {expr {$x / 1000.0}}]
 set pin_width [expr {[$pin_layer getWidth] / 1000.0}]
 set pin_depth $floorplan(pins.depth_um)
 
+# Strap columns
+# A pin within spacing of an M5 strap (the wide-metal spacing, because the straps are wide)
+# makes pdngen cut the strap back from the edge rails, and the edge rows then lose their
+# stacks. Tracks that close to a strap take no pin, so every strap runs the full height. The
+# first strap's centre lies at the offset from the core's west edge, as pdngen places it.
+set strap_width $floorplan(grid.strap_width_um)
+set pin_spacing [expr {[$pin_layer getSpacing [expr {round($strap_width * 1000)}] 0] / 1000.0}]
+set core_left [expr {[[[ord::get_db_block] getCoreArea] xMin] / 1000.0}]
+set column_first [expr {$core_left + $floorplan(grid.strap_offset_um) - $strap_width / 2}]
+set column_last [expr {$column_first + 2 * $strap_width + $floorplan(grid.strap_spacing_um)}]
+set clearance [expr {$pin_spacing + $pin_width / 2}]
+set free_tracks {}
+foreach x $track_x {
+  set phase [expr {fmod($x - $column_first + $clearance, $floorplan(grid.strap_pitch_um))}]
+  if {$phase < 0} {
+    set phase [expr {$phase + $floorplan(grid.strap_pitch_um)}]
+  }
+  if {$phase >= $column_last - $column_first + 2 * $clearance} {
+    lappend free_tracks $x
+  }
+}
+puts "pins: [llength $free_tracks] of [llength $track_x] M5 tracks clear of the strap columns"
+
 # Ports of each group in the order of their patterns, buses from bit 0 up
 set placed_ports {}
 proc edge_ports {groups} {
@@ -42,27 +65,48 @@ proc edge_ports {groups} {
   return $edge
 }
 
-# Track index of every pin, the groups centred on the edge with a gap between them
-proc place_edge {groups y} {
-  upvar track_x track_x pin_width pin_width pin_depth pin_depth floorplan floorplan
-  set pitch $floorplan(pins.pitch_tracks)
-  set gap $floorplan(pins.group_gap_tracks)
-  set span 0
-  foreach group $groups {
-    incr span [expr {([llength $group] - 1) * $pitch + $gap}]
-  }
-  incr span -$gap
-  set track [expr {([llength $track_x] - $span) / 2}]
-  if {$track < 0} {
-    error "pins: [llength [join $groups]] pins do not fit on the edge"
-  }
+# Pins at least a pin pitch apart on free tracks, the groups with a gap between them and
+# centred on the edge
+proc edge_tracks {groups start} {
+  upvar track_x track_x free_tracks free_tracks floorplan floorplan
+  set pitch [expr {$floorplan(pins.pitch_tracks) * ([lindex $track_x 1] - [lindex $track_x 0])}]
+  set gap [expr {$floorplan(pins.group_gap_tracks) * ([lindex $track_x 1] - [lindex $track_x 0])}]
+  set places {}
+  set next [lindex $track_x $start]
+  set index 0
   foreach group $groups {
     foreach name $group {
-      place_pin -pin_name $name -layer $floorplan(pins.layer) \
-        -location [list [lindex $track_x $track] $y] -pin_size [list $pin_width $pin_depth]
-      incr track $pitch
+      while {$index < [llength $free_tracks] && [lindex $free_tracks $index] < $next - 1e-6} {
+        incr index
+      }
+      if {$index >= [llength $free_tracks]} {
+        return {}
+      }
+      set x [lindex $free_tracks $index]
+      lappend places $x
+      set next [expr {$x + $pitch}]
     }
-    incr track [expr {$gap - $pitch}]
+    set next [expr {$next - $pitch + $gap}]
+  }
+  return $places
+}
+
+proc place_edge {groups y} {
+  upvar track_x track_x free_tracks free_tracks pin_width pin_width pin_depth pin_depth floorplan floorplan
+  set first [edge_tracks $groups 0]
+  if {$first eq {}} {
+    error "pins: [llength [join $groups]] pins do not fit on the edge"
+  }
+  set edge_width [expr {[lindex $track_x end] - [lindex $track_x 0]}]
+  set slack [expr {$edge_width - ([lindex $first end] - [lindex $first 0])}]
+  set start [expr {int(round($slack / 2 / ([lindex $track_x 1] - [lindex $track_x 0])))}]
+  set places [edge_tracks $groups $start]
+  if {$places eq {}} {
+    set places $first
+  }
+  foreach name [join $groups] x $places {
+    place_pin -pin_name $name -layer $floorplan(pins.layer) \
+      -location [list $x $y] -pin_size [list $pin_width $pin_depth]
   }
 }
 

@@ -2,8 +2,11 @@
 
 source flow/common/open.tcl
 
-set scan_chains $floorplan(scan.chains)
+set scan_domains [dict create $floorplan(scan.clock) [list 0 $floorplan(scan.chains)]]
 set scan_exclude $floorplan(scan.exclude)
+set block [ord::get_db_block]
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+set scan_band_um [expr {4.0 * $row_height / [$block getDbUnitsPerMicron]}]
 source flow/common/scan_stitch.tcl
 
 source flow/common/check_constraints.tcl

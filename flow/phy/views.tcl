@@ -7,7 +7,7 @@ set corner $::env(FLOW_VIEW_CORNER)
 set views $::env(FLOW_VIEWS)
 file mkdir $views
 
-extract_parasitics -ext_model_file $::env(FLOW_PLATFORM)/rcx_patterns.rules -for_timing -exact
+extract_parasitics -ext_model_file $::env(FLOW_PLATFORM)/rcx_patterns.rules {*}$::flow_extract_timing
 write_timing_model -library_name fxs_phy_$corner -cell_name fxs_phy $views/fxs_phy_$corner.lib
 
 # The abstract doesn't depend on the corner, so the slow session writes it.

@@ -11,10 +11,9 @@ detailed_route -bottom_routing_layer M1 -top_routing_layer $floorplan(routing.ma
   -output_drc $reports/$stage.first.drc.rpt -verbose 1
 
 # Repair on extracted wires
-extract_parasitics -ext_model_file $rules
+extract_parasitics -ext_model_file $rules {*}$::flow_extract_timing
 report_checks -corner fast -path_delay min -group_path_count 5 -digits 1 > $reports/$stage.before_repair.hold.txt
-repair_routed_timing -setup_margin $floorplan(repair.routed_setup_margin_ps) -hold_margin $floorplan(repair.routed_hold_margin_ps) \
-  -extract_args [list -ext_model_file $rules]
+flow_routed_repair $floorplan(repair.routed_setup_margin_ps) $floorplan(repair.routed_hold_margin_ps) $rules 1
 
 # Fill of every row, and the router again, since the decaps' first metal can meet a wire
 filler_placement $floorplan(route.fill_cells)
@@ -35,7 +34,7 @@ source flow/common/check_supplies.tcl
 source flow/common/save.tcl
 
 # Timing on extracted wires
-extract_parasitics -ext_model_file $rules
+extract_parasitics -ext_model_file $rules {*}$::flow_extract_timing
 source flow/common/report_stage.tcl
 puts [format "route: slow setup WNS %.1f ps, TNS %.1f ps; fast hold WNS %.1f ps, TNS %.1f ps" \
   [worst_slack -corner slow -max] [total_negative_slack -corner slow -max] \

@@ -260,8 +260,13 @@ $branch_buffer setLocation [expr {[$pin_box xMax] + round(2 * $micron)}] [$pin_b
 $branch_buffer setPlacementStatus PLACED
 global_connect
 
-# Chains by location
-source flow/top/scan_chains.tcl
+# Chains by location, one for each clock, numbered on from the partitions' 32
+set scan_domains [dict create]
+dict for {clock chain} $floorplan(scan.chains) {
+  dict set scan_domains $clock [list $chain 1]
+}
+set scan_band_um $floorplan(scan.column_um)
+source flow/common/scan_stitch.tcl
 source flow/common/check_constraints.tcl
 
 # Port buffers, and repair of slews and loads, which also builds the tree of scan_en

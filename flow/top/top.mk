@@ -58,7 +58,7 @@ TOP_IR_DIR := $(TOP)/ir
 # Supply of the typical corner, at which the drop is estimated
 TOP_SUPPLY := 0.7
 
-.PHONY: views-top floorplan-top pins-top grid-top place-top congestion-top cts-top route-top gds-top \
+.PHONY: views-top floorplan-top pins-top grid-top place-top congestion-top cts-top route-top eco-top gds-top \
   signoff-top signoff-top-quick flat-timing ir-top bumps-top picture-top clean-top
 
 $(TOP)/%.odb: export FLOW_PLATFORM = $(PLATFORM)
@@ -146,7 +146,7 @@ $(TOP_IR_DIR)/summary.tsv: $(TOP)/4_place.odb $(TOP_BUMP_MAP) flow/top/ir.tcl fl
 place-top: $(TOP)/4_place.odb
 
 $(TOP)/4_place.stamp: STAGE_SETTINGS = $(TOP_LAYOUT_SETTINGS)
-$(TOP)/4_place.stamp: $(TOP)/3_grid.odb flow/top/place.tcl flow/top/scan_chains.tcl flow/common/scan_swap.tcl \
+$(TOP)/4_place.stamp: $(TOP)/3_grid.odb flow/top/place.tcl flow/common/scan_stitch.tcl flow/common/scan_swap.tcl \
   flow/common/report_placed.tcl $(FLOW_HOOK_PLACED_REPORT) $(TOP_STAGE_INPUTS) FORCE
 	$(stamp)
 
@@ -199,8 +199,7 @@ $(TOP)/6_1_groute.odb: $(TOP)/6_1_groute.stamp
 	$(call layout,flow/top/global_route.tcl,$(TOP)/6_1_groute.log)
 	@grep '^route:' $(TOP)/6_1_groute.log
 
-# Detailed route on M1 to M7, repair on extracted wires, fill, and the routed database as
-# final.odb and final.def
+# Detailed route on M1 to M7, repair on extracted wires and fill
 route-top: $(TOP)/final.def
 
 $(TOP)/6_2_route.stamp: STAGE_SETTINGS = $(TOP_LAYOUT_SETTINGS)
@@ -213,10 +212,25 @@ $(TOP)/6_2_route.odb: $(TOP)/6_2_route.stamp
 	$(call layout,flow/top/detail_route.tcl,$(TOP)/6_2_route.log)
 	@grep '^route:' $(TOP)/6_2_route.log
 
+# Post-route ECO: repair on extracted wires and incremental routing of the touched nets. A
+# routed database that misses nothing passes through unchanged.
+eco-top: $(TOP)/7_eco.odb
+
+$(TOP)/7_eco.stamp: STAGE_SETTINGS = $(TOP_LAYOUT_SETTINGS)
+$(TOP)/7_eco.stamp: $(TOP)/6_2_route.odb flow/top/eco.tcl flow/common/eco.tcl $(TOP_REPAIR_INPUTS) FORCE
+	$(stamp)
+
+$(TOP)/7_eco.odb: private export FLOW_IN = $(TOP)/6_2_route.odb
+$(TOP)/7_eco.odb: private export FLOW_FAST_LIBS = $(TOP_FAST_LIBS)
+$(TOP)/7_eco.odb: $(TOP)/7_eco.stamp
+	$(call layout,flow/top/eco.tcl,$(TOP)/7_eco.log)
+	@grep '^eco:' $(TOP)/7_eco.log
+
+# The ECO's database as final.odb, final.def and final.v
 $(TOP)/final.def: private export FLOW_LIBS = $(TOP_LIBS)
-$(TOP)/final.def: private export FLOW_IN = $(TOP)/6_2_route.odb
+$(TOP)/final.def: private export FLOW_IN = $(TOP)/7_eco.odb
 $(TOP)/final.def: private export FLOW_OUT = $(TOP)/final
-$(TOP)/final.def: $(TOP)/6_2_route.odb flow/top/final.tcl
+$(TOP)/final.def: $(TOP)/7_eco.odb flow/top/final.tcl
 	$(call layout,flow/top/final.tcl,$(TOP)/final.log)
 	@grep '^final:' $(TOP)/final.log
 
@@ -242,6 +256,7 @@ $(TOP)/final.gds: $(TOP)/final.def $(TOP)/phy_gds.stamp $(TOP_PHY_LEF) scripts/g
 SIGNOFF_JOBS ?= 8
 
 signoff-top: $(TOP)/final.gds
+	$(MAKE) handoff-top
 	signoff run signoff/fxs_top.toml --out $(BUILD)/signoff/fxs_top_full -j $(SIGNOFF_JOBS)
 
 signoff-top-quick: $(TOP)/final.def
