@@ -153,6 +153,159 @@ For BIST, ``test_mbist`` is raised with ``clk`` at speed, and the block
 starts every PHY's March C- run by itself. The test pins have 40% of the
 ``clk`` period outside the block.
 
+Hand-off views
+--------------
+
+``make handoff`` writes the hand-off into ``build/handoff`` from the routed
+databases of both levels, and ``make handoff-views`` copies the LEF and
+Liberty views of both levels into ``views/``, where they are kept under
+version control. Every sign-off run compares the committed views with the
+ones just built, so a view in ``views/`` always belongs to the layout that
+was signed off. The hand-off holds these files:
+
+=================================== ===========================================================
+file                                contents
+=================================== ===========================================================
+``fxs_top/fxs_top.gds``             layout of the block with the eight partitions' layouts in it
+``fxs_top/fxs_top.lef``             abstract: outline, signal pins, supply pins, obstructions
+``fxs_top/fxs_top_CORNER.lib``      timing model at the slow, typical and fast corner
+``fxs_top/fxs_top.v``               routed netlist, the partitions as ``fxs_phy`` instances
+``fxs_top/fxs_top_CORNER.spef``     parasitics of the top's own wires
+``fxs_top/fxs_top_MODE.sdc``        constraints of the modes ``func``, ``shift`` and ``mbist``
+``fxs_top/clocks.csv``              reference register of the port budgets at each corner
+``fxs_top/pins.csv``                every signal pin with its layer, edge and shape
+``fxs_top/bumps.csv``               bump map with the supply shapes under each pad
+``fxs_top/grid_*.csv``              supply grid of both levels, see below
+``fxs_phy/``                        the partition's GDS, abstract, Liberty, netlist and SPEF
+=================================== ===========================================================
+
+The kit's SRAM model has no layout, so in the GDS each SRAM cell holds
+only the abstract from its LEF (pin shapes, labels and outline). A chip
+DRC or LVS run therefore sees the 32 SRAMs as empty boxes with pins, and
+the real macros must be swapped in where the chip gets them.
+
+The abstract is what the chip's layout tools read. Its signal pins are the
+routed database's pins, on M4 and M6 at the west edge and on M5 at the
+north and south edges. Its supply pins are the M9 straps under each bump
+pad, VDD and VSS, which are the only places where the block takes power.
+Every layer from M1 to M9 is covered by an obstruction over the whole
+outline, so the chip routes nothing across the block and reaches each pin
+from outside the outline.
+
+The timing model of a corner is written from the routed top with that
+corner's views of the partitions and the top's extracted wires, one corner
+a session, and from the constraints without input drivers, because a
+driving cell would be counted into every arc. Its arcs run from the pins,
+so they hold the block's clock insertion: a clock-to-output arc counts from
+the edge at ``clk`` and includes the tree. The model also carries the
+insertion as its clock tree path, which a chip clock tree builder can use
+to balance the block against other sinks. The two resets and
+``test_mbist`` are bounded by ``set_max_delay -ignore_clock_latency``,
+which counts from the clock edge without the tree. Their setup arcs in the
+model already take the tree's insertion off, so under that exception the
+model reads these pins looser than flat timing by about the insertion. The
+block's own sign-off and flat timing cover them, and the hand-off check
+leaves them out.
+
+For flat timing of the chip with the block in full, read ``fxs_phy.v`` and
+``fxs_top.v``, then ``fxs_top_CORNER.spef`` on the block's instance and
+``fxs_phy_CORNER.spef`` on each of its ``u_phy0`` to ``u_phy7``. The kit
+has one set of extraction rules, so the three SPEF files of a level hold
+the same wires and differ only in the corner that wrote them.
+
+Constraints and the clock reference
+-----------------------------------
+
+The block's port budgets count from the mean clock arrival at its
+registers, as sign-off times them. The constraints name the register
+nearest that mean as the reference of every input and output delay. A
+timing model has no registers, so the hand-off SDC of each mode is written
+by the timing tool with the budgets counted from the clock at the block's
+pin. It sources no file and can be read on its own with the model, or with
+the netlist.
+
+``clocks.csv`` gives, for ``clk`` and ``reg_clk`` at each corner, the
+reference register and the early and late arrival of the clock there, from
+flat timing of both levels in functional mode. To read a slack from the
+model as sign-off does, shift it by the arrival of its budget's clock:
+
+======== ======= ==================
+port     check   sign-off slack
+======== ======= ==================
+input    setup   model slack - late
+input    hold    model slack + early
+output   setup   model slack + early
+output   hold    model slack - late
+======== ======= ==================
+
+For example, a MAC input with its 470 ps budget meets sign-off at the slow
+corner if its setup slack in the model exceeds the late arrival of ``clk``
+at the slow corner's reference register. The chip's own budgets for these
+paths should be set against the same reference.
+
+Power grid and bumps
+--------------------
+
+The grid is described by four tables that a script reads from the routed
+databases, so they always match the layout:
+
+======================= ===================================================================
+table                   contents
+======================= ===================================================================
+``grid_layers.csv``     straps of each supply layer at each level: net, direction, width,
+                        length, pitch, first centre from the lower or left edge, count
+``grid_landing.csv``    each partition placement with its orientation, its M6 supply pins,
+                        the top's M7 straps over it, their crossings and the crossings
+                        that hold a V6 via
+``grid_vias.csv``       the via arrays from M7 to M8 and from M8 to M9: size, cuts, cut
+                        pitch and count on each net
+``bumps.csv``           each bump's name, net, centre and pad, and the M9 pin shapes of its
+                        net under the pad with their area
+======================= ===================================================================
+
+Inside a partition the rails run on M1 and M2, M5 straps join them to the
+M6 supply pins, and the M6 pins cross the whole partition. VDD sits on the
+partition's horizontal centre line and every pin pitch from it, and VSS
+half a pitch away, so a partition placed MX has its pins exactly where one
+placed R0 has them. The top's M7 straps cross every partition and land on
+those pins with V6 vias in both orientations, which ``grid_landing.csv``
+shows placement by placement. Above M7 the M8 and M9 straps form the mesh
+that the bumps feed. Each row of the landing table has as many crossings
+with a via as crossings, or ``make handoff`` stops.
+
+Checking the hand-off
+---------------------
+
+``make check-handoff`` reads the hand-off alone, in a clean timing session
+that has fxs_top's LEF, Liberty and hand-off SDC and the kit's cells for the
+port drivers. It checks two things. The abstract must have the routed
+database's outline and every one of its signal pins on the same layer and
+shape, every bump must have M9 pin shapes of its net under its pad, and
+each corner's Liberty must have exactly the abstract's pins. Then the
+model's boundary slacks are compared with flat timing of both levels'
+routed netlists and parasitics from the hand-off, in every mode at every
+corner. The comparison takes inputs to registers and registers to outputs,
+setup and hold, for each port group (``mac_``, ``pcs_``, ``reg_``,
+``scan_`` and ``test_``), with the model's slacks shifted by the clock
+reference as above. The clocks, the resets and ``test_mbist`` are left
+out, since their paths are bounded by ``set_max_delay -ignore_clock_latency``.
+
+Each group's worst slack in the model must lie within 5 ps of the flat
+slack, and every port that flat timing times must have a path in the
+model. Outputs may read up to 30 ps lower than flat. Flat timing credits
+the part of the clock tree that an output's launching register shares
+with the reference register (clock reconvergence pessimism removal),
+about a tenth of the shared path because of the 5% derate either way,
+while the model holds the launch path whole. A model that reads lower is
+safe, and the 5 ps above flat covers table interpolation. Ports that the
+model times but flat timing holds constant by case analysis, such as
+``scan_en`` in functional mode, are noted and not compared.
+
+``make check-handoff-case`` shows that the check fails on a bad view: once
+with one MAC pin moved 1.728 um along the west edge in the LEF, and once with the setup arc
+of one MAC input taken out of the slow Liberty. Both are made from the
+good views by a small edit script among the test cases.
+
 Status of these notes
 ---------------------
 
