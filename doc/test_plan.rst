@@ -214,6 +214,155 @@ Runs
        ``small_pool_blocks_per_cycle``.
      - H2, the smallest pool of R1, S2 and D1 in part
 
+Long runs
+---------
+
+Three runs need millions of cycles, far more than the bench's twelve may
+take, so they stay out of the design description and run outside CI as
+part of the project's own checks. They are runs of the same testbench,
+chosen with ``+test=NAME``. The make target ``long-runs`` builds the
+testbench once with the simulator's compiled form and assertions on,
+starts seven runs at once on four cores and gives one verdict. Each run
+ends its log with ``PASS`` or ``FAIL`` and ``END`` lines for the verdict,
+and a run that stops early (the watchdog, 200 errors or a failed
+assertion) fails with its first message. The watchdog is set for each run
+with ``+limit_us``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 58 30
+
+   * - run
+     - what it does
+     - what it covers
+   * - period_long
+     - Main set on all eight PHYs, each with the ready pattern of the align
+       run at its own phase, at the reset period of 1023. Once they run,
+       ``OH_PERIOD`` is set to 8, the least period, and a calendar switch of
+       all eight PHYs is requested for the same boundary, so both go out as
+       one command. The boundary is block 0 of multiframe 2, two multiframes
+       at 1023 later. ``MISALIGN`` must read 0 every 250,000 cycles and
+       ``OH_PERIOD_ACTIVE`` 1023 up to the boundary and 8 after it, and the
+       stream checker follows every overhead block through the change. Two
+       multiframes at 8 follow, and the run ends at rest.
+     - R11, the switch of R2 at ``P`` = 1023, S4
+   * - switch_sweep
+     - Switch set at ``P`` = 8 with ``pcs_ready`` high, switching between
+       tables A and B. From PHY 0's stream the bench predicts the cycle of the
+       next multiframe start and raises ``reg_req`` of a ``CAL_SWITCH`` write
+       at a ``reg_clk`` edge inside a chosen round or cycle before it. A write
+       acknowledged before that start must take the boundary one multiframe
+       after it, and one whose request rose two cycles or more after it the
+       boundary a multiframe later. Each of the 2,048 rounds of a multiframe
+       is taken once, in four runs of 512 on PHY 0 (``+rounds_from``,
+       ``+rounds_to``, ``+phys=1``), and each cycle from 40 before the start
+       to 20 after it once, on PHYs 0 and 1 (``+cutoff=1``). After each
+       boundary the MACs stop, the lanes are checked at rest where the next
+       request leaves time for it, and traffic starts again 600 cycles before
+       the multiframe start, so it runs from the command through the
+       boundary. Clients whose pool changes may underrun. The run prints
+       ``cutoff_latest_next_cycles`` and ``cutoff_first_after_cycles``, the
+       cycles from the multiframe start at which the latest request still
+       took the next boundary and the first went to the one after.
+     - R2 at every round of the multiframe and at the cut-off
+   * - queue_random
+     - All eight PHYs at ``P`` = 8 with the ready pattern at their own
+       phases, each with random tables, drawn slot by slot or by bank class
+       so that a client's positions of a round fall in one bank. Each lane
+       may change client in any cycle, holds a random client for 200 to
+       2,000 cycles about every 500 cycles, mostly between its packets, and
+       sends up to 12 idles between packets. ``MARKS`` is written at random
+       over its whole range. Sixty switches of random sets of PHYs are
+       requested at random times, and after each the inactive table is drawn
+       afresh or has a fifth of its slots changed, and the lanes are checked
+       at rest. The write queue's overflow assertion is on throughout. It
+       prints ``random_idles_deleted``, ``random_idles_inserted`` and
+       ``random_underruns``.
+     - the write queue with switches in flight, idle deletion and skips
+
+One run of ``make long-runs`` on the frozen RTL gave these results. It
+took 28 minutes on four cores that other simulations shared, and 23
+minutes in an earlier run that had them alone. The longest run is
+period_long, which needs about 17 minutes of one core.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 14 64
+
+   * - run
+     - cycles
+     - result
+   * - period_long
+     - 7,258,915
+     - pass, ``P`` changed to 8 in cycle 7,198,639 together with the switch,
+       no ``MISALIGN`` flag, 1,133 overhead blocks checked on each PHY
+   * - switch_sweep, rounds 1 to 512
+     - 21,191,123
+     - pass, 512 switches, 509 to the next boundary and 3 (in rounds 1 to 3,
+       within 24 cycles of the start) to the one after
+   * - switch_sweep, rounds 513 to 1024
+     - 21,108,692
+     - pass, 512 switches, all to the next boundary
+   * - switch_sweep, rounds 1025 to 1536
+     - 21,129,319
+     - pass, 512 switches, all to the next boundary
+   * - switch_sweep, rounds 1537 to 2048
+     - 22,221,569
+     - pass, 512 switches, all to the next boundary
+   * - switch_sweep, cycles around the start
+     - 3,700,051
+     - pass, 61 switches, ``cutoff_latest_next_cycles`` -25 and
+       ``cutoff_first_after_cycles`` -24
+   * - queue_random
+     - 4,546,962
+     - pass, 60 switches, 4,789,134 idles deleted, 4,409,855 inserted and
+       1,320,562 underruns
+
+A ``CAL_SWITCH`` write whose request rose 25 cycles or more before the
+multiframe start took the next boundary, and every one from 24 cycles
+before on went a multiframe later. Every credit came back 3 cycles after
+its read, and every lane held exactly its new pools at each check at rest.
+
+The underruns all belong to clients whose pool shrinks or ends at the
+switch. From the command to the boundary such a client keeps its old slots
+but gets only the smaller pool, so a packet that is open when the command
+arrives runs out of credits for most of a multiframe. In the sweep the
+shrinking and leaving clients of PHY 0 (client 1 goes from 10 slots to 1
+and back) underran about 4,000 times per switch. This is the pool rule of
+the specification, and the runs allow it for those clients only.
+
+``make long-runs-case`` runs each long run on a copy of the RTL with a
+planted fault (``tests/cases/long``) and passes only when every one fails.
+None of the twelve runs finds the first two faults, and all twelve pass
+with a write FIFO of 4 entries.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 18 42
+
+   * - fault
+     - run
+     - how it fails
+   * - the reader counts the rounds to a switch boundary in 14 bits
+     - period_long
+     - blocks of client 0 come out in client 1's slots on PHY 3 in cycle
+       6,966,994
+   * - the group timer schedules a switch from the multiframe of the next
+       window instead of ``MF_COUNT``
+     - switch_sweep, cycles around the start
+     - of the 61 requests around the multiframe start none takes the next
+       boundary
+   * - each write FIFO holds 4 entries
+     - queue_random
+     - the write queue's assertion stops the run at 36.6 us
+
+The random run, with the arguments that ``long-runs`` gives it, was also
+repeated on copies whose write FIFOs hold 5, 6, 8 and 11 entries. The
+assertion stopped it at 176.5 us with 5 and at 2,596 us with 6 entries,
+and it passed with 8 and 11, so with switches in flight it fills a FIFO to
+7 or 8 entries, within the bound of 11 that the specification derives
+without them.
+
 Not yet covered
 ---------------
 

@@ -502,6 +502,35 @@ module fxs_tb;
     return spendable(lane, client) >= needed;
   endfunction
 
+  // With mix_clients the lane may change client in any cycle, inside a
+  // packet or not, so the blocks of many clients interleave.
+  bit mix_clients = 1'b0;
+
+  // The lane keeps a client inside its packet for three cycles in four, and
+  // otherwise draws one weighted by spendable credits, so that a client with
+  // a low fill is served more often and its packets are not starved.
+  function automatic int choose_mixed(input int lane);
+    int weight [CLIENTS];
+    int total = 0;
+    int draw;
+    int current = current_client[lane];
+    if (current >= 0 && in_packet[lane][current] && can_send(lane, current) && $urandom_range(3, 0) != 0) begin
+      return current;
+    end
+    for (int c = 0; c < client_count; c++) begin
+      weight[c] = 0;
+      if (in_packet[lane][c] ? can_send(lane, c) : can_start(lane, c)) weight[c] = spendable(lane, c);
+      total += weight[c];
+    end
+    if (total == 0) return -1;
+    draw = $urandom_range(total - 1, 0);
+    for (int c = 0; c < client_count; c++) begin
+      if (draw < weight[c]) return c;
+      draw -= weight[c];
+    end
+    return -1;
+  endfunction
+
   // The lane stays with one client for a whole packet while it has credits,
   // so one client's blocks come in bursts, and turns to the others in order.
   // A client that can fill both blocks of the cycle goes first, because a
@@ -509,6 +538,7 @@ module fxs_tb;
   function automatic int choose_client(input int lane);
     int current = current_client[lane];
     int client;
+    if (mix_clients) return choose_mixed(lane);
     for (int least = 2; least >= 1; least--) begin
       if (current >= 0 && in_packet[lane][current] && can_send(lane, current) && spendable(lane, current) >= least) begin
         return current;
@@ -2104,6 +2134,621 @@ module fxs_tb;
   endtask
 
   // ---------------------------------------------------------------------------
+  // Long runs
+
+  // Times of the register port and of PHY 0's multiframe starts, for placing
+  // a request against a multiframe boundary
+  longint request_rise_cycle = 0;
+  longint ack_rise_cycle = 0;
+  real    reg_edge_time = 0.0;
+  real    reg_period_seen = 10.0;
+  real    clk_edge_time = 0.0;
+  real    clk_period_seen = 0.941;
+  longint start_cycle_of [16];
+  int     start_position_of [16];
+
+  always @(posedge reg_req) request_rise_cycle = cycle;
+  always @(posedge reg_ack) ack_rise_cycle = cycle;
+
+  always @(posedge reg_clk) begin
+    if (reg_edge_time > 0.0) reg_period_seen = $realtime - reg_edge_time;
+    reg_edge_time = $realtime;
+  end
+
+  always @(posedge clk) begin
+    if (clk_edge_time > 0.0) clk_period_seen = $realtime - clk_edge_time;
+    clk_edge_time = $realtime;
+  end
+
+  function automatic bit multiframe_start(input logic [65:0] block);
+    return block[65:64] == 2'b10 && block[7:0] == 8'h4B && block[56:52] == 5'd0;
+  endfunction
+
+  always @(posedge clk) begin
+    if (pcs_valid[0] && multiframe_start(pcs_block0[65:0])) begin
+      start_cycle_of[pcs_block0[51:48]] = cycle;
+      start_position_of[pcs_block0[51:48]] = 0;
+    end
+    if (pcs_valid[0] && multiframe_start(pcs_block1[65:0])) begin
+      start_cycle_of[pcs_block1[51:48]] = cycle;
+      start_position_of[pcs_block1[51:48]] = 1;
+    end
+  end
+
+  // Waits for a clock edge and for the bench's work at it, so that the stream
+  // trackers and the cycle count agree.
+  task automatic settle();
+    @(posedge clk);
+    #(period_ns * 0.25);
+  endtask
+
+  // Cycle, pair position and number of PHY 0's next multiframe start, with
+  // pcs_ready held high. Item n after the ones the bench has taken comes in
+  // cycle - 1 + ceil(n / 2).
+  task automatic predict_start(output longint start, output int position, output int multiframe);
+    int blocks = oh_index[0] == 0 ? 1 : 257 - oh_index[0];
+    longint items = longint'(items_to_overhead[0]) + 1 + longint'(blocks - 1) * (phy_period[0] * SLOTS + 1);
+    start = cycle - 1 + (items + 1) / 2;
+    position = int'((items - 1) % 2);
+    multiframe = oh_index[0] == 0 ? oh_multiframe[0] : (oh_multiframe[0] + 1) % 16;
+  endtask
+
+  // Round of the item that lies distance items before a multiframe start,
+  // counted back from 1, or 0 for an overhead block
+  function automatic int round_before(input int distance, input int period);
+    int group_items = period * SLOTS + 1;
+    int place = (distance - 1) % group_items;
+    if (place == period * SLOTS) return 0;
+    return ((distance - 1) / group_items) * period + place / SLOTS + 1;
+  endfunction
+
+  // Round in which a cycle falls before a multiframe start presented in cycle
+  // start at the given pair position, taken from the first client item of
+  // the cycle, or 0 from the start on
+  function automatic int round_of_cycle(input longint request, input longint start, input int position,
+                                        input int period);
+    longint distance = 2 * (start - request) + longint'(position);
+    int round;
+    if (distance <= 0) return 0;
+    round = round_before(int'(distance), period);
+    if (round == 0 && distance > 1) round = round_before(int'(distance) - 1, period);
+    return round;
+  endfunction
+
+  // Cycle that a time falls in, from the clk edge that began the present cycle
+  function automatic longint cycle_of_time(input real moment);
+    return cycle + longint'($floor((moment - clk_edge_time) / clk_period_seen));
+  endfunction
+
+  // Time of the first reg_clk edge that falls in a cycle of [first, last] and
+  // lies far enough ahead for the host, or 0.0 when there is none. Edges
+  // within 50 ps of a clk edge are passed over, because the cycle that sees
+  // them depends on the order of events.
+  function automatic real reg_edge_in(input longint first, input longint last);
+    real moment = reg_edge_time;
+    real fraction;
+    longint at;
+    while (moment < $realtime + 16.0) moment += reg_period_seen;
+    while (cycle_of_time(moment) < first) moment += reg_period_seen;
+    while (1) begin
+      at = cycle_of_time(moment);
+      if (at > last) return 0.0;
+      fraction = (moment - clk_edge_time) / clk_period_seen;
+      fraction -= $floor(fraction);
+      if (fraction > 0.06 && fraction < 0.94) return moment;
+      moment += reg_period_seen;
+    end
+  endfunction
+
+  // Writes a top register with its request rising at a reg_clk edge inside
+  // [first, last]. The host takes the fields at one edge and raises the
+  // request at the next, so it is called between those two edges.
+  task automatic write_in_cycles(input logic [11:0] offset, input logic [31:0] data, input longint first,
+                                 input longint last, output bit placed);
+    real moment;
+    while (cycle < first - 60) @(posedge clk);
+    #(period_ns * 0.25);
+    moment = reg_edge_in(first, last);
+    placed = moment > 0.0;
+    if (!placed) return;
+    #(moment - 15.0 - $realtime);
+    top_write(offset, data);
+    if (request_rise_cycle < first || request_rise_cycle > last) begin
+      fail($sformatf("the bench raised reg_req in cycle %0d, outside cycles %0d to %0d", request_rise_cycle, first, last));
+    end
+  endtask
+
+  // Period change from the reset value in traffic
+
+  task automatic run_period_long();
+    int new_period = SMALL_PERIOD;
+    longint deadline;
+    longint change_cycle;
+    bit due;
+    for (int p = 0; p < phy_count; p++) begin
+      program_phy(0, p, 1'b0);
+      ready_mode[p] = READY_PATTERN;
+      ready_phase[p] = 3 * p + (p % 3) * 217;
+    end
+    write_enable(8'hFF, 8'hFF);
+    mac_set_mode(MAC_RUN);
+    wait_lanes_ready(8'hFF);
+    wait_running(8'hFF);
+    repeat (3000) @(posedge clk);
+    check_misalign(8'hFF, 8'h00, "at P = 1023");
+    expect_read(0, TOP_OH_PERIOD_ACTIVE, 32'h3FF, 1023, "OH_PERIOD_ACTIVE before the change");
+
+    // period and calendar switch for one boundary, which go out as one command
+    request_period(new_period);
+    request_switch(8'hFF);
+    if (switch_first[0] != period_multiframe || switch_last[0] != period_multiframe) begin
+      fail($sformatf("the switch is due at multiframe %0d or %0d, the period at %0d",
+                     switch_first[0], switch_last[0], period_multiframe));
+    end
+
+    // Two multiframes at P = 1023, with the ready pattern's 0.73 of the
+    // cycles, take about 7.2 million cycles.
+    deadline = cycle + 64'd9_000_000;
+    for (int k = 1; cycle < deadline && errors == 0; k++) begin
+      repeat (10000) @(posedge clk);
+      due = 1'b0;
+      for (int p = 0; p < phy_count; p++) if (period_due[p]) due = 1'b1;
+      if (!due) break;
+      if (k % 25 == 0) begin
+        check_misalign(8'hFF, 8'h00, $sformatf("cycle %0d at P = 1023", cycle));
+        expect_read(0, TOP_OH_PERIOD_ACTIVE, 32'h3FF, 1023, "OH_PERIOD_ACTIVE while the change is pending");
+        $display("cycle %0d: PHY 0 at overhead block %0d of multiframe %0d", cycle, oh_index[0], oh_multiframe[0]);
+      end
+    end
+    wait_period_applied();
+    change_cycle = cycle;
+    wait_switched(8'hFF);
+    expect_read(0, TOP_OH_PERIOD_ACTIVE, 32'h3FF, new_period, "OH_PERIOD_ACTIVE after the boundary");
+    check_misalign(8'hFF, 8'h00, "right after the change to the least period");
+
+    // two multiframes at the new period
+    for (int k = 0; k < 8; k++) begin
+      repeat (7000) @(posedge clk);
+      check_misalign(8'hFF, 8'h00, $sformatf("cycle %0d at P = %0d", cycle, new_period));
+    end
+    wait_drained(800);
+    check_at_rest(1'b1);
+    expect_read(0, TOP_ERROR, 32'hF, 32'h0, "ERROR after the change");
+    $display("FIGURE period_change_cycle %0d", change_cycle);
+    $display("FIGURE period_from %0d", 1023);
+    $display("FIGURE period_to %0d", new_period);
+    report_latency();
+  endtask
+
+  // Calendar switch requested in each round before a multiframe start, and
+  // in each cycle around the start
+
+  int     sweep_steps = 0;
+  longint latest_next = -64'd1_000_000;
+  longint first_after = 64'd1_000_000;
+  int     taken_next = 0;
+  int     taken_after = 0;
+  int     sweep_rests = 0;
+  int     sweep_underruns = 0;
+  logic [7:0] sweep_phys = 8'h03;
+
+  // One switch of the sweep's PHYs with its request rising in a cycle of
+  // [first, last], before or after multiframe cutoff starts in cycle start.
+  // A write acknowledged before that start must take the boundary at
+  // cutoff + 1, and one whose request rose two cycles after it the boundary
+  // at cutoff + 2. The MACs, stopped since the last boundary, start again
+  // shortly before the start, so that traffic runs from the command through
+  // the boundary.
+  task automatic sweep_switch(input longint first, input longint last, input longint start, input int cutoff,
+                              output bit placed, output longint request, output longint boundary);
+    int lane;
+    int took;
+    longint acknowledged;
+    int waited = 0;
+
+    write_in_cycles(TOP_CAL_SWITCH, 32'(sweep_phys), first, last, placed);
+    if (!placed) begin
+      mac_set_mode(MAC_RUN);
+      return;
+    end
+    request = request_rise_cycle;
+    acknowledged = ack_rise_cycle;
+    for (int p = 0; p < 2; p++) begin
+      if (!sweep_phys[p]) continue;
+      switch_requested[p] = 1'b1;
+      switch_first[p] = (cutoff + 1) % 16;
+      switch_last[p] = (cutoff + 2) % 16;
+      switch_sure[p] = 64'h7FFF_FFFF_FFFF_FFFF;
+      lane = steer[p];
+      for (int c = 0; c < client_count; c++) begin
+        int old_pool = pool_of(p, active_table[p], c);
+        int new_pool = pool_of(p, 1 - active_table[p], c);
+        pool_ceiling[lane][c] = old_pool > new_pool ? old_pool : new_pool;
+        if (old_pool != new_pool) latency_exempt[lane][c] = 1'b1;
+      end
+    end
+
+    while (cycle < start - 600 && waited < 60000) begin
+      @(posedge clk);
+      waited++;
+    end
+    mac_set_mode(MAC_RUN);
+    while (start_cycle_of[cutoff] < start - 4 && waited < 60000) begin
+      @(posedge clk);
+      waited++;
+    end
+    boundary = start_cycle_of[cutoff];
+    if (boundary != start) begin
+      fail($sformatf("PHY 0 started multiframe %0d in cycle %0d, expected in cycle %0d", cutoff, boundary, start));
+    end
+    for (int p = 0; p < 2; p++) begin
+      if (!sweep_phys[p]) continue;
+      if (acknowledged <= boundary) switch_last[p] = switch_first[p];
+      else if (request >= boundary + 2) switch_first[p] = switch_last[p];
+      switch_sure[p] = acknowledged + 64;
+    end
+
+    wait_switched(sweep_phys);
+    took = oh_multiframe[0];
+    sweep_steps++;
+    if (took == (cutoff + 1) % 16) begin
+      taken_next++;
+      if (request - boundary > latest_next) latest_next = request - boundary;
+    end else begin
+      taken_after++;
+      if (request - boundary < first_after) first_after = request - boundary;
+    end
+    $display("switch %0d: reg_req in cycle %0d, %0d cycles from the start of multiframe %0d, round %0d, acknowledged in %0d, table %0d from multiframe %0d",
+             sweep_steps, request, request - boundary, cutoff,
+             round_of_cycle(request, boundary, start_position_of[cutoff], phy_period[0]), acknowledged,
+             active_table[0], took);
+  endtask
+
+  // First and last cycle whose first client item lies in round r before a
+  // multiframe start
+  task automatic round_cycles(input int r, input longint start, input int position, output longint first,
+                              output longint last);
+    int period = phy_period[0];
+    int distance = ((r - 1) / period) * (period * SLOTS + 1) + ((r - 1) % period) * SLOTS + SLOTS;
+    first = start - (distance - position + 1) / 2 - 2;
+    while (round_of_cycle(first, start, position, period) != r) first++;
+    last = first;
+    while (round_of_cycle(last + 1, start, position, period) == r) last++;
+  endtask
+
+  // Switches of PHY 0, and of PHY 1 unless +phys=1, in each round from
+  // +rounds_from to +rounds_to (1 is the last round before a multiframe
+  // start, 2048 the first after the one before) and, with +cutoff=1, in each
+  // cycle from 40 before that start to 20 after it. Each step
+  // stops the MACs after the last boundary and checks the lanes at rest
+  // where the request leaves time for it.
+  localparam int CUTOFF_BEFORE = 40;
+  localparam int CUTOFF_AFTER = 20;
+  localparam int REST_CYCLES = 1600;
+
+  task automatic run_switch_sweep();
+    int round_from;
+    int round_to;
+    int cutoff_sweep;
+    int phys_given;
+    bit round_done [2049];
+    bit cycle_done [CUTOFF_BEFORE + CUTOFF_AFTER + 1];
+    int targets;
+    int left;
+    int steps_left;
+    longint start;
+    int position;
+    int cutoff;
+    longint first;
+    longint last;
+    longint request;
+    longint boundary;
+    int chosen;
+    longint earliest;
+    int ahead;
+    bit rest;
+    int since_rest = 0;
+    bit placed;
+    longint multiframe_cycles = 128 * (SMALL_PERIOD * SLOTS + 1);
+
+    if (!$value$plusargs("rounds_from=%d", round_from)) round_from = 1;
+    if (!$value$plusargs("rounds_to=%d", round_to)) round_to = 256 * SMALL_PERIOD;
+    if (!$value$plusargs("cutoff=%d", cutoff_sweep)) cutoff_sweep = 1;
+    if ($value$plusargs("phys=%d", phys_given)) sweep_phys = 8'(phys_given) & 8'h03;
+    bring_up(1, sweep_phys, SMALL_PERIOD, READY_HIGH);
+    wait_running(sweep_phys);
+    for (int p = 0; p < 2; p++) begin
+      if (!sweep_phys[p]) continue;
+      for (int c = 0; c < client_count; c++) begin
+        if (pool_of(p, 0, c) != pool_of(p, 1, c)) underrun_exempt[steer[p]][c] = 1'b1;
+      end
+    end
+    repeat (1500) @(posedge clk);
+
+    // Targets 1 to 2048 are rounds, 2049 onwards the cycles around the start.
+    for (int r = 0; r <= 2048; r++) round_done[r] = !(r >= round_from && r <= round_to);
+    for (int k = 0; k <= CUTOFF_BEFORE + CUTOFF_AFTER; k++) cycle_done[k] = cutoff_sweep == 0;
+    targets = (round_to >= round_from ? round_to - round_from + 1 : 0)
+              + (cutoff_sweep != 0 ? CUTOFF_BEFORE + CUTOFF_AFTER + 1 : 0);
+    left = targets;
+    steps_left = 2 * targets + 16;
+
+    while (left > 0 && steps_left > 0 && errors == 0) begin
+      mac_set_mode(MAC_STOP);
+      settle();
+      predict_start(start, position, cutoff);
+
+      // The first open round, or cycle of the cut-off, with a reg_clk edge
+      // inside it before the next multiframe start or, for rounds just after
+      // that start, before the one after it. A target that leaves time for
+      // it comes after a check at rest. No more than two switches in a row go
+      // without one, because a client that shrinks from 10 slots to 1 can
+      // underrun some 20,000 times in the multiframe before its boundary, and
+      // UNDERRUN saturates at 65,535.
+      chosen = 0;
+      rest = 1'b0;
+      for (int pass = 0; pass < 3 && chosen == 0; pass++) begin
+        if (pass == 1 && since_rest >= 2) continue;
+        earliest = cycle + (pass == 1 ? 80 : REST_CYCLES);
+        ahead = pass == 2 ? 1 : 0;
+        for (int r = round_to; r >= round_from && chosen == 0; r--) begin
+          if (round_done[r]) continue;
+          round_cycles(r, start + ahead * multiframe_cycles, position, first, last);
+          if (first > earliest && reg_edge_in(first, last) > 0.0) chosen = r;
+        end
+        for (int k = 0; k <= CUTOFF_BEFORE + CUTOFF_AFTER && chosen == 0; k++) begin
+          first = start + ahead * multiframe_cycles - CUTOFF_BEFORE + k;
+          last = first;
+          if (!cycle_done[k] && first > earliest && reg_edge_in(first, last) > 0.0) chosen = 2049 + k;
+        end
+        if (chosen != 0) begin
+          rest = pass != 1;
+          start += ahead * multiframe_cycles;
+          cutoff = (cutoff + ahead) % 16;
+        end
+      end
+      if (chosen == 0) begin
+        mac_set_mode(MAC_RUN);
+        wait_multiframe(0, cutoff, 1);
+        continue;
+      end
+
+      if (rest) begin
+        wait_drained(600);
+        sweep_underruns += underruns[0] + underruns[1];
+        check_at_rest(1'b1);
+        expect_read(0, TOP_ERROR, 32'hF, 32'h0, "ERROR between switches");
+        sweep_rests++;
+        since_rest = 0;
+      end else begin
+        since_rest++;
+      end
+      sweep_switch(first, last, start, cutoff, placed, request, boundary);
+      steps_left--;
+      if (!placed) continue;
+
+      if (chosen <= 2048) begin
+        if (round_of_cycle(request, boundary, start_position_of[cutoff], phy_period[0]) != chosen) begin
+          fail($sformatf("the request for round %0d rose in round %0d",
+                         chosen, round_of_cycle(request, boundary, start_position_of[cutoff], phy_period[0])));
+        end else if (!round_done[chosen]) begin
+          round_done[chosen] = 1'b1;
+          left--;
+        end
+      end else if (request - boundary + CUTOFF_BEFORE == chosen - 2049 && !cycle_done[chosen - 2049]) begin
+        cycle_done[chosen - 2049] = 1'b1;
+        left--;
+      end
+    end
+    if (left > 0) fail($sformatf("%0d of %0d rounds and cycles were never reached", left, targets));
+
+    // The cycle of a request says when reg_req rose. The reg_clk edge that
+    // takes it comes 10.6 cycles later, in the tenth or the eleventh cycle
+    // after, so the cut-off may blur by one cycle.
+    if (cutoff_sweep != 0) begin
+      if (taken_next == 0 || taken_after == 0) begin
+        fail($sformatf("of the requests around the multiframe start %0d took the next boundary and %0d the one after",
+                       taken_next, taken_after));
+      end else if (latest_next > first_after + 1) begin
+        fail($sformatf("no clean cut-off: the latest request that took the next boundary rose %0d cycles from the start, the first that took the one after %0d",
+                       latest_next, first_after));
+      end
+      $display("FIGURE cutoff_latest_next_cycles %0d", latest_next);
+      $display("FIGURE cutoff_first_after_cycles %0d", first_after);
+    end
+
+    wait_drained(600);
+    sweep_underruns += underruns[0] + underruns[1];
+    check_at_rest(1'b1);
+    check_misalign(8'hFF, 8'h00, "after the sweep");
+    $display("FIGURE sweep_switches %0d", sweep_steps);
+    $display("FIGURE sweep_targets %0d", targets - left);
+    $display("FIGURE sweep_rests %0d", sweep_rests);
+    $display("FIGURE sweep_taken_next %0d", taken_next);
+    $display("FIGURE sweep_taken_after %0d", taken_after);
+    $display("FIGURE sweep_underruns %0d", sweep_underruns);
+    report_latency();
+  endtask
+
+  // Random traffic with switches in flight, skips and idle deletion
+
+  // While shake_clients is set, a random client is held about every 500
+  // cycles for 200 to 2,000 cycles, mostly between two packets, so that its
+  // next packet starts below the low mark. One hold in eight may fall inside
+  // a packet, whose blocks then run late.
+  bit shake_clients = 1'b0;
+  int hold_left [LANES][CLIENTS];
+  int held_lane;
+  int held_client;
+
+  always @(posedge clk) begin
+    if (shake_clients && cycle % 16 == 0) begin
+      for (int lane = 0; lane < lane_count; lane++) begin
+        for (int c = 0; c < client_count; c++) begin
+          if (hold_left[lane][c] > 0) begin
+            hold_left[lane][c]--;
+            if (hold_left[lane][c] == 0) client_hold[lane][c] = 1'b0;
+          end
+        end
+      end
+      if ($urandom_range(31, 0) == 0) begin
+        held_lane = $urandom_range(LANES - 1, 0);
+        held_client = $urandom_range(CLIENTS - 1, 0);
+        if (!in_packet[held_lane][held_client] || $urandom_range(7, 0) == 0) begin
+          client_hold[held_lane][held_client] = 1'b1;
+          hold_left[held_lane][held_client] = $urandom_range(125, 12);
+        end
+      end
+    end
+  end
+
+  task automatic release_clients();
+    shake_clients = 1'b0;
+    for (int lane = 0; lane < lane_count; lane++) begin
+      for (int c = 0; c < client_count; c++) begin
+        hold_left[lane][c] = 0;
+        client_hold[lane][c] = 1'b0;
+      end
+    end
+  endtask
+
+  function automatic logic [8:0] random_entry(input int owners);
+    if ($urandom_range(7, 0) == 0) return 9'h000;
+    return {1'b1, 3'b000, 5'($urandom_range(owners - 1, 0))};
+  endfunction
+
+  // Overhead block 1 of every frame carries one slot of both tables, and the
+  // bench's copy of a table changes only when the write is acknowledged. A
+  // running PHY's table is therefore written only while its next overhead
+  // block is block 3, 4 or 5 of a frame, so that no block 1 is built while
+  // the write is on its way.
+  task automatic write_entry(input int phy, input int table_b, input int slot, input logic [8:0] entry);
+    int waited = 0;
+    while (running[phy] && !(synced[phy] && oh_index[phy] % 8 inside {3, 4, 5}) && waited < 20000) begin
+      @(posedge clk);
+      waited++;
+    end
+    phy_write(phy, (table_b == 0 ? PHY_CAL_A : PHY_CAL_B) + 12'(slot), {23'h0, entry});
+    table_shadow[phy][table_b][slot] = entry;
+  endtask
+
+  // A random table, either slot by slot, each unused or given to one of a few
+  // clients, or by bank class (the slots s with one value of
+  // (s + s / 4) mod 4), each class given whole to one client so that all of
+  // that client's positions of a round fall into one bank.
+  logic [8:0] drawn [SLOTS];
+
+  task automatic draw_table();
+    int owners = $urandom_range(CLIENTS, 1);
+    bit by_class = $urandom_range(1, 0) == 1;
+    int class_owner [4];
+    int owner;
+    for (int k = 0; k < 4; k++) class_owner[k] = $urandom_range(4, 0) == 0 ? -1 : $urandom_range(CLIENTS - 1, 0);
+    for (int slot = 0; slot < slot_count; slot++) begin
+      owner = class_owner[(slot + slot / 4) % 4];
+      if (!by_class) drawn[slot] = random_entry(owners);
+      else if (owner < 0 || $urandom_range(9, 0) == 0) drawn[slot] = 9'h000;
+      else drawn[slot] = {1'b1, 3'b000, 5'(owner)};
+    end
+  endtask
+
+  task automatic random_tables(input int phy);
+    logic [31:0] group = 32'($urandom_range(20'hFFFFF, 0));
+    for (int t = 0; t < table_count; t++) begin
+      draw_table();
+      for (int slot = 0; slot < slot_count; slot++) write_entry(phy, t, slot, drawn[slot]);
+    end
+    phy_write(phy, PHY_GROUP, group);
+    group_shadow[phy] = group[19:0];
+    main_tables[phy] = 1'b0;
+  endtask
+
+  // The inactive table becomes a fresh draw, or the active one with about a
+  // fifth of its slots given to another client or left unused.
+  task automatic next_table(input int phy);
+    int table_b = 1 - active_table[phy];
+    if ($urandom_range(1, 0) == 0) begin
+      draw_table();
+    end else begin
+      for (int slot = 0; slot < slot_count; slot++) begin
+        drawn[slot] = table_shadow[phy][active_table[phy]][slot];
+        if ($urandom_range(4, 0) == 0) drawn[slot] = random_entry(CLIENTS);
+      end
+    end
+    for (int slot = 0; slot < slot_count; slot++) begin
+      if (drawn[slot] != table_shadow[phy][table_b][slot]) write_entry(phy, table_b, slot, drawn[slot]);
+    end
+  endtask
+
+  task automatic random_marks(input int phy);
+    phy_write(phy, PHY_MARKS, {19'h0, 5'($urandom_range(31, 0)), 3'h0, 5'($urandom_range(31, 0))});
+  endtask
+
+  task automatic run_queue_random();
+    int switches;
+    int switched = 0;
+    logic [7:0] mask;
+    logic [31:0] value;
+    longint deleted = 0;
+    longint inserted = 0;
+    longint underrun_total = 0;
+
+    if (!$value$plusargs("switches=%d", switches)) switches = 100;
+    underrun_allowed = 1'b1;
+    junk_headers = 1'b1;
+    mix_clients = 1'b1;
+    gap_max = 12;
+    for (int p = 0; p < phy_count; p++) begin
+      random_tables(p);
+      ready_mode[p] = READY_PATTERN;
+      ready_phase[p] = 3 * p + (p % 3) * 217;
+    end
+    set_period_at_rest(SMALL_PERIOD);
+    write_enable(8'hFF, 8'hFF);
+    mac_set_mode(MAC_RUN);
+    wait_lanes_ready(8'hFF);
+    wait_running(8'hFF);
+    for (int p = 0; p < phy_count; p++) random_marks(p);
+    shake_clients = 1'b1;
+
+    // The lanes are checked at rest after every switch, because a client that
+    // leaves the calendar while inside a packet has every old slot up to the
+    // boundary sent as an error block, which can fill the 16-bit UNDERRUN
+    // count within a few switches.
+    for (int s = 1; s <= switches && errors == 0; s++) begin
+      repeat ($urandom_range(20000, 0)) @(posedge clk);
+      mask = 8'($urandom_range(255, 1));
+      request_switch(mask);
+      wait_switched(mask);
+      for (int p = 0; p < phy_count; p++) if (mask[p]) next_table(p);
+      switched = s;
+
+      release_clients();
+      wait_drained(600);
+      for (int p = 0; p < phy_count; p++) underrun_total += underruns[p];
+      check_at_rest(1'b1);
+      check_misalign(8'hFF, 8'h00, $sformatf("after switch %0d", s));
+      for (int p = 0; p < phy_count; p++) begin
+        phy_read(p, PHY_IDLE_DELETED, value);
+        deleted += value[15:0];
+        phy_read(p, PHY_IDLE_INSERTED, value);
+        inserted += value[15:0];
+        random_marks(p);
+      end
+      $display("switch %0d: %0d idles deleted, %0d inserted and %0d underruns so far, cycle %0d",
+               s, deleted, inserted, underrun_total, cycle);
+      mac_set_mode(MAC_RUN);
+      shake_clients = 1'b1;
+    end
+    release_clients();
+    $display("FIGURE random_switches %0d", switched);
+    $display("FIGURE random_idles_deleted %0d", deleted);
+    $display("FIGURE random_idles_inserted %0d", inserted);
+    $display("FIGURE random_underruns %0d", underrun_total);
+    report_latency();
+  endtask
+
+  // ---------------------------------------------------------------------------
   // Sequencer and watchdog
 
   initial begin
@@ -2155,6 +2800,9 @@ module fxs_tb;
       "regs":       run_regs();
       "bist":       run_bist();
       "queue":      run_queue();
+      "period_long":  run_period_long();
+      "switch_sweep": run_switch_sweep();
+      "queue_random": run_queue_random();
       default:      fail($sformatf("unknown run %s", test_name));
     endcase
 
@@ -2169,6 +2817,13 @@ module fxs_tb;
     $display("FIGURE cycles %0d", cycle);
     if (errors == 0) $display("BENCH PASS");
     else $display("BENCH FAIL %0d errors in run %s", errors, test_name);
+
+    // The long runs also close their logs in the form of the project's own checks.
+    if (test_name inside {"period_long", "switch_sweep", "queue_random"}) begin
+      if (errors == 0) $display("PASS %s in %0d cycles", test_name, cycle);
+      else $display("FAIL %s with %0d errors, the first in the BENCH ERROR lines", test_name, errors);
+      $display("END %s", test_name);
+    end
     $finish;
   end
 
