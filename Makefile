@@ -77,10 +77,13 @@ all: gds-phy views-phy gds-top
 
 # The whole sign-off of both levels, the partition first because the top's check of the
 # levels reads its run, then flat timing across the hierarchy and the project's own checks
-# The long runs of the testbench need no layout, so they go beside the levels' sign-off.
+# The long runs of the testbench need no layout, so they go beside the levels' sign-off. The
+# checks run whatever the sign-off says, and the target fails if anything failed.
 signoff:
-	$(MAKE) -j 2 signoff-levels long-runs
-	$(MAKE) flat-timing checks
+	status=0; \
+	$(MAKE) -k -j 2 signoff-levels long-runs || status=1; \
+	$(MAKE) -k flat-timing checks || status=1; \
+	exit $$status
 
 signoff-levels:
 	$(MAKE) signoff-phy

@@ -75,7 +75,7 @@ check_layout = taskset -c $(CHECK_CPUS) $(call layout,$(1),$(2))
 check_edit = python3 scripts/checks/edit_netlist.py --case $(1) --netlist $(2) --lefs $(CHECK_LEFS) \
   --block fxs_phy=$(3) --out $(4)
 
-checks: scan-shift x-check bist-netlist targets power-ratio ir-map
+checks: scan-shift x-check bist-netlist targets power-ratio ir-map check-handoff
 
 # Each NAME-case target runs its check on the failing cases in tests/cases/checks, and passes
 # only when the check fails there on the items that each case names.

@@ -41,7 +41,8 @@ Review of the plan
        more than 255 x P rounds ahead. Writer, reader and credit unit take
        each position's owner from the table of its round, and a shrinking
        client's pool is cut and revoked at the command.
-     - switch
+     - switch; switch_sweep (every round of a multiframe and the cut-off
+       on both sides, a long run)
    * - R3
      - Two PCS lanes with ready patterns a cycle apart put overhead strobes
        1 to 10 cycles apart, and re-aligning on any difference moves a
@@ -116,7 +117,7 @@ Review of the plan
      - medium
      - ``P`` is held once in the group timer and applied to every PHY at one
        multiframe boundary. The least ``P`` is 8.
-     - period
+     - period; period_long (1023 to 8 in traffic, a long run)
 
 Cases found to hold
 -------------------
@@ -224,8 +225,8 @@ Derivations in the specification
      - test or run
    * - D1
      - With ``LOW`` of 6 or more the skips of rule 3 let four clients put 34
-       entries into one bank in 18 cycles, which leaves 17 against a depth
-       of 16.
+       entries into one bank in 18 cycles, which fills a FIFO of 16 and
+       drops any entry after them.
      - high
      - ``LOW`` is taken as 2 to 4 whatever ``MARKS`` holds. The depth stays
        16 with an overflow assertion, because a switch in flight is not
@@ -267,3 +268,14 @@ Derivations in the specification
        sent without credits is disabled and enabled to restore its count.
      - regs (one stray block, counted in ``OVERFLOW``, with the pools
        checked at rest)
+   * - D6
+     - With a calendar switch in flight, seven clients within their credits
+       put 17 writes in a row into bank 0 (three on old rounds, three on new
+       rounds, one across the boundary), and the 17th block is dropped.
+     - high
+     - Not yet fixed. The bound is ``(40 - n) / 2`` for ``n`` clients
+       without skips, above the depth of 16, and the fix (deeper FIFOs with a
+       longer write lead, or pools that keep a switching client to one
+       table) changes the frozen RTL.
+     - reference model (expected failure); queue_random (a long run with
+       60 switches and skips, which peaks at 7 or 8 entries)

@@ -138,8 +138,12 @@ class slots
 A bank's FIFO takes at most two entries a cycle, because both blocks of an
 ingress cycle belong to one client, and it writes one entry a cycle. When a
 stretch of ``T`` cycles starts with the FIFO empty and brings ``A`` entries
-for its bank, the FIFO holds ``A - T + 1`` entries after the last cycle. The
-worst ingress pattern is the stretch with the largest ``A - T``.
+for its bank, the FIFO holds ``A - T + 1`` entries in the last cycle, one of
+which is written to the bank in that cycle, and keeps ``A - T`` after it. An
+entry is dropped only when ``A - T`` would exceed the depth of 16, so 17
+cycles running with two writes into one bank drop the last one. The worst
+ingress pattern is the stretch with the largest
+``A - T``.
 
 We first take the writer without the skips of rules 3 and 4 and without a
 calendar switch. A client with ``k`` slots then writes its own positions in
@@ -175,10 +179,10 @@ four, after the first run, the same slots fall into the same bank again.
 With ``LOW = 4`` the jump reaches at most 40 slots beyond the first run,
 which is too short for this, and the cases above stay at 11. With ``LOW`` of
 6 or more, the following stretch of 18 cycles puts 34 entries into bank 0
-and leaves 17, one more than the depth. ``MARKS`` has ``LOW = 10``, the four
-clients are those of the table above, each is inside a packet with its next
-free position between 110 and 160 slots ahead, and every block is within
-its client's credits. The reader's count is (53, 11) in cycles 1 to 4, while
+and holds 17 in its last cycle, so the FIFO is full after it. ``MARKS`` has
+``LOW = 10``, the four clients are those of the table above, each is inside
+a packet with its next free position between 110 and 160 slots ahead, and
+every block is within its client's credits. The reader's count is (53, 11) in cycles 1 to 4, while
 ``pcs_ready`` is low, and then advances two slots a cycle.
 
 ========= ======= ============================== ===========================
@@ -196,17 +200,93 @@ cycles    client  blocks                         positions
 16 to 18  second  six data                       (65, 3) to (66, 2)
 ========= ======= ============================== ===========================
 
-Across a calendar switch a client's run can join its last old slots to its
-first new ones, and the clients that write old rounds and those that write
-new rounds can have different shapes in the two tables. We have not bounded
-this case.
+With a calendar switch in flight the writer fills old rounds by the old
+table and new rounds by the new one at the same time, because for the last
+24 rounds before ``Rb`` the window reaches across the boundary. We bound
+``A - T`` for one bank ``b`` in four steps, still without skips.
 
-The writer therefore takes ``LOW`` as 4 at most, where a search of skip
-patterns found no stretch above 11 entries. That is a search result and
-not a proof, and the case of a switch in flight is not bounded at all, so
-the depth stays at 16 and the write queue carries an assertion that no
-FIFO overflows. Should a FIFO ever be full when an entry arrives, the block
-is dropped and counted in ``OVERFLOW`` rather than written over another.
+1. Every ingress cycle carries the pair of one client, and every write
+   reaches the queue the same four cycles after the writer took its reader
+   count. ``A - T`` is therefore the sum over the clients of each client's
+   own entries less its own cycles, less the cycles without a write.
+2. Without skips a client writes consecutive own positions, so within the
+   stretch it writes one run. A run that stays in old rounds adds at most
+   ``floor(kA/2)``, where ``kA`` is the client's slot count in the old table,
+   and one in new rounds at most ``floor(kB/2)``, by the argument above. This
+   rests on the tables being fixed from command to boundary.
+3. A run across the boundary ends in round ``Rb - 1``, where bank ``b`` holds
+   only the slots of class ``x = (b - Rb + 1) mod 4``, and starts in round
+   ``Rb``, where it holds class ``x - 1``. Taking the run back into round
+   ``Rb - 2`` buys the client's slots of class ``x + 1`` with a whole round of
+   its old slots, which never gains. Such a run therefore adds at most half of
+   the client's old slots of class ``x`` and new slots of class ``x - 1``
+   together, and all crossing runs together at most 5, since a class has five
+   slots.
+4. The clients that write old rounds hold at most 20 old slots and those
+   that write new rounds at most 20 new slots, so ``A - T`` is at most 20,
+   against 10 without a switch. The pools narrow this a little. From the
+   command to ``Rb`` a client's pool is 20 times the smaller of its two slot
+   counts, so once the revokes are done only clients with slots in both
+   tables write. Each client that writes old rounds then takes a new slot
+   from those that write new rounds, and the other way round. With ``n``
+   such clients in all, ``A - T`` is at most ``(40 - n) / 2``.
+
+The depth of 16 does not hold this. Seven clients that keep to their
+credits reach 17, one more than the depth, with three clients on old
+rounds, three on new rounds and one across the boundary. Here ``Rb`` is 40,
+the reader's count stands at (32, 0) while ``pcs_ready`` is low, bank 0
+takes class 1 in round 39 and class 0 in round 40, and every client is
+inside a packet and sends data:
+
+====== ===================== ================= ======== ====================
+client slots in A            slots in B        cycles   positions in bank 0
+====== ===================== ================= ======== ====================
+3      7, 10, 13, 16         19                1, 2     (36, 7) to (36, 16)
+2      3, 6, 9, 12           18                3, 4     (37, 3) to (37, 12)
+1      2, 5, 8, 15           17                5, 6     (38, 2) to (38, 15)
+0      1, 4, 11, 14, 17      0, 7, 10, 13, 16  7 to 11  (39, 1) to (40, 16)
+6      19                    3, 6, 9, 12       12, 13   (41, 3) to (41, 12)
+5      18                    2, 5, 8, 15       14, 15   (42, 2) to (42, 15)
+4      0                     1, 4, 11, 14      16, 17   (43, 1) to (43, 14)
+====== ===================== ================= ======== ====================
+
+Both writes of every cycle fall in bank 0, so the FIFO keeps ``t`` entries
+after cycle ``t``. It is full after cycle 16, and the second write of cycle 17,
+client 4's block at (43, 14), is dropped. Each client that writes one table
+holds a single slot in the other, which gives it a pool of 20 while the
+switch is pending, and client 4, the client furthest ahead, has exactly 20
+blocks from (36, 0) to (43, 14). The run ``python3 model/queue_bound.py``
+prints this trace, and a test of the reference model keeps it as an
+expected failure.
+
+Skips add to this. A skip ends one run and starts the next at the client's
+first own position at least ``20 x LOW`` or 40 slots ahead of the reader, so
+in the cycle of a skip both writes can fall in one bank whatever the
+client's slots. Take ``Rb = 40``, a client on slot 0 in table A and slot 2
+in table B, inside a packet with its next free position behind the reader,
+and the reader at (36, 3). Rule 4 moves its terminate block to (39, 0), and
+rule 3 moves the block after it to (41, 2), both in bank 3. We have not derived a bound with skips for a stretch of any
+length. A search of one client's stretch of four cycles found at most one
+entry more than step 2 or 3 allows. It covers every client with one or two
+slots in each table (one slot set for each order of classes), every reader
+count in the four rounds before ``Rb``, every next free position and packet
+state, every pair of block kinds, and the reader standing or moving 2, 10 or
+40 slots between the client's cycles. ``python3 model/queue_bound.py
+--largest 2`` gives the following, in about 7 minutes:
+
+========================= ============== ===============================
+search                    largest count  largest excess over the bound
+========================= ============== ===============================
+without skips, 400 shapes 2              0
+with skips, 400 shapes    3              1
+========================= ============== ===============================
+
+The writer takes ``LOW`` as 4 at most. Without a switch, a search of skip
+patterns found no stretch above 11 entries, which is a search result and not
+a proof. With a switch in flight a FIFO can overflow, as above. The depth
+stays at 16 and the write queue carries an assertion that no FIFO overflows.
+Should a FIFO be full when an entry arrives, the block is dropped and counted
+in ``OVERFLOW`` rather than written over another.
 
 A queued write must also reach its bank before the reader's address stage
 presents its position. The writer takes the position from the reader's
@@ -932,6 +1012,10 @@ ports                                                                  level sid
 ``pcs_ready``                                                          PHY   north                  430 ps
 ====================================================================== ===== ====================== ===========================
 
+In shift mode the ``clk`` period is 10 ns, so the budgets given as 40% of
+the period are 4 ns there, while every functional port keeps its
+functional budget.
+
 The spine-side ports of a partition are registered on both sides, and each
 side gets 40% of the period (376 ps), which leaves 20% for the wire across
 the boundary and the clock skew between the two registers. The ``pcs_``
@@ -952,7 +1036,13 @@ because the SRAM model is abstract.
 
 The partition grid uses M1 and M2 rails, M5 straps and M6 straps that are
 its supply pins, symmetric about the partition's horizontal centre line net
-by net, so a mirrored partition presents the same pins. The top adds M7
+by net, so a mirrored partition presents the same pins. The M5 straps come
+in VSS and VDD pairs at a pitch of 5.28 um, placed so that a pair stands
+0.6 um inside the rows' ends beside the banks on both sides, because row
+ends fed along the rails alone dropped twice as much as the rest (run
+record Partition drop on the peak workload). The partition's M5 signal pins
+keep off the strap columns, so every strap runs the full height to the edge
+rails. The top adds M7
 straps over the whole die, which land on the partitions' M6 pins by V6, and
 a dense, wide mesh on M8 and M9 for power only. Bumps at 50 um pitch over
 the whole die, with VDD and VSS alternating, feed the mesh, each over its
@@ -1001,9 +1091,22 @@ comes nearest 24,000 cells.
 The trial synthesis (run trial-synth) gave 28,012 cells at 10 clients and
 31,529 at 20, both with clock gates, so ``N_CLIENTS`` is 10. Most of the
 partition is storage that the client count does not change: the 16-deep
-write queue of four banks and the 480 header flops. With scan, repair and
-the clock tree the routed partition holds 35,197 cells, and the top's own
-logic synthesized to 15,437 cells.
+write queue of four banks and the 480 header flops. The top's own logic
+synthesized to 15,437 cells.
+
+Layout adds cells at both levels (run record Cell growth from synthesis to
+routing). In run phy-route-4 the partition gains taps (1,664), port buffers
+(417), the clock tree (1,274), repair (2,261 repeaters and 1,007 cells of
+rebuilt logic) and 2,801 hold buffers, down from 3,881 once hold repair at
+global route padded only the ends under its margin. In run top-route-2 the
+top gains 10,725 repeaters on the long wires of the spine and the crossbar,
+2,468 port buffers, 426 clock tree cells and 2,702 hold buffers, down from
+4,583. Most of the top's hold buffers sit on the MAC inputs, whose budget
+counts from the mean clock arrival while the lane registers are clocked
+later, and a least input delay of 0 leaves nothing to cover the
+difference. The planned sizes after layout are therefore 36,000 logic cells
+per partition and 32,000 at the top, about 320,000 over both levels, with
+taps, fill and decap counted apart.
 
 The reference model and the self-checking top-level testbench follow this
 specification. The testbench's workload run prints ``FIGURE

@@ -107,7 +107,12 @@ Runs
        later a window of 4,000 cycles is measured. It prints
        ``phy_blocks_per_cycle``, the lowest rate of the eight, and fails
        below 1.99. The window's start and end (``window_start_ns``,
-       ``window_end_ns``) mark the peak activity.
+       ``window_end_ns``) mark the peak activity, and both levels' sign-off
+       configurations take power over that window. In it every PHY writes
+       two blocks and reads two every cycle, the payload of every data block
+       is 64 random bits from ``$urandom`` (the scrambled payload of the
+       peak workload), and the calendar switch is pending throughout,
+       because at ``P`` = 1023 its boundary lies two multiframes ahead.
      - R1, D2, H3, the full-load side of H5, the throughput target
    * - idle
      - No PHY enabled. Reads ``PHY_ID`` and ``STATUS`` of every PHY, writes and
@@ -366,16 +371,14 @@ without them.
 Not yet covered
 ---------------
 
-- A switch requested in each of the last 30 rounds before a boundary (R2),
-  where the switch run takes three.
-- A switch while the PHYs run on different ready patterns (S4).
+- The seven-client case of the write queue section of the specification,
+  in which a FIFO overflows with a switch in flight. The reference model
+  shows it, and no run of the RTL testbench drives it.
 - The rule 4 case of S2 and the skip pattern of D1, with ``MARKS`` written
   to a low mark of 10, steered on purpose.
 - The worst write queue pattern of the specification (16 entries into one
   bank in 8 cycles). The MAC model stays with one client for a packet, so
   no FIFO holds more than 4 entries in any run.
-- A period change from 1023 to 16 in traffic, as R11 asks, where the
-  period run changes it from 8 to 16.
 - A PHY started at a group strobe with ``ALIGN_WINDOW`` at a small value.
 - Resets started at each ``clk`` cycle of a register transfer, where the
   sweeps step by ``reg_clk`` cycles.

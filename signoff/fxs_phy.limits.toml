@@ -31,3 +31,8 @@ top_supply_layer = "M6"
 # The SRAM model is abstract: each bank counts as 2.0 mW at peak.
 [power.macro_mw]
 fakeregfile_128x64 = 2.0
+
+# Outline at RTL freeze: 122.688 x 112.32 um, from 54% utilization of the frozen netlist.
+[[goal]]
+figure = "die_area_um2"
+max = 13781

@@ -39,13 +39,31 @@ output_ns = [0.0, 4.0]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 3.0
 
-# PCS side: the top's budget plus its one edge cell.
+# PCS side: the top's budget plus its one edge cell, kept in shift as every functional port is.
 [[timing.port]]
 name = ["pcs_*"]
+modes = ["func", "mbist"]
 input_ns = [0.0, 0.43]
 output_ns = [0.0, 0.38]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 3.0
+
+[[timing.port]]
+name = ["pcs_*"]
+modes = ["shift"]
+input_ns = [0.0, 0.43]
+output_ns = [0.0, 0.38]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 3.0
+
+# Committed hand-off views, which must equal the ones rebuilt from the routed database
+[[rebuilt]]
+committed = "views/fxs_phy.lef"
+built = "build/handoff/fxs_phy/fxs_phy.lef"
+
+[[rebuilt]]
+committed = "views/fxs_phy_*.lib"
+built = "build/handoff/fxs_phy/fxs_phy_*.lib"
 
 [[inserted]]
 hold = { scan_en = 0 }
@@ -53,9 +71,12 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped and stitched after the floorplan"
 
-# Power of the peak workload at the typical corner, fed over the M6 supply pins
+# Power of the peak workload at the typical corner, fed over the M6 supply pins, over the
+# workload's measured window, in which every PHY runs at full rate with a switch pending
 [power]
 mode = "func"
+from_ns = "window_start_ns"
+to_ns = "window_end_ns"
 
 # The core reset of the partition
 [[crossing]]

@@ -64,3 +64,9 @@ top_layer = "M7"
 [[goal]]
 figure = "bench_phy_blocks_per_cycle"
 min = 1.99
+
+# Outline at RTL freeze: 542.592 x 336.96 um, eight partitions at 54% utilization,
+# 10.368 um channels, the spine and the edge margins.
+[[goal]]
+figure = "die_area_um2"
+max = 182832

@@ -28,11 +28,20 @@ sdc = ["constraints/fxs_top.sdc"]
 name = "mbist"
 sdc = ["constraints/fxs_top.sdc"]
 
-# Clocks and test pins on the west edge: 40% of the core period.
+# Clocks and test pins on the west edge: 40% of the core period, which is 10 ns in shift.
 [[timing.port]]
 name = ["clk", "reg_clk", "scan_*", "test_*"]
+modes = ["func", "mbist"]
 input_ns = [0.0, 0.3764]
 output_ns = [0.0, 0.3764]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 3.0
+
+[[timing.port]]
+name = ["clk", "reg_clk", "scan_*", "test_*"]
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 3.0
 
@@ -68,6 +77,22 @@ input_ns = [0.0, 4.0]
 output_ns = [0.0, 4.0]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 3.0
+
+# Power of the peak workload at the typical corner, fed at the bumps, over the workload's
+# measured window, in which every PHY runs at full rate with a switch pending
+[power]
+mode = "func"
+from_ns = "window_start_ns"
+to_ns = "window_end_ns"
+
+# Committed hand-off views, which must equal the ones rebuilt from the routed databases
+[[rebuilt]]
+committed = "views/fxs_top.lef"
+built = "build/handoff/fxs_top/fxs_top.lef"
+
+[[rebuilt]]
+committed = "views/fxs_top_*.lib"
+built = "build/handoff/fxs_top/fxs_top_*.lib"
 
 [[inserted]]
 hold = { scan_en = 0 }
