@@ -30,7 +30,10 @@ set pin_spacing [expr {[$pin_layer getSpacing [expr {round($strap_width * 1000)}
 set core_left [expr {[[[ord::get_db_block] getCoreArea] xMin] / 1000.0}]
 set column_first [expr {$core_left + $floorplan(grid.strap_offset_um) - $strap_width / 2}]
 set column_last [expr {$column_first + 2 * $strap_width + $floorplan(grid.strap_spacing_um)}]
-set clearance [expr {$pin_spacing + $pin_width / 2}]
+# pdngen also cut a strap for a pin 0.076 um away, 4 nm beyond the rule, so half a track more
+# is kept clear.
+set track_pitch [expr {[lindex $track_x 1] - [lindex $track_x 0]}]
+set clearance [expr {$pin_spacing + $pin_width / 2 + $track_pitch / 2}]
 set free_tracks {}
 foreach x $track_x {
   set phase [expr {fmod($x - $column_first + $clearance, $floorplan(grid.strap_pitch_um))}]

@@ -16,6 +16,10 @@ set spine_top [dict get $figures spine_top]
 
 # PCS lanes. Bit i of PHY p's slice faces the partition pin of bit i, straight
 # across the margin on the same M5 track, so these wires need no jog.
+# The pins are 0.1 um deep, short of the stacks on the edge rails at 0.27 um. Pins of 0.288 um
+# made pdngen drop the VSS rail's stacks under the pin groups, and the PCS output buffers
+# there dropped 2.6% of the supply.
+set pcs_pin_depth 0.1
 set pcs_ports {pcs_ready pcs_valid pcs_block0 pcs_block1}
 set pcs_pins {}
 foreach port $pcs_ports {
@@ -27,7 +31,7 @@ foreach port $pcs_ports {
   set width [expr {[llength $top_bits] / 8}]
   for {set phy 0} {$phy < 8} {incr phy} {
     set inst [$block findInst u_phy$phy]
-    set y [expr {$phy < 4 ? $die_top - 0.144 : 0.144}]
+    set y [expr {$phy < 4 ? $die_top - $pcs_pin_depth / 2 : $pcs_pin_depth / 2}]
     for {set bit 0} {$bit < $width} {incr bit} {
       set top_pin [expr {$width == 1 ? "$port\[$phy\]" : "$port\[[expr {$phy * $width + $bit}]\]"}]
       set phy_pin [expr {$width == 1 ? $port : "$port\[$bit\]"}]
@@ -38,7 +42,7 @@ foreach port $pcs_ports {
       set box [$iterm getBBox]
       set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $micron}]
       place_pin -pin_name $top_pin -layer M5 -location [list $x $y] \
-        -pin_size {0.024 0.288} -force_to_die_boundary
+        -pin_size [list 0.024 $pcs_pin_depth] -force_to_die_boundary
       lappend pcs_pins $top_pin
     }
   }
