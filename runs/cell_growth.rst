@@ -158,35 +158,90 @@ The reasons given for the margin (4 to 6 ps for flat timing and about
 route the default padding counts again: 815 buffers, against 204 with
 ``-hold_missed_only``.
 
-Proposed changes
-----------------
+What changed
+------------
 
-None of these was made, since constraints and the other stages' scripts
-and settings are not ours to change. Each needs a layout run to confirm it.
+Hold repair at global route now pads only the ends under its margin at both
+levels (``flow_hold_missed_only`` of the repair hook), as the partition's
+routed stage already did. Runs phy-route-4 and top-route-2 were laid out
+with it, and with the partition's grid change of that run (the record
+Partition drop on the peak workload), so their pins moved too. The same
+script on their stages, the post-route ECO stage included::
 
-1. MAC inputs. Give ``mac_block*``, ``mac_client*`` and ``mac_valid*`` a
-   minimum input delay from the MAC's shortest clock-to-output and the
-   wire across the die, which the requirements leave open. About 43 ps
-   (the worst sampled -32.8 ps unpadded and the tree stage's 10 ps margin)
-   would spare about 1,840 buffers. Taking the lane registers' clock one
-   more level up the tree (``clock.lane_gate_levels``) would attack the
-   same 30 ps from the clock side.
-2. Hold repair at global route. Add ``-hold_missed_only`` to the hold
-   repair of both levels' global route, as the partition's routed stage
-   has it. The replays above give 51 buffers for 2,568 at the top and 204
-   for 815 at the partition, and the routed stage repairs hold again on
-   extracted wires.
-3. Partition hold margin. Check the 16 and 17 ps against flat timing. At
-   10 ps, two thirds of the sampled write-queue buffers would not have been
-   needed, about 1,400 cells. Stitching the chains so that each hop stays
-   under one clock gate would also let the launch and capture share their
-   tree to the last buffer.
-4. Partition inputs. The same minimum input delay as in 1 applies to the
-   ingress and configuration inputs, whose real source is the top's column
-   registers. Flat timing checks that path whole.
+  python3 scripts/cell_growth.py --synth build/phy/synth/fxs_phy.v --block fakeregfile_128x64 \
+    --stage build/phy/2_floorplan.def ... --stage build/phy/7_eco.def
+  python3 scripts/cell_growth.py --synth build/top/synth/fxs_top.v --block fxs_phy \
+    --stage build/top/1_floorplan.def ... --stage build/top/7_eco.def
 
-Not checked: the counts from the lead's newer builds, and any proposal
-carried through to a routed layout and sign-off. The grouping follows a
-buffer to the first pins that it reaches, so a buffer on a shared net is
-counted once, with all its sinks. The replays used the stages' own repair
-commands in a script of their own on copies of the databases.
+fxs_phy, phy-route-4::
+
+  ======================= ========= =========== ======= ========== ========== ======= ========== =========
+  kind                    synthesis 2_floorplan 3_scan  4_1_global 4_2_stitch 5_cts   6_1_groute 6_2_route
+  ======================= ========= =========== ======= ========== ========== ======= ========== =========
+  cells                   29,562    31,226      31,226  32,843     33,567     37,354  37,501     87,163   
+  logic cells             29,558    29,558      29,558  31,175     31,899     35,686  35,833     36,248   
+  added: hold buffers                                                         2,205   181        415      
+  added: clock tree                                                           1,274                       
+  added: taps                       1,664                                                                 
+  added: port buffers                                              417                                    
+  added: repair repeaters                               1,688      2          520     51                  
+  added: repair logic                                                         1,007                       
+  added: tie cells                                                 320                                    
+  added: fill                                                                                    20,849   
+  added: decap                                                                                   28,398   
+  added: other                                                                                            
+  scan flops swapped                            8,687                                                     
+  resized                                               5,469                 5,986   1,628      16       
+  of them to delay cells                                                      14      61         16       
+  removed                                               71         15         1,219   85                  
+  ======================= ========= =========== ======= ========== ========== ======= ========== =========
+  
+  No cell changes at 4_3_detail, 7_eco.
+
+fxs_top, top-route-2::
+
+  ======================= ========= =========== ======= ======= ========== =========
+  kind                    synthesis 1_floorplan 4_place 5_cts   6_1_groute 6_2_route
+  ======================= ========= =========== ======= ======= ========== =========
+  cells                   15,445    27,375      39,997  42,683  43,049     274,300  
+  logic cells             15,437    15,437      28,059  30,745  31,111     31,678   
+  added: hold buffers                                   2,328   370        4        
+  added: clock tree                                     426                         
+  added: taps                       11,930                                          
+  added: port buffers                           2,468                               
+  added: repair repeaters                       10,123  39                 563      
+  added: repair logic                                   116     35                  
+  added: tie cells                              25                                  
+  added: fill                                                              24,831   
+  added: decap                                                             205,853  
+  added: other                                  8                                   
+  scan flops swapped                            4,381                               
+  resized                                       1,758   13,225  5,217      610      
+  of them to delay cells                                446     13         27       
+  removed                                       2       223     39                  
+  ======================= ========= =========== ======= ======= ========== =========
+  
+  No cell changes at 2_pins, 3_grid, 7_eco.
+
+Hold buffers fell from 3,881 to 2,801 at the partition and from 4,583 to
+2,702 at the top, and the routed logic cells from 37,088 to 36,248 and from
+34,221 to 31,678.
+
+Three causes are left as they are, each with its reason:
+
+1. MAC inputs. A least input delay above 0 would spare about 1,840 buffers,
+   but the specification gives the MAC budget as a largest delay only, and
+   sign-off times the port from 0. Taking the lane registers' clock one
+   level up the tree would meet the same 30 ps from the clock side, and is
+   not yet tried.
+2. Partition hold margin. The 16 and 17 ps stay, because flat timing of
+   the top reads hold inside the partition 4 to 6 ps worse than the
+   partition alone, and the margin has not been measured against the flat
+   run. At 10 ps about 1,400 write-queue buffers would go.
+3. Partition inputs. The ingress and configuration inputs have the same
+   0 ps least delay as in 1, from the top's column registers.
+
+Not checked: the grouping follows a buffer to the first pins that it
+reaches, so a buffer on a shared net is counted once, with all its sinks.
+The replays used the stages' own repair commands in a script of their own
+on copies of the databases.

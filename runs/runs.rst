@@ -16,6 +16,9 @@ top-place-1      fxs_top   global route      n/a       n/a       n/a        0   
 phy-route-2      fxs_phy   sign-off          +34.4     0         +10.0      0        0     7,308      `Partition to GDS`_
 phy-route-3      fxs_phy   SIGNOFF PASS      +46.8     0         +15.9      0        0     7,340      `Partition signed off`_
 top-route-1      fxs_top   SIGNOFF PASS      +26.9     0         +7.6       0        0     n/a        `Top to GDS`_
+eco-trials       both      post-route ECO    see rec.  0         +8.3       0        0     n/a        `Post-route ECO stage`_
+phy-route-4      fxs_phy   SIGNOFF PASS      +36.7     0         +15.9      0        0     6,183      `Partition drop`_
+top-route-2      fxs_top   sign-off, ir fail n/a       n/a       n/a        0        n/a   n/a        `Top drop`_
 ================ ========= ================= ========= ========= ========== ======== ===== ========== ============================
 
 The RTL was frozen at commit bda0f82, after phy-route-3 and top-route-1
@@ -27,3 +30,9 @@ showed no further need to change it.
 .. _Partition to GDS: phy_route.rst
 .. _Partition signed off: phy_signoff_pass.rst
 .. _Top to GDS: top_route.rst
+.. _Post-route ECO stage: eco_stage.rst
+.. _Partition drop: phy_grid_drop.rst
+.. _Top drop: top_route_2.rst
+
+The cells that each stage adds, at both levels, are counted in the record
+`Cell growth from synthesis to routing <cell_growth.rst>`_.

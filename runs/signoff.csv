@@ -15,19 +15,19 @@ fxs_phy,bench_small_pool_blocks_per_cycle,2
 fxs_phy,bench_small_pool_credits,100
 fxs_phy,bench_window_end_ns,34459.8
 fxs_phy,bench_window_start_ns,30691.8
-fxs_phy,cell_area_um2,6215.88
+fxs_phy,cell_area_um2,6183.22
 fxs_phy,core_area_um2,13714.1
 fxs_phy,die_area_um2,13780.3
 fxs_phy,excepted_endpoints,18
 fxs_phy,exceptions,9
-fxs_phy,hold_slack_ns,0.015874
+fxs_phy,hold_slack_ns,0.015922
 fxs_phy,max_delays_ns,0.941
 fxs_phy,period_ns,0.941
-fxs_phy,power_mw,15.6397
-fxs_phy,setup_slack_ns,0.046793
+fxs_phy,power_mw,47.413
+fxs_phy,setup_slack_ns,0.036731
 fxs_phy,synth_cells,29558
 fxs_phy,timed_endpoints,56198
-fxs_phy,wire_length_um,243907
+fxs_phy,wire_length_um,234968
 fxs_top,bench_bist_cycles,600
 fxs_top,bench_credit_latency_max,3
 fxs_top,bench_credit_latency_mean,3
@@ -44,16 +44,16 @@ fxs_top,bench_small_pool_blocks_per_cycle,2
 fxs_top,bench_small_pool_credits,100
 fxs_top,bench_window_end_ns,34459.8
 fxs_top,bench_window_start_ns,30691.8
-fxs_top,cell_area_um2,4810.15
+fxs_top,cell_area_um2,4681.77
 fxs_top,core_area_um2,182539
 fxs_top,die_area_um2,182832
 fxs_top,excepted_endpoints,756
 fxs_top,exceptions,19
-fxs_top,hold_slack_ns,0.007566
+fxs_top,hold_slack_ns,0.006382
 fxs_top,max_delays_ns,17.1994
 fxs_top,period_ns,0.941
-fxs_top,power_mw,130.95
-fxs_top,setup_slack_ns,0.026912
+fxs_top,power_mw,404.439
+fxs_top,setup_slack_ns,0.043013
 fxs_top,synth_cells,15437
 fxs_top,timed_endpoints,35505
-fxs_top,wire_length_um,837744
+fxs_top,wire_length_um,833377
