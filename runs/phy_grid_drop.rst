@@ -65,7 +65,7 @@ layout                          power (mW)   VDD drop     VSS drop
 =============================== ============ ============ ============
 phy-route-3, no window          15.6         0.24%        0.28%
 phy-route-3, window             47.0         0.58%        0.74%
-phy-route-4, window             47.4         0.31% max over both rails
+phy-route-4, window             47.4         0.31%        0.28%
 =============================== ============ ============ ============
 
 The worst instance moved from the bank clock buffers to the general rows.

@@ -19,6 +19,8 @@ top-route-1      fxs_top   SIGNOFF PASS      +26.9     0         +7.6       0   
 eco-trials       both      post-route ECO    see rec.  0         +8.3       0        0     n/a        `Post-route ECO stage`_
 phy-route-4      fxs_phy   SIGNOFF PASS      +36.7     0         +15.9      0        0     6,183      `Partition drop`_
 top-route-2      fxs_top   sign-off, ir fail n/a       n/a       n/a        0        n/a   n/a        `Top drop`_
+top-route-3      fxs_top   SIGNOFF PASS      +43.0     0         +6.4       0        0     4,682      `Top drop`_
+clean-1          both      SIGNOFF PASS x 2  -33.8     0         +6.4       0        0     n/a        `Clean sign-off run`_
 ================ ========= ================= ========= ========= ========== ======== ===== ========== ============================
 
 The RTL was frozen at commit bda0f82, after phy-route-3 and top-route-1
@@ -33,6 +35,10 @@ showed no further need to change it.
 .. _Post-route ECO stage: eco_stage.rst
 .. _Partition drop: phy_grid_drop.rst
 .. _Top drop: top_route_2.rst
+.. _Clean sign-off run: clean_run_1.rst
+
+The WNS of clean-1 is that of flat timing across both levels; each level's
+own sign-off met setup (+36.7 and +43.0 ps).
 
 The cells that each stage adds, at both levels, are counted in the record
 `Cell growth from synthesis to routing <cell_growth.rst>`_.
