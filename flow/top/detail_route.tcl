@@ -11,6 +11,10 @@ detailed_route -bottom_routing_layer M1 -top_routing_layer $floorplan(routing.ma
   -output_drc $reports/$stage.first.drc.rpt -verbose 1
 
 # Repair on extracted wires
+# The delay cells are barred again here. As slew repeaters on the routed spine they added
+# some 40 ps a stage to the credit outputs, and the few hold ends left at this stage take
+# plain buffers.
+set_dont_use [get_lib_cells */HB*]
 extract_parasitics -ext_model_file $rules {*}$::flow_extract_timing
 report_checks -corner fast -path_delay min -group_path_count 5 -digits 1 > $reports/$stage.before_repair.hold.txt
 flow_routed_repair $floorplan(repair.routed_setup_margin_ps) $floorplan(repair.routed_hold_margin_ps) $rules 1
