@@ -169,10 +169,9 @@ handoff-views: $(HANDOFF_VIEW_FILES)
 # netlists, port group by port group, at every corner.
 HANDOFF_CHECK := $(BUILD)/handoff-check
 HANDOFF_CHECK_CPUS ?= 5-8
-# The model's worst slack of each group lies within 5 ps of flat timing. Outputs may read up to
-# 30 ps lower, the clock path credit that only flat timing gives.
+# The model's worst slack of each group lies within 5 ps of flat timing, taken without the
+# clock reconvergence credit that only flat timing gives.
 HANDOFF_TOLERANCE_PS := 5
-HANDOFF_OUTPUT_PESSIMISM_PS := 30
 HANDOFF_CASES := tests/cases/handoff
 HANDOFF_RUNS := $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(mode).$(corner)))
 
@@ -212,8 +211,7 @@ define handoff_compare
 	  --pins $(HANDOFF_TOP)/pins.csv --bumps $(HANDOFF_TOP)/bumps.csv > $(1)/views.log 2>&1 || true
 	@python3 scripts/handoff/compare_ports.py --model $(1)/model --flat $(HANDOFF_CHECK)/flat \
 	  --runs $(HANDOFF_RUNS) --clocks $(HANDOFF_TOP)/clocks.csv --sdc-dir $(HANDOFF_TOP) \
-	  --tolerance-ps $(HANDOFF_TOLERANCE_PS) \
-	  --output-pessimism-ps $(HANDOFF_OUTPUT_PESSIMISM_PS) --report $(1)/slacks.tsv > $(1)/slacks.log 2>&1 || true
+	  --tolerance-ps $(HANDOFF_TOLERANCE_PS) --report $(1)/slacks.tsv > $(1)/slacks.log 2>&1 || true
 endef
 
 check-handoff: $(HANDOFF_TOP_FILES) $(HANDOFF_PHY_FILES) $(HANDOFF_RUNS:%=$(HANDOFF_CHECK)/flat/%.tsv)

@@ -296,16 +296,26 @@ setup and hold, for each port group (``mac_``, ``pcs_``, ``reg_``,
 reference as above. The clocks, the resets and ``test_mbist`` are left
 out, since their paths are bounded by ``set_max_delay -ignore_clock_latency``.
 
-Each group's worst slack in the model must lie within 5 ps of the flat
-slack, and every port that flat timing times must have a path in the
-model. Outputs may read up to 30 ps lower than flat. Flat timing credits
-the part of the clock tree that an output's launching register shares
-with the reference register (clock reconvergence pessimism removal),
-about a tenth of the shared path because of the 5% derate either way,
-while the model holds the launch path whole. A model that reads lower is
-safe, and the 5 ps above flat covers table interpolation. Ports that the
+Flat timing credits the part of the clock tree that a port's register
+shares with the reference register (clock reconvergence pessimism
+removal), about a tenth of the shared path because of the 5% derate either
+way. The model holds that path whole and can't give the credit, so it reads
+lower than flat by the credit, on inputs as on outputs. The flat side
+therefore records the credit of each port's worst path, and each group's
+worst slack in the model must lie within 5 ps of the group's worst flat
+slack without its credit. The 5 ps cover the interpolation in the model's
+tables. Every port that flat timing times must also have a path in the
+model. Ports that the
 model times but flat timing holds constant by case analysis, such as
 ``scan_en`` in functional mode, are noted and not compared.
+
+The model reads lower than flat timing on the partitions' scan chains in
+shift at the slow corner, by up to 5.6 ps, and those two items of the check
+fail. For ``scan_in[14]`` the model lumps the 18.3 fF of the port's wire on
+its pin, so the outside driver sees the whole capacitance without the
+wire's resistance and reads 35.1 ps against 25.6 ps in flat timing. For
+``scan_out[12]`` the path runs about 890 ps through both levels' models.
+Both paths have some 5 ns of slack.
 
 ``make check-handoff-case`` shows that the check fails on a bad view: once
 with one MAC pin moved 1.728 um along the west edge in the LEF, and once with the setup arc

@@ -15,12 +15,13 @@ LEFT_OUT = {"clk", "reg_clk", "rst_n", "reg_rst_n", "test_mbist"}
 DELAY = re.compile(r"^set_(input|output)_delay\b.*-clock \[get_clocks \{(\w+)\}\].*\[get_ports \{([^}]+)\}\]")
 
 
-def read_ports(path):
+def read_ports(path, credits=False):
     ports, references = {}, {}
     for line in path.read_text().splitlines():
         fields = line.split("\t")
-        if fields[0] == "port" and len(fields) == 5:
-            ports[fields[1]] = (fields[2], number(fields[3]), number(fields[4]))
+        if fields[0] == "port" and len(fields) == (7 if credits else 5):
+            ports[fields[1]] = (fields[2], number(fields[3]), number(fields[4])) + \
+                (tuple(number(field) for field in fields[5:7]) if credits else ())
         elif fields[0] == "reference" and len(fields) == 5:
             references[fields[1]] = (fields[2], float(fields[3]), float(fields[4]))
     if not ports:
@@ -59,14 +60,11 @@ def main():
     parser.add_argument("--clocks", required=True, type=Path)
     parser.add_argument("--sdc-dir", required=True, type=Path)
     parser.add_argument("--tolerance-ps", required=True, type=float)
-    parser.add_argument("--output-pessimism-ps", required=True, type=float,
-                        help="how far below flat an output group may read")
     parser.add_argument("--report", required=True, type=Path)
     args = parser.parse_args()
 
-    print(f"NOTE each group's worst slack in the model must lie within {args.tolerance_ps:g} ps of flat timing, "
-          f"outputs also up to {args.output_pessimism_ps:g} ps below it, and every port timed flat must be "
-          "timed in the model")
+    print(f"NOTE each group's worst slack in the model must lie within {args.tolerance_ps:g} ps of flat timing "
+          "without its clock reconvergence credit, and every port timed flat must be timed in the model")
     references = {}
     with open(args.clocks) as table:
         for row in csv.DictReader(table):
@@ -78,7 +76,7 @@ def main():
         mode, corner = run.split(".")
         try:
             model, _ = read_ports(args.model / f"{run}.tsv")
-            flat, flat_references = read_ports(args.flat / f"{run}.tsv")
+            flat, flat_references = read_ports(args.flat / f"{run}.tsv", credits=True)
             clocks = port_clocks(args.sdc_dir / f"fxs_top_{mode}.sdc")
         except (OSError, ValueError) as error:
             print(f"FAIL {corner}.{mode} the run can't be compared: {error}")
@@ -92,7 +90,7 @@ def main():
                       f"against {given[0]:.1f}:{given[1]:.1f} ps in the hand-off")
 
         sides = {}
-        for port, (direction, flat_setup, flat_hold) in flat.items():
+        for port, (direction, flat_setup, flat_hold, credit_setup, credit_hold) in flat.items():
             group = group_of(port)
             if group is None or direction not in ("input", "output"):
                 continue
@@ -113,11 +111,17 @@ def main():
             else:
                 shift_setup, shift_hold = early, -late
                 side = "outputs"
-            for check, flat_slack, model_slack, shift in (("setup", flat_setup, model_setup, shift_setup),
-                                                          ("hold", flat_hold, model_hold, shift_hold)):
-                entry = sides.setdefault((group, side, check), {"flat": {}, "model": {}})
+            for check, flat_slack, model_slack, shift, credit in (
+                    ("setup", flat_setup, model_setup, shift_setup, credit_setup),
+                    ("hold", flat_hold, model_hold, shift_hold, credit_hold)):
+                entry = sides.setdefault((group, side, check), {"flat": {}, "bare": {}, "model": {}})
                 if flat_slack is not None:
+                    if credit is None:
+                        print(f"FAIL {corner}.{mode}.{group}.{side}.{check} {port} has a flat slack but no "
+                              "clock reconvergence credit")
+                        continue
                     entry["flat"][port] = flat_slack
+                    entry["bare"][port] = flat_slack - abs(credit)
                 if model_slack is not None:
                     entry["model"][port] = model_slack + shift
 
@@ -138,25 +142,27 @@ def main():
             extra = sorted(model_ports - flat_ports)
             if extra:
                 print(f"NOTE {item}: only the model times {' '.join(extra[:3])}, which flat timing holds constant")
+            # Flat timing credits the clock path that the port's register shares with the reference
+            # register (clock reconvergence pessimism removal). The model can't, since it holds
+            # that path whole, so it is compared with flat timing without the credit.
             flat_port = min(entry["flat"], key=entry["flat"].get)
+            bare_port = min(entry["bare"], key=entry["bare"].get)
             model_port = min(flat_ports, key=entry["model"].get)
-            flat_worst, model_worst = entry["flat"][flat_port], entry["model"][model_port]
-            gap = model_worst - flat_worst
+            flat_worst, bare_worst = entry["flat"][flat_port], entry["bare"][bare_port]
+            model_worst = entry["model"][model_port]
+            gap = model_worst - bare_worst
             worst_gap = max(worst_gap, abs(gap))
             rows.append([corner, mode, group, side, check, len(flat_ports), f"{flat_worst:.1f}", flat_port,
-                         f"{model_worst:.1f}", model_port, f"{gap:.1f}"])
-            # The flat timing credits the clock path that an output's launching register shares with
-            # the reference register (reconvergence pessimism removal). The model holds the launch
-            # path whole, so outputs may read lower by up to that credit.
-            lowest = args.tolerance_ps + (args.output_pessimism_ps if side == "outputs" else 0)
-            verdict = "PASS" if -lowest <= gap <= args.tolerance_ps else "FAIL"
-            print(f"{verdict} {item} flat {flat_worst:.1f} ps ({flat_port}), model {model_worst:.1f} ps "
-                  f"({model_port}), {gap:+.1f} ps over {len(flat_ports)} ports")
+                         f"{bare_worst:.1f}", bare_port, f"{model_worst:.1f}", model_port, f"{gap:.1f}"])
+            verdict = "PASS" if abs(gap) <= args.tolerance_ps else "FAIL"
+            print(f"{verdict} {item} flat {flat_worst:.1f} ps ({flat_port}), without the credit "
+                  f"{bare_worst:.1f} ps ({bare_port}), model {model_worst:.1f} ps ({model_port}), "
+                  f"{gap:+.1f} ps over {len(flat_ports)} ports")
 
     with open(args.report, "w", newline="") as report:
         writer = csv.writer(report, delimiter="\t")
         writer.writerow(["corner", "mode", "group", "side", "check", "ports", "flat_ps", "flat_port",
-                         "model_ps", "model_port", "gap_ps"])
+                         "flat_bare_ps", "flat_bare_port", "model_ps", "model_port", "gap_ps"])
         writer.writerows(rows)
     print(f"FIGURE handoff_worst_gap_ps {worst_gap:.1f}")
     print("END compare")

@@ -32,9 +32,20 @@ read_sdc constraints/fxs_top.sdc
 set_propagated_clock [all_clocks]
 
 set table [open $stem.tsv.part w]
+# With each port's worst setup and hold slack goes the clock reconvergence credit of that
+# path, in ps, which a timing model can't give.
+proc port_credit {port kind} {
+  set side [expr {[get_property $port direction] eq "input" ? "-from" : "-to"}]
+  set ends [find_timing_paths $side $port -path_delay $kind]
+  if {![llength $ends]} {
+    return nan
+  }
+  return [expr {[[lindex $ends 0] check_crpr] * 1e12}]
+}
 foreach port [concat [all_inputs] [all_outputs]] {
   puts $table [join [list port [get_full_name $port] [get_property $port direction] \
-    [get_property $port slack_max] [get_property $port slack_min]] \t]
+    [get_property $port slack_max] [get_property $port slack_min] \
+    [port_credit $port max] [port_credit $port min]] \t]
 }
 
 # The constraints name the register nearest the mean arrival, at each clock's rising edge.
