@@ -285,6 +285,16 @@ The writer takes ``LOW`` as 4 at most. Without a switch, a search of skip
 patterns found no stretch above 11 entries, which is a search result and not
 a proof. With a switch in flight a FIFO can overflow, as above. The depth
 stays at 16 and the write queue carries an assertion that no FIFO overflows.
+
+The fault is open, and the RTL is not changed for it. Holding the bound
+without skips, at most 19 entries, takes a depth of 19 and a least lead of
+``2 (D + N)`` = 46 slots. Three more entries of 73 bits (row and block) in
+each of the four FIFOs are about 880 scan flops, some 320 um2 before the
+read multiplexers and about 450 um2 with them. That takes the partition
+from 53.6% to about 57% of its frozen outline, past the 54% target, and a
+bound with skips would still not be derived. Keeping the
+clients of a pending switch to the rounds of one table is the other fix,
+but it changes the credit protocol at the MAC and needs its own review.
 Should a FIFO be full when an entry arrives, the block is dropped and counted
 in ``OVERFLOW`` rather than written over another.
 

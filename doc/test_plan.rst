@@ -385,3 +385,31 @@ Not yet covered
 - A least delay from a block's arrival to its PCS cycle, which would show a
   write placed nearer than 40 slots ahead that still arrives in time. The
   trickled clients show such writes only when they arrive too late.
+
+Surviving mutants
+-----------------
+
+The sign-off command's mutant check passes its bars, with five survivors
+that it could not settle, because its own equivalence proof ran out of
+memory on the whole top. A comparison of every top output in every cycle,
+mutated top against intact top, over all twelve runs and a random switch
+run of 271,000 cycles, found no difference for any of them. The reasons
+follow. No run is added for them, since none could fail on the mutant and
+pass on the design.
+
+=============================================== =========================================================
+mutant                                          why no run can catch it
+=============================================== =========================================================
+reader ``index`` without its reset (u_phy7)     every use is gated by ``running``, which clears on reset,
+                                                and the start that sets ``running`` loads ``index``
+fill counter compares the wrong client          the compare matters only when a write FIFO drops a
+(u_phy3)                                        block, and the write queue's assertion fails any run
+                                                in which that happens on the intact design
+lane 6 input clock gate always enabled          the lane's registers are selected only while their
+                                                PHY is fed, at least 13 cycles after the gate opens,
+                                                so the extra clocking shows only as power
+writer ``forward_valid`` stuck at 1 (u_phy5)    with no block in the cycle the forwarded position
+                                                equals the stored one
+header store clear write during reset (u_phy3)  the reset write and the blocked clear write both give
+                                                00 to the row
+=============================================== =========================================================
