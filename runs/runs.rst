@@ -21,6 +21,9 @@ phy-route-4      fxs_phy   SIGNOFF PASS      +36.7     0         +15.9      0   
 top-route-2      fxs_top   sign-off, ir fail n/a       n/a       n/a        0        n/a   n/a        `Top drop`_
 top-route-3      fxs_top   SIGNOFF PASS      +43.0     0         +6.4       0        0     4,682      `Top drop`_
 clean-1          both      SIGNOFF PASS x 2  -33.8     0         +6.4       0        0     n/a        `Clean sign-off run`_
+top-trial-hb     fxs_top   global route      -108.9    -14202.7  +10.1      0        n/a   n/a        `Top repair cells`_
+top-route-4      fxs_top   sign-off          +34.0     0         +4.2       0        0     4,656      `Top repair cells`_
+ir-agree         both      own IR map        n/a       n/a       n/a        n/a      n/a   n/a        `IR map against sign-off`_
 ================ ========= ================= ========= ========= ========== ======== ===== ========== ============================
 
 The RTL was frozen at commit bda0f82, after phy-route-3 and top-route-1
@@ -36,6 +39,8 @@ showed no further need to change it.
 .. _Partition drop: phy_grid_drop.rst
 .. _Top drop: top_route_2.rst
 .. _Clean sign-off run: clean_run_1.rst
+.. _Top repair cells: top_route_4.rst
+.. _IR map against sign-off: ir_agreement.rst
 
 The WNS of clean-1 is that of flat timing across both levels; each level's
 own sign-off met setup (+36.7 and +43.0 ps).
