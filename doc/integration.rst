@@ -57,14 +57,14 @@ workload, 2.0% from the bumps to the partitions' pins and 0.4% inside a
 partition, which is 3% at 1.25 times peak power. The package and the bumps
 themselves are outside that budget and belong to the chip. Sign-off takes power over the workload's
 window of 4,000 cycles, in which every PHY runs at full rate with
-scrambled payload and a calendar switch pending. In the clean run clean-1
+scrambled payload and a calendar switch pending. In the clean run clean-2
 it reads 47.4 mW per partition at the typical corner, of which 31.6 mW are
 its four SRAMs (their Liberty's clock energy plus the specified 2.0 mW
 each), and 404.4 mW for the whole block. The static drop at that power is
 0.31% on VDD and 0.28% on VSS inside a partition and 1.27% on VDD and
 1.21% on VSS from the bumps to the partitions' pins. The project's own IR
-map, which counts each SRAM at 2.0 mW alone, reads 0.490% on VDD and 0.392% on VSS inside the partition and 2.215% and
-1.789% over both levels at 1.25 times
+map, which counts each SRAM at 2.0 mW alone, reads 0.490% on VDD and 0.392% on VSS inside the partition and 2.216% and
+1.786% over both levels at 1.25 times
 the peak. With the group unprovisioned the clock trees of every PHY,
 column and lane stop, and the standard-cell power falls to 9.36% (14.46 of 154.46 mW) of full
 load against the limit of 15%. These figures are estimates, because the
@@ -325,23 +325,18 @@ good views by a small edit script among the test cases.
 Measured results
 ----------------
 
-The figures of these notes come from the clean run clean-1, ``make
-signoff`` from a fresh clone of commit 2d37ee2, whose records are in
+The figures of these notes come from the clean run clean-2, ``make
+signoff`` from a fresh clone of commit f2c3139, whose records are in
 ``runs/``. Timing at the block's boundary:
 
 =========================== ============= ============= ====================
 check                       setup (SS)    hold (FF)     from
 =========================== ============= ============= ====================
 fxs_phy alone               +36.7 ps      +15.9 ps      sign-off, fxs_phy
-fxs_top on the views        +43.0 ps      +6.4 ps       sign-off, fxs_top
-both levels flat            -33.8 ps      +4.1 ps       flat timing
+fxs_top on the views        +34.0 ps      +4.2 ps       sign-off, fxs_top
+both levels flat            +20.0 ps      +4.3 ps       flat timing
 =========================== ============= ============= ====================
 
 The die is 542.592 x 336.96 um (182,832 um2), each partition 122.688 x
 112.32 um at 53.6% utilization. Power, drop and the idle ratio are given
 under Power entry above, and all of them rest on the abstract SRAM model.
-
-Flat timing misses setup at the slow corner by 33.8 ps on the MAC credit
-outputs (run record Clean sign-off run), so until that is fixed the
-``mac_credit_*`` outputs should be taken as 34 ps later than their budget
-of 420 ps.

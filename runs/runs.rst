@@ -24,6 +24,7 @@ clean-1          both      SIGNOFF PASS x 2  -33.8     0         +6.4       0   
 top-trial-hb     fxs_top   global route      -108.9    -14202.7  +10.1      0        n/a   n/a        `Top repair cells`_
 top-route-4      fxs_top   sign-off          +34.0     0         +4.2       0        0     4,656      `Top repair cells`_
 ir-agree         both      own IR map        n/a       n/a       n/a        n/a      n/a   n/a        `IR map against sign-off`_
+clean-2          both      SIGNOFF PASS x 2  +20.0     0         +4.2       0        0     n/a        `Second clean sign-off run`_
 ================ ========= ================= ========= ========= ========== ======== ===== ========== ============================
 
 The RTL was frozen at commit bda0f82, after phy-route-3 and top-route-1
@@ -41,9 +42,11 @@ showed no further need to change it.
 .. _Clean sign-off run: clean_run_1.rst
 .. _Top repair cells: top_route_4.rst
 .. _IR map against sign-off: ir_agreement.rst
+.. _Second clean sign-off run: clean_run_2.rst
 
-The WNS of clean-1 is that of flat timing across both levels; each level's
-own sign-off met setup (+36.7 and +43.0 ps).
+The WNS of clean-1 and clean-2 is that of flat timing across both levels.
+In clean-1 each level's own sign-off met setup (+36.7 and +43.0 ps), in
+clean-2 by +36.7 and +34.0 ps.
 
 The cells that each stage adds, at both levels, are counted in the record
 `Cell growth from synthesis to routing <cell_growth.rst>`_.
