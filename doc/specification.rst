@@ -295,6 +295,24 @@ from 53.6% to about 57% of its frozen outline, past the 54% target, and a
 bound with skips would still not be derived. Keeping the
 clients of a pending switch to the rounds of one table is the other fix,
 but it changes the credit protocol at the MAC and needs its own review.
+
+The four FIFOs together never keep more entries than the most that one
+FIFO can keep. At most two entries arrive in a cycle, so in a cycle in
+which two or more banks are written the total stays or falls. In a cycle in
+which one bank alone is written, every other FIFO is empty and takes
+nothing, and the total is that FIFO's own count. If one FIFO never keeps
+more than ``B`` entries, the four together never keep more than ``B``, and
+at most one of them keeps more than ``B/2``. With ``B = 19`` the 64 entries of
+the queue are never more than 19 full, so a fix needs no more storage than
+today. FIFOs of 10 entries with one shared extension of 10, lent to
+whichever FIFO is above 10, hold every pattern up to ``B = 20`` in 50
+entries, about 1,000 flops fewer than now. The extension does not help the
+lead. With ``B = 19`` an entry can wait as long as in a FIFO of depth 19,
+which needs a least lead of 46 slots (see below). A lead of three rounds
+would cover it, but ``20 x LOW`` at ``LOW = 2`` is then inside
+the lead, so ``LOW`` would start at 3. That fix is not made either, because
+the bound with skips is still missing.
+
 Should a FIFO be full when an entry arrives, the block is dropped and counted
 in ``OVERFLOW`` rather than written over another.
 

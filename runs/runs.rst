@@ -25,6 +25,12 @@ top-trial-hb     fxs_top   global route      -108.9    -14202.7  +10.1      0   
 top-route-4      fxs_top   sign-off          +34.0     0         +4.2       0        0     4,656      `Top repair cells`_
 ir-agree         both      own IR map        n/a       n/a       n/a        n/a      n/a   n/a        `IR map against sign-off`_
 clean-2          both      SIGNOFF PASS x 2  +20.0     0         +4.2       0        0     n/a        `Second clean sign-off run`_
+top-trial-root   both      flat timing       -49.4     n/a       -16.1      0        n/a   n/a        `Scan items of the hand-off check`_
+top-trial-scan   fxs_top   flat timing       -15.2     n/a       +1.2       0        n/a   n/a        `Scan items of the hand-off check`_
+top-trial-rst    fxs_top   global route      -123.6    n/a       +10.0      n/a      n/a   n/a        `Scan items of the hand-off check`_
+top-trial-trunk  fxs_top   flat timing       -3.9      n/a       n/a        0        n/a   n/a        `Scan items of the hand-off check`_
+top-trial-out    fxs_top   flat timing       -44.0     n/a       n/a        0        n/a   n/a        `Scan items of the hand-off check`_
+top-trial-margin fxs_top   flat timing       -8.6      n/a       n/a        0        n/a   n/a        `Scan items of the hand-off check`_
 ================ ========= ================= ========= ========= ========== ======== ===== ========== ============================
 
 The RTL was frozen at commit bda0f82, after phy-route-3 and top-route-1
@@ -43,8 +49,11 @@ showed no further need to change it.
 .. _Top repair cells: top_route_4.rst
 .. _IR map against sign-off: ir_agreement.rst
 .. _Second clean sign-off run: clean_run_2.rst
+.. _Scan items of the hand-off check: handoff_trials.rst
 
-The WNS of clean-1 and clean-2 is that of flat timing across both levels.
+The WNS of clean-1 and clean-2 is that of flat timing across both levels,
+and so is that of the top trials that reached it. Their hold is flat
+timing's at FF where it was read.
 In clean-1 each level's own sign-off met setup (+36.7 and +43.0 ps), in
 clean-2 by +36.7 and +34.0 ps.
 
