@@ -89,6 +89,17 @@ set pcs_in [get_ports pcs_ready]
 set_input_delay {*}$core_outside -max 380 $pcs_in
 set_input_delay {*}$core_outside -min 0 $pcs_in
 
+# The routed stages give the MAC and PCS outputs 30 ps less, and the MAC inputs 15 ps less
+# for hold. Flat timing counts these budgets from the mean clock arrival of all registers,
+# which the partitions' flops set about 30 ps before the mean of the top's own registers that
+# layout sees through the partitions' views. Placement and the tree keep the budgets as they
+# are, since a tighter one there pulls the placement off the crossbar.
+if {$mode eq "layout" && [info exists ::flow_routed_budgets] && $::flow_routed_budgets} {
+  set_output_delay {*}$core_outside -max 450 $mac_out
+  set_output_delay {*}$core_outside -max 360 $pcs_out
+  set_input_delay {*}$core_outside -min -15 $mac_in
+}
+
 # Register port
 set reg_in [get_ports {reg_req reg_write reg_addr* reg_wdata*}]
 set_input_delay {*}$reg_outside -max 4000 $reg_in

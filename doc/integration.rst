@@ -60,13 +60,14 @@ window of 4,000 cycles, in which every PHY runs at full rate with
 scrambled payload and a calendar switch pending. In the clean run clean-2
 it reads 47.4 mW per partition at the typical corner, of which 31.6 mW are
 its four SRAMs (their Liberty's clock energy plus the specified 2.0 mW
-each), and 404.4 mW for the whole block. The static drop at that power is
-0.31% on VDD and 0.28% on VSS inside a partition and 1.27% on VDD and
-1.21% on VSS from the bumps to the partitions' pins. The project's own IR
-map, which counts each SRAM at 2.0 mW alone, reads 0.490% on VDD and 0.392% on VSS inside the partition and 2.216% and
-1.786% over both levels at 1.25 times
+each), and 403.6 mW for the whole block with the top of run top-route-5.
+The static drop at that power is 0.31% on VDD and 0.28% on VSS inside a
+partition and 1.34% on VDD and 1.21% on VSS from the bumps to the
+partitions' pins. The project's own IR
+map, which counts each SRAM at 2.0 mW alone, reads 0.490% on VDD and 0.392% on VSS inside the partition and 2.313% and
+1.904% over both levels at 1.25 times
 the peak. With the group unprovisioned the clock trees of every PHY,
-column and lane stop, and the standard-cell power falls to 9.36% (14.46 of 154.46 mW) of full
+column and lane stop, and the standard-cell power falls to 9.54% (14.66 of 153.60 mW) of full
 load against the limit of 15%. These figures are estimates, because the
 SRAM model is abstract.
 
@@ -309,13 +310,13 @@ model. Ports that the
 model times but flat timing holds constant by case analysis, such as
 ``scan_en`` in functional mode, are noted and not compared.
 
-The model reads lower than flat timing on the partitions' scan chains in
-shift at the slow corner, by up to 5.6 ps, and those two items of the check
-fail. For ``scan_in[14]`` the model lumps the 18.3 fF of the port's wire on
-its pin, so the outside driver sees the whole capacitance without the
-wire's resistance and reads 35.1 ps against 25.6 ps in flat timing. For
-``scan_out[12]`` the path runs about 890 ps through both levels' models.
-Both paths have some 5 ns of slack.
+Every item passes, the worst within 4.3 ps (``scan_out[13]`` in shift at
+SS, run top-route-5). Two layout measures keep the model that close. Each
+partition scan input has a buffer beside its pin, so the model lumps no
+long wire on the pin, and each partition's clock pin is driven by a
+BUFx12f, since the partition's view holds 75 um of its own clock wire as
+one load on that pin, which a weaker driver reads several picoseconds
+slower than flat timing does.
 
 ``make check-handoff-case`` shows that the check fails on a bad view: once
 with one MAC pin moved 1.728 um along the west edge in the LEF, and once with the setup arc
@@ -325,16 +326,17 @@ good views by a small edit script among the test cases.
 Measured results
 ----------------
 
-The figures of these notes come from the clean run clean-2, ``make
-signoff`` from a fresh clone of commit f2c3139, whose records are in
-``runs/``. Timing at the block's boundary:
+The partition's figures come from the clean run clean-2, ``make signoff``
+from a fresh clone of commit f2c3139, and the top's from the working run
+top-route-5, whose records are in ``runs/``. A clean run of the top's new
+layout is still to be made. Timing at the block's boundary:
 
 =========================== ============= ============= ====================
 check                       setup (SS)    hold (FF)     from
 =========================== ============= ============= ====================
 fxs_phy alone               +36.7 ps      +15.9 ps      sign-off, fxs_phy
-fxs_top on the views        +34.0 ps      +4.2 ps       sign-off, fxs_top
-both levels flat            +20.0 ps      +4.3 ps       flat timing
+fxs_top on the views        +50.5 ps      +4.9 ps       sign-off, fxs_top
+both levels flat            +6.3 ps       +6.0 ps       flat timing
 =========================== ============= ============= ====================
 
 The die is 542.592 x 336.96 um (182,832 um2), each partition 122.688 x

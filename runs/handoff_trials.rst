@@ -6,10 +6,11 @@ misses are the scan chains in shift at SS: the top's timing model reads
 ``scan_in[14]`` 5.6 ps and ``scan_out[12]`` 5.3 ps tighter than flat timing
 without its clock reconvergence credit, against a tolerance of 5 ps. These
 runs find the causes and try to remove them in the layout. Every trial
-closed the hand-off check and then missed flat timing, so none of them is
-in the flow, which stays at clean-2's commit. The layout of clean-2 was
-rebuilt afterwards from the committed scripts and came out identical,
-stage by stage, to clean-2's.
+closed the hand-off check and then missed flat timing. Between the trials
+the layout of clean-2 was rebuilt from its committed scripts and came out
+identical, stage by stage, to clean-2's. Run top-route-5 combines the
+fixes with two more changes and meets both (record `Top closed against
+flat timing <top_route_5.rst>`_).
 
 Causes
 ------
@@ -90,13 +91,13 @@ output budget in layout (which upset placement and the MAC inputs' hold
 padding) nor a larger routed margin (which the layout spends elsewhere)
 closed it.
 
-The top therefore closes only to the partitions' views, and flat timing
-decides on three differences that it cannot see: the reset pins' credit,
-the output reference and the MAC inputs' hold padding. Clean-2 meets flat
-timing (+20.0 ps setup, +4.3 ps hold), but a change to the top's flow
-moves it by tens of picoseconds either way. The fix is repair against
-flat timing in the top's routed stage, which the flow does not have yet.
-The two scan items stay listed in signoff/pending with these causes.
+The top closes only to the partitions' views, and flat timing decides on
+three differences that the views hide: the reset pins' credit, the output
+reference and the MAC inputs' hold padding. Clean-2 met flat timing
+(+20.0 ps setup, +4.3 ps hold), but each change to the top's flow moved it
+by tens of picoseconds either way. Top-route-5 removes the first by a
+fixed trunk and the second by clocking the credit registers earlier, and
+gives the routed stages tighter port budgets for what remains.
 
 Repeatability
 -------------

@@ -31,6 +31,7 @@ top-trial-rst    fxs_top   global route      -123.6    n/a       +10.0      n/a 
 top-trial-trunk  fxs_top   flat timing       -3.9      n/a       n/a        0        n/a   n/a        `Scan items of the hand-off check`_
 top-trial-out    fxs_top   flat timing       -44.0     n/a       n/a        0        n/a   n/a        `Scan items of the hand-off check`_
 top-trial-margin fxs_top   flat timing       -8.6      n/a       n/a        0        n/a   n/a        `Scan items of the hand-off check`_
+top-route-5      fxs_top   SIGNOFF PASS      +50.5     0         +4.9       0        0     4,573      `Top closed against flat timing`_
 ================ ========= ================= ========= ========= ========== ======== ===== ========== ============================
 
 The RTL was frozen at commit bda0f82, after phy-route-3 and top-route-1
@@ -50,9 +51,11 @@ showed no further need to change it.
 .. _IR map against sign-off: ir_agreement.rst
 .. _Second clean sign-off run: clean_run_2.rst
 .. _Scan items of the hand-off check: handoff_trials.rst
+.. _Top closed against flat timing: top_route_5.rst
 
 The WNS of clean-1 and clean-2 is that of flat timing across both levels,
-and so is that of the top trials that reached it. Their hold is flat
+and so is that of the top trials that reached it. Top-route-5 meets flat
+timing by +6.3 ps setup and +6.0 ps hold. Their hold is flat
 timing's at FF where it was read.
 In clean-1 each level's own sign-off met setup (+36.7 and +43.0 ps), in
 clean-2 by +36.7 and +34.0 ps.

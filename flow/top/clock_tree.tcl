@@ -9,21 +9,12 @@ source flow/top/open.tcl
 clock_tree_synthesis -buf_list $floorplan(clock.buffers) -root_buf $floorplan(clock.root_buffer) \
   -max_skew $floorplan(clock.max_skew_ps) -may_skew $floorplan(clock.may_skew_ps) -no_inverters
 
-# Lane gates higher in the tree
-# Each lane's input registers sit behind its clock gate at the west edge, next to the root,
-# and the balanced tree brings them about 60 ps after the mean of the top's registers at the
-# fast corner, so every MAC input would need that much hold buffering. Each lane gate takes
-# its clock higher in the tree instead, and the buffers left driving nothing go. Two levels
-# put a lane register 47 ps before the mean at the slow corner, past the skew that port
-# registers may have, so it is one.
 set block [ord::get_db_block]
-set lane_gates [lmap inst [$block getInsts] {
-  expr {[string match {lane*.u_lane.u_clock_gate.u_icg} [$inst getName]] ? $inst : [continue]}
-}]
-foreach gate $lane_gates {
-  set clock_pin [$gate findITerm CLK]
+
+# A clock pin moved this many buffers up the tree. Buffers left driving nothing go.
+proc lift_clock_pin {clock_pin levels} {
   set net [$clock_pin getNet]
-  for {set level 0} {$level < $floorplan(clock.lane_gate_levels)} {incr level} {
+  for {set level 0} {$level < $levels} {incr level} {
     set driver [$net getFirstOutput]
     if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} break
     set net [[[$driver getInst] findITerm A] getNet]
@@ -43,7 +34,79 @@ foreach gate $lane_gates {
     odb::dbNet_destroy $old_net
     set old_net $input_net
   }
+  return $net
+}
+
+# Lane gates higher in the tree
+# Each lane's input registers sit behind its clock gate at the west edge, next to the root,
+# and the balanced tree brings them about 60 ps after the mean of the top's registers at the
+# fast corner, so every MAC input would need that much hold buffering. Each lane gate takes
+# its clock higher in the tree instead, and the buffers left driving nothing go. Two levels
+# put a lane register 47 ps before the mean at the slow corner, past the skew that port
+# registers may have, so it is one.
+set lane_gates [lmap inst [$block getInsts] {
+  expr {[string match {lane*.u_lane.u_clock_gate.u_icg} [$inst getName]] ? $inst : [continue]}
+}]
+foreach gate $lane_gates {
+  set net [lift_clock_pin [$gate findITerm CLK] $floorplan(clock.lane_gate_levels)]
   puts "clock: [$gate getName] on [$net getName]"
+}
+
+# Credit registers higher in the tree
+# The registers that drive the MAC credit outputs sit on the balanced tree with the top's
+# other registers, which flat timing finds some 80 ps after the partitions' flops that set
+# the outputs' reference. They take their clock one buffer earlier: two levels up, behind a
+# buffer of their own for each lane and net they land on, so that the upper net's slew holds.
+set credit_registers [lmap inst [$block getInsts] {
+  expr {[string match {lane*.u_lane.mac_credit_*} [$inst getName]] ? $inst : [continue]}
+}]
+set credit_groups [dict create]
+foreach register $credit_registers {
+  set net [lift_clock_pin [$register findITerm CLK] [expr {$floorplan(clock.credit_register_levels) + 1}]]
+  regexp {^lane\\?\[(\d+)} [$register getName] -> lane
+  dict lappend credit_groups [list [$net getName] $lane] $register
+}
+set credit_master [[ord::get_db] findMaster $floorplan(clock.credit_buffer)]
+set group_index 0
+dict for {key registers} $credit_groups {
+  set upper_net [$block findNet [lindex $key 0]]
+  set buffer [odb::dbInst_create $block $credit_master clkbuf_credit_$group_index]
+  set credit_clock [odb::dbNet_create $block clknet_credit_$group_index]
+  $credit_clock setSigType CLOCK
+  [$buffer findITerm A] connect $upper_net
+  [$buffer findITerm Y] connect $credit_clock
+  set sum_x 0
+  set sum_y 0
+  foreach register $registers {
+    set clock_pin [$register findITerm CLK]
+    $clock_pin disconnect
+    $clock_pin connect $credit_clock
+    lassign [$register getLocation] x y
+    incr sum_x $x
+    incr sum_y $y
+  }
+  $buffer setLocation [expr {$sum_x / [llength $registers]}] [expr {$sum_y / [llength $registers]}]
+  $buffer setPlacementStatus PLACED
+  incr group_index
+}
+global_connect
+puts "clock: [llength $credit_registers] credit registers on $group_index buffers of their own"
+
+# Drivers of the partitions' clock pins
+# A partition's view holds its clock pin as one load of about 12 fF, most of it the
+# partition's own wire to its root buffer. Flat timing sees that wire's resistance shield
+# part of it, so the top's leaf reads faster there than through the view, by 3.4 ps for a
+# BUFx6f. A stronger driver leaves less of that difference in the top's timing model.
+set partition_driver [[ord::get_db] findMaster $floorplan(clock.partition_driver)]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "fxs_phy"} continue
+  set net [[$inst findITerm clk] getNet]
+  set driver [[$net getFirstOutput] getInst]
+  if {![string match BUF* [[$driver getMaster] getName]]} {
+    error "clock: [$inst getName] is clocked by [$driver getName], not by a buffer"
+  }
+  $driver swapMaster $partition_driver
+  puts "clock: [$driver getName] drives [$inst getName] and [expr {[llength [$net getITerms]] - 2}] other sinks"
 }
 
 # Port budgets follow the tree

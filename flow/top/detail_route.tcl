@@ -1,6 +1,7 @@
 # fxs_top detailed route, repair on extracted wires, fill and the routed database
 
 set ::clock_tree_built 1
+set ::flow_routed_budgets 1
 source flow/top/open.tcl
 
 set stage [file tail $::env(FLOW_OUT)]

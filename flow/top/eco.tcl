@@ -1,6 +1,7 @@
 # fxs_top post-route ECO
 
 set ::clock_tree_built 1
+set ::flow_routed_budgets 1
 source flow/top/open.tcl
 
 # Delay cells barred, as in the routed repair

@@ -239,26 +239,55 @@ for {set column 0} {$column < 4} {incr column} {
 # target only keeps clusters from piling up.
 global_placement -timing_driven -density $floorplan(placement.density) -pad_left 1 -pad_right 1
 
-# Reset of the partitions
-# rst_n feeds the spine's synchronizers beside its pin and the eight partitions far along the
-# spine. The partitions get a branch of their own behind one buffer at the pin, so that the
-# buffering of that long branch stays off the way to the synchronizers.
-set reset_net [[$block findBTerm rst_n] getNet]
-set branch_net [odb::dbNet_create $block rst_n_partitions]
-set branch_buffer [odb::dbInst_create $block [[ord::get_db] findMaster $floorplan(placement.reset_buffer)] \
-  rst_n_partitions_buffer]
-foreach iterm [$reset_net getITerms] {
-  if {[[[$iterm getInst] getMaster] getName] eq "fxs_phy"} {
-    $iterm disconnect
-    $iterm connect $branch_net
-  }
+# Reset trunk of the partitions
+# rst_n has one period from the mean clock arrival to reach every partition's synchronizer,
+# which leaves about 360 ps for the 590 um to the far partitions. The partitions' views credit
+# their reset pins with most of their clock insertion, so the repairs see plenty of slack and
+# leave whatever chain the placer strung, which flat timing then misses. The branch to the
+# partitions is therefore a fixed trunk along the middle of the spine: one buffer beside the
+# pin and one under each column's pins, each driving the next and its column's two pins.
+set reset_master [[ord::get_db] findMaster $floorplan(placement.reset_buffer)]
+set reset_port [$block findBTerm rst_n]
+set partition_resets [lmap inst [$block getInsts] {
+  expr {[[$inst getMaster] getName] eq "fxs_phy" ? [$inst findITerm rst_n] : [continue]}
+}]
+foreach iterm $partition_resets {
+  $iterm disconnect
 }
-[$branch_buffer findITerm A] connect $reset_net
-[$branch_buffer findITerm Y] connect $branch_net
-set pin_box [[lindex [[$block findBTerm rst_n] getBPins] 0] getBBox]
-$branch_buffer setLocation [expr {[$pin_box xMax] + round(2 * $micron)}] [$pin_box yMin]
-$branch_buffer setPlacementStatus PLACED
+set pin_box [[lindex [$reset_port getBPins] 0] getBBox]
+set trunk_y [expr {round(($spine_bottom + $spine_top) / 2 * $micron)}]
+set feed_net [$reset_port getNet]
+set trunk [list [list [expr {[$pin_box xMax] + round(2 * $micron)}] [$pin_box yMin] {}]]
+foreach column {0 1 2 3} {
+  set column_pins [lmap iterm $partition_resets {
+    expr {[[$iterm getInst] getName] in [list u_phy$column u_phy[expr {$column + 4}]] ? $iterm : [continue]}
+  }]
+  set column_box [[lindex $column_pins 0] getBBox]
+  lappend trunk [list [expr {[$column_box xCenter] - [$reset_master getWidth] / 2}] $trunk_y $column_pins]
+}
+set stage 0
+set trunk_cells {}
+foreach point $trunk {
+  lassign $point x y pins
+  set buffer [odb::dbInst_create $block $reset_master rst_n_trunk_buffer$stage]
+  set net [odb::dbNet_create $block rst_n_trunk$stage]
+  [$buffer findITerm A] connect $feed_net
+  [$buffer findITerm Y] connect $net
+  foreach iterm $pins {
+    $iterm connect $net
+  }
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  lappend trunk_cells $buffer $net
+  set feed_net $net
+  incr stage
+}
+foreach object $trunk_cells {
+  $object setDoNotTouch 1
+}
+eliminate_dead_logic
 global_connect
+puts "place: rst_n trunk of $stage buffers to [llength $partition_resets] partitions"
 
 # Chains by location, one for each clock, numbered on from the partitions' 32
 set scan_domains [dict create]
@@ -290,6 +319,35 @@ foreach bterm [$block getBTerms] {
   }
 }
 puts "place: $west_buffers buffers of west-edge ports in the lane region"
+
+# Buffers at the partitions' scan inputs
+# buffer_ports leaves these inputs, which drive only repeaters towards the partitions, without
+# a buffer, so the top's timing view held up to 95 um of their wire as one load on the pin.
+# Each gets a buffer beside its pin in the lane region.
+set port_buffer [[ord::get_db] findMaster $floorplan(placement.port_buffer)]
+set scan_buffers 0
+foreach bterm [$block getBTerms] {
+  if {![string match {scan_in*} [$bterm getName]]} continue
+  set net [$bterm getNet]
+  set loads [$net getITerms]
+  if {[lsearch -regexp [lmap iterm $loads {[$iterm getInst] getName}] {^input\d+$}] >= 0} continue
+  set name [string map {[ _ ] ""} [$bterm getName]]
+  set buffered_net [odb::dbNet_create $block ${name}_buffered]
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $buffered_net
+  }
+  set buffer [odb::dbInst_create $block $port_buffer port_buffer_$name]
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $buffered_net
+  set pin_box [[lindex [$bterm getBPins] 0] getBBox]
+  $buffer setLocation [expr {[$pin_box xMax] + round(2 * $micron)}] [$pin_box yMin]
+  $buffer setPlacementStatus PLACED
+  $lanes_group addInst $buffer
+  incr scan_buffers
+}
+global_connect
+puts "place: $scan_buffers buffers at scan inputs"
 estimate_parasitics -placement
 repair_design
 eliminate_dead_logic

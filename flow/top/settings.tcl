@@ -22,6 +22,7 @@ set floorplan(placement.lane_width_um) 25.92
 set floorplan(placement.crossbar_width_um) 34.56
 set floorplan(placement.control_width_um) 25.92
 set floorplan(placement.reset_buffer) BUFx12f_ASAP7_75t_R
+set floorplan(placement.port_buffer) BUFx4_ASAP7_75t_R
 set floorplan(placement.density) 0.5
 
 # Clock tree
@@ -32,6 +33,11 @@ set floorplan(clock.may_skew_ps) 20
 set floorplan(clock.wire_layer) M5
 # The lane gates take their clock this many levels above their place in the balanced tree.
 set floorplan(clock.lane_gate_levels) 1
+# The MAC credit registers take theirs this many levels higher, behind a buffer of their own.
+set floorplan(clock.credit_register_levels) 1
+set floorplan(clock.credit_buffer) BUFx8_ASAP7_75t_L
+# The buffers that drive the partitions' clock pins
+set floorplan(clock.partition_driver) BUFx12f_ASAP7_75t_L
 
 # Repair
 # Percent of area that 1% of the period is worth in repairs
