@@ -281,10 +281,43 @@ without skips, 400 shapes 2              0
 with skips, 400 shapes    3              1
 ========================= ============== ===============================
 
-The writer takes ``LOW`` as 4 at most. Without a switch, a search of skip
-patterns found no stretch above 11 entries, which is a search result and not
-a proof. With a switch in flight a FIFO can overflow, as above. The depth
-stays at 16 and the write queue carries an assertion that no FIFO overflows.
+Without a switch we can bound the skips. Take the stretch's writes of each
+client as runs of own positions separated by skips, and call the last run of
+each client its last run. Every write lands at least 40 slots ahead of the
+reader, and a skip starts only from less than ``20 x LOW`` slots ahead, so
+every earlier run lies in a window of ``D + 20 x LOW - 40`` positions, where
+``D`` is how far the reader moves in the stretch (at most ``N + 2h - 2`` for
+``N`` blocks and ``h`` cycles beyond ``N/2``). A window of ``w`` positions
+holds at most ``(w + 6)/4`` positions of one bank, so the earlier runs add at
+most a sixth of ``N2 + 2h + 20 x LOW - 36``, where ``N2`` counts the blocks of
+last runs. A run of ``n`` positions of a client with ``k`` slots adds at most
+``min(k/2, 3k/4 - n/4)``. Together
+
+``A - T <= (20 x LOW - 36)/6 + (2/3) x (slots of the clients that write)``
+
+which is 14 at ``LOW = 2``, 17 at 3 and 20 at 4 with all 20 slots. The depth
+of 16 is therefore shown to hold without a switch only at ``LOW = 2``. The
+four facts used were checked on the reference model's writer and bank map,
+with no exception. The run ``python3 model/queue_skips.py --low 4`` searches
+every stretch of up to 12 cycles exhaustively for one client of up to three
+slots, for two clients of two slots, and with a switch at round 40 for one
+and two clients with one slot in each table, every reader count in the four
+rounds before it. It finds at most one entry per client above the bound
+without skips, and two clients with a switch reach 2 where that bound gives
+0. Client 0 holds slot 0 in table A and slot 2 in table B, client 1 slot 3
+and slot 1, and bank 2's FIFO is watched. With the reader at (36, 0), client
+0 sends a terminate and a data block inside a packet behind the lead. Rule
+4 moves the terminate to (38, 0) and rule 3 the data block to (40, 2), both
+in bank 2. In the next cycle client 1, free at (39, 3), writes its
+terminate there, and rule 3 moves its data block to (41, 1), both in bank 2
+as well. At ``LOW = 2`` both rules skip to the same distance, and no such
+pair meets.
+Each run takes about four minutes on four cores, and the test of the model
+replays this case. Nothing is derived with a switch and skips together. The
+crossing runs of step 3 split at the boundary give only 34 at ``LOW = 4``.
+
+With a switch in flight a FIFO can overflow, as above. The depth stays at 16
+and the write queue carries an assertion that no FIFO overflows.
 
 The fault is open, and the RTL is not changed for it. Holding the bound
 without skips, at most 19 entries, takes a depth of 19 and a least lead of
