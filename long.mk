@@ -63,7 +63,7 @@ long-runs:
 #                           that the faulty counter cannot hold
 #   switch_target_late      the sweep's cycles around the multiframe start, none of which
 #                           takes the next boundary when the timer schedules from the wrong count
-#   queue_depth_four        the random run, which fills a write FIFO beyond four entries
+#   queue_depth_four        the random run, which fills the write queue beyond four entries
 LONG_CASE_RUNS := boundary_count_width:period_long switch_target_late:sweep_cutoff queue_depth_four:queue_random
 long_case = $(word 1,$(subst :, ,$(1)))
 long_case_run = $(word 2,$(subst :, ,$(1)))

@@ -5,8 +5,9 @@ Before design work the plan of Bluefish-FXS was reviewed against the
 requirements by engineers who had no part in it. They worked concrete cases
 through it (R1 to R11 below) and also listed the cases that they found to
 hold, which still need tests because the RTL can break them. A second
-review of the changed plan took four more cases, and the derivations in the
-specification turned up five more points. Each row gives the case, its
+review of the changed plan took four more cases, the derivations in the
+specification turned up six more points, and a review of the write queue
+change after the RTL freeze found three. Each row gives the case, its
 severity, the fix now in the specification and the test or run that covers
 it. Test names are the runs of the test plan (``+test=NAME``), and the
 other entries are steps of the flow.
@@ -181,8 +182,8 @@ Second review
        credits, so the MAC can fill positions that the new table gives to
        other clients.
      - high
-     - The limit drops to the smaller pool when the command arrives, and
-       the 180 revokes, one a cycle, reach the MAC long before the first
+     - The limit drops to the smaller pool when the command arrives (19
+       credits a slot since W1), and the revokes, one a cycle, reach the MAC long before the first
        position of the new table can be written.
      - switch (client 1 held by its MAC through the first switch)
    * - S2
@@ -190,10 +191,11 @@ Second review
        of two rounds places at (R+2, 0) is read in cycle a + 10, while the
        write behind 9 queued entries lands in a + 13.
      - high
-     - The least lead is counted as 40 slots, so rule 4 places that block
-       at (R+3, 0), which is read in a + 20.
-     - queue (the slot-0 client beside the one-bank clients); the exact
-       case is not yet steered
+     - The least lead is counted in slots, 40 at first and 80 since the
+       change of D6, so rule 4 now places that block at (R+5, 0), which is
+       read in a + 40.
+     - queue (the slot-0 client is moved from (R+4, 0) to (R+5, 0) beside
+       the one-bank clients, with one underrun)
    * - S3
      - A PHY disabled while its MAC holds credits leaves the MAC able to
        send those credits into whatever PHY the lane feeds next.
@@ -228,10 +230,10 @@ Derivations in the specification
        entries into one bank in 18 cycles, which fills a FIFO of 16 and
        drops any entry after them.
      - high
-     - ``LOW`` is taken as 2 to 4 whatever ``MARKS`` holds. The depth stays
-       16 with an overflow assertion, because a switch in flight is not
-       bounded, and a block that finds its FIFO full is dropped and counted.
-     - queue; the skip pattern with ``LOW`` written as 10 is not yet run
+     - The low mark is fixed at the lead of four rounds and ``MARKS``
+       ignores writes to it, so a skip of rule 3 reaches no further than
+       one of rule 4 (see D6).
+     - regs (``MARKS`` after a write of all ones); queue
    * - D2
      - With a pool of 22 rounds, a client on one slot that sends its 22
        blocks in a burst after an idle spell starts 80 slots ahead, and its
@@ -273,9 +275,58 @@ Derivations in the specification
        put 17 writes in a row into bank 0 (three on old rounds, three on new
        rounds, one across the boundary), and the 17th block is dropped.
      - high
-     - Not yet fixed. The bound is ``(40 - n) / 2`` for ``n`` clients
-       without skips, above the depth of 16, and the fix (deeper FIFOs with a
-       longer write lead, or pools that keep a switching client to one
-       table) changes the frozen RTL.
-     - reference model (expected failure); queue_random (a long run with
-       60 switches and skips, which peaks at 7 or 8 entries)
+     - Fixed after the RTL freeze. The lead grew to four rounds and the low
+       mark was fixed at it, so the bound with skips and a switch is 27
+       entries kept for one bank, and the four FIFOs became one store of 29
+       entries shared by the banks (see Write queue bound).
+     - reference model (the case, 17 entries in bank 0 and no drop);
+       queue_random (a long run with 60 switches and skips); the write
+       queue's assertion in every run
+
+Review of the write queue change
+--------------------------------
+
+The change of D6 was reviewed in the same way, from the requirements, the
+plan and the changed specification alone. The reviewer confirmed the bound
+of 27, the store of 29 entries and that every queued write reaches its bank
+before its read, with and without overhead blocks and with ``pcs_ready``
+low and then high, and found three faults elsewhere.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - id
+     - failing case
+     - severity
+     - fix or reason for none
+     - test or run
+   * - W1
+     - A client on slot 0 in table A and slot 19 in table B, ``Rb = R +
+       10``, the reader at (R, 1) with ``pcs_ready`` low, and an empty
+       buffer. Its MAC sends the whole pool of 20. The window from 80 to
+       479 slots ahead holds only 19 of its positions, so rule 1 drops the
+       20th block and its credit is lost. The same held before the change
+       at the reset low mark of 4.
+     - high
+     - While a switch is pending the pool is 19 times the smaller slot
+       count, because a window across ``Rb`` holds at least 19 positions of
+       every slot of that count (see Credit unit).
+     - switch (pools checked while pending)
+   * - W2
+     - With the lead of four rounds the smallest pool that sustains a
+       client's rate is about ``4.7 x k``. A client that shrinks from 10
+       slots to 2 has a pool of 38 while the switch is pending and, sending
+       at its old rate, underruns inside its packets until ``Rb``.
+     - medium
+     - Not changed. A shrinking client already underran with the lead of two
+       rounds (below about a seventh of its slots), and the runs allow
+       underruns for such clients. The specification now gives the ratio,
+       and a MAC should slow the client when the switch is commanded.
+     - switch_sweep (client 1 from 10 slots to 1 underruns, allowed)
+   * - W3
+     - The notice table called the window's reach of 24 rounds the writer's
+       lead, which now means 80 slots.
+     - low
+     - Renamed in Calendar switch and the notice table.
+     - none needed

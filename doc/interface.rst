@@ -203,10 +203,10 @@ Pool changes at a calendar switch
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 From the cycle in which a PHY receives a scheduled calendar switch until the
-switch boundary, each client's pool is the smaller of its pools in the two
-tables, and from the boundary on its pool in the new table. A client whose
-pool shrinks gets revokes on slot 2 for the difference, one a cycle, right
-after the command arrives. A client whose pool grows gets the added credits
+switch boundary, each client's pool is 19 times the smaller of its slot
+counts in the two tables, and from the boundary on its pool in the new
+table. A client whose pool shrinks gets revokes on slot 2 for the
+difference, one a cycle, right after the command arrives. A client whose pool grows gets the added credits
 after the boundary. Because the command arrives early in the multiframe
 before the boundary, every revoke reaches the MAC before the first
 position of the new table can be written.
@@ -363,7 +363,7 @@ address name          type reset    fields
 ======= ============= ==== ======== ===============================================================
 0x000   PHY_ID        RO   p        [2:0] PHY number
 0x001   ERROR         W1C  0        [0] write to the active table, [1] overflow, [2] underrun
-0x002   MARKS         RW   see      [4:0] low mark in rounds (reset 4), [12:8] high mark (reset 18)
+0x002   MARKS         RW   see      [4:0] low mark in rounds, reads 4, [12:8] high mark (reset 18)
 0x003   STATUS        RO   0        [0] active table (0 A, 1 B), [1] switch pending, [2] running
 0x004   UNDERRUN      RC   0        [15:0] error blocks sent inside packets, saturating
 0x005   OVERFLOW      RC   0        [15:0] blocks dropped beyond the pool, saturating
@@ -374,6 +374,10 @@ address name          type reset    fields
 0x060+s CAL_B         RW   0        [4:0] client of slot s in table B, [8] slot in use
 0x080+c FILL          RO   0        [9:0] blocks of client c accepted and not yet read
 ======= ============= ==== ======== ===============================================================
+
+The low mark is fixed at the writer's lead of four rounds, and writes to
+its field are ignored. The high mark is taken between 6 and 23 rounds,
+whatever the field holds.
 
 RC registers clear on read, and an event in the cycle of the clearing read
 counts towards the next read. A write to a slot of the active table, or to

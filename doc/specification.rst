@@ -22,7 +22,8 @@ blocks per cycle, each direction  2
 client contexts (``N_CLIENTS``)   10           trial synthesis, see below
 positions in the buffer           480          24 rounds of 20 slots
 SRAM banks                        4            ``fakeregfile_128x64``, 120 rows used
-least writer lead                 40 slots     two rounds
+least writer lead                 80 slots     four rounds, also the low mark
+write queue store                 29 entries   shared by the four banks
 pool of a client                  20 x slots   credits
 read pipeline depth ``L``         4 cycles     ``pcs_ready`` to ``pcs_valid``
 overhead period ``P``             8 to 1023    rounds between overhead blocks, reset 1023
@@ -86,7 +87,7 @@ Writer
 The writer keeps, for each client, the absolute count of its next free
 position. It puts the client's blocks there in arrival order, block 0
 before block 1, stepping through the client's own positions. Every write
-lands in the window from 40 slots to 479 slots ahead of the reader's count
+lands in the window from 80 slots to 479 slots ahead of the reader's count
 at the time the block is accepted. The rules are applied to each accepted
 block in this order:
 
@@ -97,26 +98,29 @@ block in this order:
    at least ``20 x HIGH`` slots ahead, is deleted and counted in
    ``IDLE_DELETED``, and its credit is returned.
 3. A block outside a packet (an idle, a start or another block between
-   packets) whose client's next free position is less than ``20 x LOW``
-   slots ahead moves that position forward to the client's first position
-   at least ``20 x LOW`` slots ahead. The skipped positions stay empty and
-   are sent as idles.
+   packets) whose client's next free position is less than 80 slots ahead
+   moves that position forward to the client's first position at least 80
+   slots ahead. The skipped positions stay empty and are sent as idles.
 4. A block inside a packet whose client's next free position is less than
-   40 slots ahead moves it to the client's first position at least 40 slots
+   80 slots ahead moves it to the client's first position at least 80 slots
    ahead. The skipped positions are sent as error control blocks and
    counted as underruns.
 5. The block is written at the next free position, which then steps to the
    client's following position.
 
-``LOW`` and ``HIGH`` are the fields of ``MARKS``. ``LOW`` is taken between 2
-and 4, and ``HIGH`` between 6 and 23, whatever the register holds. The upper
-bound on ``LOW`` keeps every skip of rule 3 inside the window with a whole
-pool behind it (see Pool size and round trip) and keeps the write queue
-within its depth (see Write queue bound).
+The lead of rule 4 and the low mark of rule 3 are both four rounds, and
+``MARKS`` reads the low mark as 4. The lead keeps every write ahead of its
+read however many writes wait for the same bank, and a low mark equal to
+the lead keeps every skip within the same distance of the reader. Both
+facts bound the write queue (see Write queue bound). ``HIGH`` is the field
+of ``MARKS`` and is taken between 6 and 23, whatever the register holds.
 
-Writes go through a write queue with one FIFO for each bank, which drains
-one write per bank per cycle. The header flops are set when the SRAM write
-is made. The queue depth is 16 entries per bank.
+Writes go through a write queue, which keeps the waiting writes of all
+four banks in one store of 29 entries, in order of arrival for each bank,
+and writes the oldest entry of every bank that has one in each cycle. A
+write that finds nothing waiting for its bank goes to the bank in the cycle
+in which it reaches the queue. The header flops are set when the SRAM write
+is made.
 
 Write queue bound
 ~~~~~~~~~~~~~~~~~
@@ -135,14 +139,12 @@ class slots
 3     3, 6, 9, 12, 19
 ===== ==================
 
-A bank's FIFO takes at most two entries a cycle, because both blocks of an
+A bank's queue takes at most two entries a cycle, because both blocks of an
 ingress cycle belong to one client, and it writes one entry a cycle. When a
-stretch of ``T`` cycles starts with the FIFO empty and brings ``A`` entries
-for its bank, the FIFO holds ``A - T + 1`` entries in the last cycle, one of
-which is written to the bank in that cycle, and keeps ``A - T`` after it. An
-entry is dropped only when ``A - T`` would exceed the depth of 16, so 17
-cycles running with two writes into one bank drop the last one. The worst
-ingress pattern is the stretch with the largest
+stretch of ``T`` cycles starts with the bank's queue empty and brings ``A``
+entries for its bank, the queue holds ``A - T + 1`` entries in the last
+cycle, one of which is written to the bank in that cycle, and keeps ``A - T``
+after it. The worst ingress pattern is the stretch with the largest
 ``A - T``.
 
 We first take the writer without the skips of rules 3 and 4 and without a
@@ -152,9 +154,9 @@ each of its slots in at most one round whose class puts the slot in bank
 ``b``. At most ``k`` of them are in ``b``, and the ``ceil(n/2)`` cycles they take
 add at most ``floor(k/2)`` to ``A - T``. Longer runs add less, because every
 further ``4k`` positions bring ``k`` entries and take ``2k`` cycles. The slots of
-all clients add up to 20, so ``A - T`` is at most 10 and the FIFO never holds
-more than 11 entries. Four clients reach this bound when each writes its
-longest run into bank 0 in turn, 20 entries in 10 cycles:
+all clients add up to 20, so ``A - T`` is at most 10 and the bank's queue
+never holds more than 11 entries. Four clients reach this bound when each
+writes its longest run into bank 0 in turn, 20 entries in 10 cycles:
 
 ======================= ================================================ =======
 client's slots          its positions in bank 0                          entries
@@ -170,35 +172,6 @@ client's slots          its positions in bank 0                          entries
 Four 25G clients with one class each (slots 7, 10, 13 and 16, slots 1, 4,
 11 and 14, slots 2, 5, 8 and 15, slots 3, 6, 9 and 12) put 16 entries into
 one bank in 8 cycles, which leaves 9.
-
-Rules 3 and 4 let a client start a new run out of order. A client below its
-low mark can write a run into a bank inside a packet, end the packet, and
-have rule 3 place its next start block at the first of its positions at
-least ``20 x LOW`` slots ahead. When that lands four rounds, or a multiple of
-four, after the first run, the same slots fall into the same bank again.
-With ``LOW = 4`` the jump reaches at most 40 slots beyond the first run,
-which is too short for this, and the cases above stay at 11. With ``LOW`` of
-6 or more, the following stretch of 18 cycles puts 34 entries into bank 0
-and holds 17 in its last cycle, so the FIFO is full after it. ``MARKS`` has
-``LOW = 10``, the four clients are those of the table above, each is inside
-a packet with its next free position between 110 and 160 slots ahead, and
-every block is within its client's credits. The reader's count is (53, 11) in cycles 1 to 4, while
-``pcs_ready`` is low, and then advances two slots a cycle.
-
-========= ======= ============================== ===========================
-cycles    client  blocks                         positions
-========= ======= ============================== ===========================
-1 to 3    first   five data, terminate           (59, 1) to (60, 0)
-4         first   start by rule 3, data          (63, 11), (63, 14)
-5, 6      third   three data, terminate          (60, 7) to (60, 16)
-7         third   start by rule 3, data          (64, 7), (64, 10)
-8         first   two data                       (63, 17), (64, 0)
-9         third   two data                       (64, 13), (64, 16)
-10 to 12  second  five data, terminate           (61, 3) to (62, 2)
-13, 14    fourth  four data                      (62, 5) to (62, 18)
-15        second  start by rule 3, data          (64, 19), (65, 2) in bank 3
-16 to 18  second  six data                       (65, 3) to (66, 2)
-========= ======= ============================== ===========================
 
 With a calendar switch in flight the writer fills old rounds by the old
 table and new rounds by the new one at the same time, because for the last
@@ -225,18 +198,18 @@ table and new rounds by the new one at the same time, because for the last
 4. The clients that write old rounds hold at most 20 old slots and those
    that write new rounds at most 20 new slots, so ``A - T`` is at most 20,
    against 10 without a switch. The pools narrow this a little. From the
-   command to ``Rb`` a client's pool is 20 times the smaller of its two slot
+   command to ``Rb`` a client's pool is 19 times the smaller of its two slot
    counts, so once the revokes are done only clients with slots in both
-   tables write. Each client that writes old rounds then takes a new slot
-   from those that write new rounds, and the other way round. With ``n``
-   such clients in all, ``A - T`` is at most ``(40 - n) / 2``.
+   tables write. Each client that writes only old rounds then takes a new
+   slot from those that write new rounds, and the other way round. With
+   ``n`` such clients, not counting those whose run crosses the boundary,
+   ``A - T`` is at most ``(40 - n) / 2``.
 
-The depth of 16 does not hold this. Seven clients that keep to their
-credits reach 17, one more than the depth, with three clients on old
-rounds, three on new rounds and one across the boundary. Here ``Rb`` is 40,
-the reader's count stands at (32, 0) while ``pcs_ready`` is low, bank 0
-takes class 1 in round 39 and class 0 in round 40, and every client is
-inside a packet and sends data:
+Seven clients that keep to their credits reach 17 this way, with three
+clients on old rounds, three on new rounds and one across the boundary.
+Here ``Rb`` is 40, the reader's count stands at (32, 0) while ``pcs_ready``
+is low, bank 0 takes class 1 in round 39 and class 0 in round 40, and every
+client is inside a packet and sends data:
 
 ====== ===================== ================= ======== ====================
 client slots in A            slots in B        cycles   positions in bank 0
@@ -250,128 +223,120 @@ client slots in A            slots in B        cycles   positions in bank 0
 4      0                     1, 4, 11, 14      16, 17   (43, 1) to (43, 14)
 ====== ===================== ================= ======== ====================
 
-Both writes of every cycle fall in bank 0, so the FIFO keeps ``t`` entries
-after cycle ``t``. It is full after cycle 16, and the second write of cycle 17,
-client 4's block at (43, 14), is dropped. Each client that writes one table
-holds a single slot in the other, which gives it a pool of 20 while the
-switch is pending, and client 4, the client furthest ahead, has exactly 20
-blocks from (36, 0) to (43, 14). The run ``python3 model/queue_bound.py``
-prints this trace, and a test of the reference model keeps it as an
-expected failure.
+Both writes of every cycle fall in bank 0, so bank 0's queue keeps ``t``
+entries after cycle ``t`` and 17 after cycle 17, which is the bound with
+the six clients that write one table. The store keeps at most 17 entries
+after a cycle and uses at most 18 in one. Each client that writes one table
+holds a single slot in the other, which gives it a pool of 19 while the
+switch is pending, and client 4, the client furthest ahead, needs 19
+blocks in the buffer from (37, 0) to (43, 14). The first position, (36, 7),
+is 87 slots ahead of the reader, so no rule skips. The run ``python3
+model/queue_bound.py`` prints this trace.
 
-Skips add to this. A skip ends one run and starts the next at the client's
-first own position at least ``20 x LOW`` or 40 slots ahead of the reader, so
-in the cycle of a skip both writes can fall in one bank whatever the
-client's slots. Take ``Rb = 40``, a client on slot 0 in table A and slot 2
-in table B, inside a packet with its next free position behind the reader,
-and the reader at (36, 3). Rule 4 moves its terminate block to (39, 0), and
-rule 3 moves the block after it to (41, 2), both in bank 3. We have not derived a bound with skips for a stretch of any
-length. A search of one client's stretch of four cycles found at most one
-entry more than step 2 or 3 allows. It covers every client with one or two
-slots in each table (one slot set for each order of classes), every reader
-count in the four rounds before ``Rb``, every next free position and packet
-state, every pair of block kinds, and the reader standing or moving 2, 10 or
-40 slots between the client's cycles. ``python3 model/queue_bound.py
---largest 2`` gives the following, in about 7 minutes:
+Skips add to this, because a skip ends one run and starts the next out of
+order. In the cycle of a skip both writes can fall in one bank whatever the
+client's slots. We bound the stretch with skips as follows, with a switch
+or without one. Let the writer see reader counts ``r1`` to ``rT`` in the
+stretch, so that the reader moves ``D = rT - r1`` slots, at most ``N + 2h - 2``
+for ``N`` blocks and ``h`` cycles beyond ``N/2``, where the cycles without a
+write count into ``h``. Each client's writes form runs of own positions
+separated by skips, and we call the last run of each client its last run
+and the others its earlier runs.
 
-========================= ============== ===============================
-search                    largest count  largest excess over the bound
-========================= ============== ===============================
-without skips, 400 shapes 2              0
-with skips, 400 shapes    3              1
-========================= ============== ===============================
+1. ``A - T`` is at most the sum over the runs of ``e - n/2``, less ``h``, where
+   a run brings ``e`` entries to bank ``b`` in ``n`` blocks (step 1 above).
+2. Every write lands at least 80 slots ahead of the reader count that the
+   writer took for it, and a skip happens only from a next free position
+   less than 80 slots ahead. An earlier run therefore lies between
+   ``r1 + 80`` and ``rT + 80``, in a window of ``D`` positions, and every
+   position is written at most once.
+3. A window of ``w`` consecutive positions holds at most ``(w + 6)/4``
+   positions of one bank. The earlier runs, with ``E1`` entries in ``N1``
+   blocks, then have ``E1 <= (N1 + N2 + 2h + 4)/4``, where ``N2`` counts the
+   blocks of last runs. Since also ``E1 <= N1``, they add at most
+   ``(N2 + 2h + 4)/6``.
+4. A run of ``n`` positions of a client with ``k`` slots in one table has
+   ``e - n/2 <= min(k/2, 3k/4 - n/4)``. A last run across the boundary,
+   split there, has ``e - n/2 <= min(G, 3(kA + kB)/4 - n/4)``, where ``G`` is
+   what the client adds without skips by steps 2 and 3 above, taken without
+   rounding down (``k/2``, or half the crossing slots). With its
+   share ``n/6`` of step 3, a last run adds at most ``G/3 + (kA + kB)/2``,
+   which is ``2k/3`` without a switch.
 
-Without a switch we can bound the skips. Take the stretch's writes of each
-client as runs of own positions separated by skips, and call the last run of
-each client its last run. Every write lands at least 40 slots ahead of the
-reader, and a skip starts only from less than ``20 x LOW`` slots ahead, so
-every earlier run lies in a window of ``D + 20 x LOW - 40`` positions, where
-``D`` is how far the reader moves in the stretch (at most ``N + 2h - 2`` for
-``N`` blocks and ``h`` cycles beyond ``N/2``). A window of ``w`` positions
-holds at most ``(w + 6)/4`` positions of one bank, so the earlier runs add at
-most a sixth of ``N2 + 2h + 20 x LOW - 36``, where ``N2`` counts the blocks of
-last runs. A run of ``n`` positions of a client with ``k`` slots adds at most
-``min(k/2, 3k/4 - n/4)``. Together
+The share ``2h/6`` of step 3 is less than the ``h`` of step 1. Summed over the
+clients, with ``G`` adding up to at most 20 and the slots of both tables to
+at most 40,
 
-``A - T <= (20 x LOW - 36)/6 + (2/3) x (slots of the clients that write)``
+``A - T <= 2/3 + 20/3 + 20``
 
-which is 14 at ``LOW = 2``, 17 at 3 and 20 at 4 with all 20 slots. The depth
-of 16 is therefore shown to hold without a switch only at ``LOW = 2``. The
-four facts used were checked on the reference model's writer and bank map,
-with no exception. The run ``python3 model/queue_skips.py --low 4`` searches
-every stretch of up to 12 cycles exhaustively for one client of up to three
-slots, for two clients of two slots, and with a switch at round 40 for one
-and two clients with one slot in each table, every reader count in the four
-rounds before it. It finds at most one entry per client above the bound
-without skips, and two clients with a switch reach 2 where that bound gives
-0. Client 0 holds slot 0 in table A and slot 2 in table B, client 1 slot 3
-and slot 1, and bank 2's FIFO is watched. With the reader at (36, 0), client
-0 sends a terminate and a data block inside a packet behind the lead. Rule
-4 moves the terminate to (38, 0) and rule 3 the data block to (40, 2), both
-in bank 2. In the next cycle client 1, free at (39, 3), writes its
-terminate there, and rule 3 moves its data block to (41, 1), both in bank 2
-as well. At ``LOW = 2`` both rules skip to the same distance, and no such
-pair meets.
-Each run takes about four minutes on four cores, and the test of the model
-replays this case. Nothing is derived with a switch and skips together. The
-crossing runs of step 3 split at the boundary give only 34 at ``LOW = 4``.
+so ``A - T`` is at most 27, and at most 14 without a switch. These bounds
+are far from tight. Steps 2 to 4 were checked on the reference model's
+writer and bank map with no exception: every write of one-slot and
+two-slot clients in all placements across a switch and of clients of up to
+three slots without one, from every reader count in ten rounds and every
+next free position up to 240 slots ahead (259 million writes), every window
+up to 600 positions, and every run of clients of up to four slots. The
+run ``python3 model/queue_skips.py`` searches every stretch of up to 12
+cycles exhaustively for one client of up to three slots and two clients of
+two, and with a switch at round 40 for one and two clients with one slot
+in each table and the reader in the eight rounds before it. It takes about
+four minutes on three cores and finds no stretch above the bound without
+skips:
 
-With a switch in flight a FIFO can overflow, as above. The depth stays at 16
-and the write queue carries an assertion that no FIFO overflows.
+======================================== ================= ===================
+case                                     largest ``A - T`` bound without skips
+======================================== ================= ===================
+no switch, one client of 1, 2 or 3 slots 0, 1, 1           0, 1, 1
+no switch, two clients of 2 slots        2                 2
+switch, one client of 1 and 1 slot       1                 1
+switch, two clients of 1 and 1 slot      2                 2
+======================================== ================= ===================
 
-The fault is open, and the RTL is not changed for it. Holding the bound
-without skips, at most 19 entries, takes a depth of 19 and a least lead of
-``2 (D + N)`` = 46 slots. Three more entries of 73 bits (row and block) in
-each of the four FIFOs are about 880 scan flops, some 320 um2 before the
-read multiplexers and about 450 um2 with them. That takes the partition
-from 53.6% to about 57% of its frozen outline, past the 54% target, and a
-bound with skips would still not be derived. Keeping the
-clients of a pending switch to the rounds of one table is the other fix,
-but it changes the credit protocol at the MAC and needs its own review.
+With the lead of two rounds and the low mark at 4, the same search found
+one entry per client above the bound without skips.
 
-The four FIFOs together never keep more entries than the most that one
-FIFO can keep. At most two entries arrive in a cycle, so in a cycle in
-which two or more banks are written the total stays or falls. In a cycle in
-which one bank alone is written, every other FIFO is empty and takes
-nothing, and the total is that FIFO's own count. If one FIFO never keeps
-more than ``B`` entries, the four together never keep more than ``B``, and
-at most one of them keeps more than ``B/2``. With ``B = 19`` the 64 entries of
-the queue are never more than 19 full, so a fix needs no more storage than
-today. FIFOs of 10 entries with one shared extension of 10, lent to
-whichever FIFO is above 10, hold every pattern up to ``B = 20`` in 50
-entries, about 1,000 flops fewer than now. The extension does not help the
-lead. With ``B = 19`` an entry can wait as long as in a FIFO of depth 19,
-which needs a least lead of 46 slots (see below). A lead of three rounds
-would cover it, but ``20 x LOW`` at ``LOW = 2`` is then inside
-the lead, so ``LOW`` would start at 3. That fix is not made either, because
-the bound with skips is still missing.
+The four bank queues together never keep more entries than the most that
+one of them can keep. At most two entries arrive in a cycle, so in a cycle
+in which two or more banks are written the total stays or falls. In a cycle
+in which one bank alone is written, every other bank's queue is empty and
+takes nothing, and the total is that bank's own count. So the store keeps
+at most 27 entries after any cycle. An entry freed by a write is taken
+again only in the next cycle, so a cycle can need the 27 entries kept from
+the cycle before and two new ones. The store has 29 entries, and a bank's
+queue can use all of them.
 
-Should a FIFO be full when an entry arrives, the block is dropped and counted
-in ``OVERFLOW`` rather than written over another.
+Should the store have no free entry when a write arrives, the block is
+dropped and counted in ``OVERFLOW``, and an assertion in the write queue
+fails any simulation in which that happens.
 
 A queued write must also reach its bank before the reader's address stage
 presents its position. The writer takes the position from the reader's
 count ``q`` in the cycle ``a`` in which it accepts the block, and the position
-is at least ``q + 40``. The address stage presents at most two positions a
-cycle, so it presents this one in cycle ``a + 20`` at the earliest, and later
+is at least ``q + 80``. The address stage presents at most two positions a
+cycle, so it presents this one in cycle ``a + 40`` at the earliest, and later
 after an overhead block or a cycle without a request. A bank returns the
 old word when a read and a write of one row meet at an edge, and the
 header flops are read with the address, so the write must be made in cycle
-``a + 19`` at the latest. Let ``D`` be the number of cycles from acceptance to
-the first cycle in which an entry can be written into the bank of an empty
-FIFO. An entry that finds ``n - 1`` entries ahead of it is written in cycle
-``a + D + n - 1``, and the condition is ``D + n <= 20``. With a full FIFO of 16
-entries it holds for ``D`` up to 4. In general a depth of ``N`` entries needs a
-least lead of ``2 (D + N)`` slots.
+``a + 39`` at the latest. Let ``D`` be the number of cycles from acceptance to
+the first cycle in which an entry can be written into a bank with nothing
+waiting, which is 4. An entry that finds ``n - 1`` entries ahead of it for
+its bank is written in cycle ``a + D + n - 1``, and the condition is
+``D + n <= 40``. A bank's queue holds at most 28 entries in any cycle, so
+``n`` is at most 28 and the write is made by cycle ``a + 31``.
 
 The lead is counted in slots for the following reason. The reader's count
 is (R, 19) when a client on slot 0 sends a block inside a packet while its
-next free position is (R+2, 0), only 21 slots ahead. Rule 4 moves the block
-to (R+3, 0), 41 slots ahead, which the address stage presents in cycle
-``a + 20``. Four 25G clients as above have just sent 16 blocks to that bank,
-so at most 9 entries are ahead of it, and with ``D = 4`` the write is made in
-cycle ``a + 13``. A lead of two rounds would have allowed (R+2, 0), which the
-address stage presents in cycle ``a + 10``, before the write.
+next free position is (R+4, 0), only 61 slots ahead. Rule 4 moves the block
+to (R+5, 0), 81 slots ahead, which the address stage presents in cycle
+``a + 40``. A lead of four rounds would have allowed (R+4, 0), which the
+address stage presents in cycle ``a + 30``, and an entry with 27 ahead of it
+for its bank is written only in cycle ``a + 31``.
+
+Before the change described in RTL freeze, the lead was two rounds, the low
+mark could be set from 2 to 4 rounds and each bank had a FIFO of 16
+entries. The seven clients above then overflowed bank 0's FIFO by one
+block, and with a low mark above 2 rounds the bound with skips came above
+16 even without a switch.
 
 Calendar distributor
 ~~~~~~~~~~~~~~~~~~~~
@@ -446,7 +411,7 @@ overhead block.
 The top sends every command early in the multiframe before its boundary,
 once the alignment window of that multiframe's overhead block 0 has closed
 (see Notice for a switch). Every running PHY therefore receives it more than
-``255 x P`` rounds before ``Rb``, which is far more than the writer's lead
+``255 x P`` rounds before ``Rb``, which is far more than the window's reach
 of 24 rounds plus any skew within the alignment window. Once the reader is
 within 24 rounds of ``Rb``, the writer, the reader and the credit unit take
 the owner of each position from the table of its round: the old table for
@@ -471,7 +436,7 @@ of the command path. The PHYs need far less:
 ============= =============== =============================================
 need          cycles at P = 1 reason
 ============= =============== =============================================
-writer's lead 252             positions of round ``Rb`` can be written once
+window        252             positions of round ``Rb`` can be written once
                               the reader is within 24 rounds of 10.5 cycles
 skew          at most 63      a PHY may run up to ``ALIGN_WINDOW - 1``
                               cycles behind the one that opened the window
@@ -484,8 +449,8 @@ total         under 750
 
 A larger ``P`` only lengthens the notice, so it holds at every period. For
 example, a client that shrinks from 10 slots to 1 while its MAC holds all
-200 credits has its limit cut to 20 when the command arrives and gets 180
-revokes in the next 180 cycles. A client that grows from 0 to 5 slots has a
+200 credits has its limit cut to 19 when the command arrives and gets 181
+revokes in the next 181 cycles. A client that grows from 0 to 5 slots has a
 limit of 0 until ``Rb`` and then gets its 100 credits in at least 34 cycles,
 so its first rounds in the new table are sent as idles.
 
@@ -524,8 +489,14 @@ blocks sent without a credit, and a lane whose MAC did that must be
 disabled and enabled again to restore its count.
 
 Each client has a ``limit``. It is 20 times the client's slots in the active
-table, and between a switch command and ``Rb`` the smaller of its values in
-the two tables. While ``used`` is below ``limit`` the unit grants credits,
+table, and between a switch command and ``Rb`` 19 times the smaller of its
+slot counts in the two tables. Any 400 consecutive positions hold exactly
+20 positions of every slot, but a window that spans ``Rb`` can hold one
+position less of each. Take a client on slot 0 in table A and slot 19 in
+table B, with ``Rb = R + 10``, the reader at (R, 1) and ``pcs_ready`` low.
+The window from 80 to 479 slots ahead holds (R+5, 0) to (R+9, 0) and
+(R+10, 19) to (R+23, 19), 19 positions, so with a limit of 20 the last
+block of a whole pool would be dropped by rule 1. While ``used`` is below ``limit`` the unit grants credits,
 and while it is above, it revokes them on slot 2, one a cycle. Credits for
 reads take slots 0 and 1 and return three cycles after the read. Grants for
 deleted idles, pool growth and the first fill after reset use any free slot.
@@ -537,13 +508,11 @@ cycles when no pool change competes for the slots.
 Pool size and round trip
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
-Every write lands from 40 to 479 slots ahead of the reader. A packet that
-starts below the low mark starts ``20 x LOW`` slots ahead, 80 at the largest
-``LOW`` of 4, which leaves 400 slots or 20 rounds, so a client with ``k``
-slots has ``20 x k`` positions left for a whole pool sent at once. That is
-its pool. The plan's 22 rounds assumed that every packet starts 40 slots
-ahead, and with rule 3 a client on one slot that sends its 22 blocks in a
-burst after an idle spell would have its 22nd block dropped by rule 1.
+Every write lands from 80 to 479 slots ahead of the reader, which leaves
+400 slots or 20 rounds, so a client with ``k`` slots has ``20 x k`` positions
+for a whole pool sent at once. That is its pool. The plan's 22 rounds
+assumed a lead of two rounds, and the lead of four rounds that bounds the
+write queue takes two of them.
 
 A credit spends 7 cycles outside the buffer. A read in cycle ``t`` reaches
 the MAC port in ``t + 3`` through the partition's credit register, the spine
@@ -552,26 +521,35 @@ block in ``t + 4``, and the lane's input register, the spine register and the
 partition's input register bring it to the writer in ``t + 7``. At full rate
 a client with ``k`` slots is read at ``k/10`` blocks a cycle, less the overhead
 share of ``1/(20P + 1)``, so ``0.7 x k`` credits are outside the buffer. The
-buffer must also hold ``LOW x k`` blocks whenever a packet starts, or rule 3
+buffer must also hold ``4 x k`` blocks whenever a packet starts, or rule 3
 leaves positions empty, and an empty position returns no credit. The
-smallest pool that sustains full rate is therefore about
-``(LOW + 0.7) x k``. A cycle model of this loop, with ``pcs_ready`` high,
-``P = 1023`` and packets of 20 blocks sent back to back, gives:
+smallest pool that sustains full rate is therefore about ``4.7 x k``. A
+cycle model of this loop, with ``pcs_ready`` high, ``P = 1023`` and packets
+of 20 blocks sent back to back, gives:
 
-====== ======================== ========================
-slots  smallest pool, ``LOW`` 4   smallest pool, ``LOW`` 2
-====== ======================== ========================
-1      5                        3
-2      10                       6
-4      19                       11
-5      24                       14
-10     47                       27
-20     93                       54
-====== ======================== ========================
+====== =============
+slots  smallest pool
+====== =============
+1      5
+2      10
+4      19
+5      24
+10     47
+20     93
+====== =============
 
-At the reset marks the pool of ``20 x k`` is 4.0 to 4.3 times the smallest. This
+The pool of ``20 x k`` is 4.0 to 4.3 times the smallest. This
 leaves room for the PCS's ready pattern and for a MAC that serves its
 clients unevenly.
+
+While a switch is pending, a client still has its old slots but only the
+pool of the smaller table. The pool sustains the old rate while
+``19 x min(kA, kB)`` is at least the smallest pool of the old count, about
+``4.7 x kA``, so a client that shrinks to less than about a quarter of its
+slots and keeps sending at its old rate underruns inside its packets until
+``Rb``. With the lead of two rounds this happened only below about a
+seventh. A MAC should slow such a client to its new rate when the switch is
+commanded.
 
 The credit for a read takes slot 0 or 1, which nothing else uses, and it
 reaches the MAC port 3 cycles after the read. This is within the round trip
@@ -1141,6 +1119,15 @@ freeze the routed partition fills its 122.688 x 112.32 um outline to 53.9%,
 against the target of 54%, so the die outline of 542.592 x 336.96 um can be
 held as a limit from here on.
 
+One change was made after the freeze, because a reference model case
+showed a block lost with every client within its credits. With a calendar
+switch in flight, seven clients put 17 writes in a row into one bank, and
+the bank's FIFO of 16 dropped the last one (see Write queue bound). The
+lead grew from two rounds to four, the low mark was fixed at the lead, and
+the four FIFOs of 16 entries became one store of 29 entries shared by the
+banks, which the bound with skips and with a switch now covers. The store
+is smaller than the FIFOs it replaces, so the outline holds.
+
 Sizes
 -----
 
@@ -1151,8 +1138,8 @@ comes nearest 24,000 cells.
 
 The trial synthesis (run trial-synth) gave 28,012 cells at 10 clients and
 31,529 at 20, both with clock gates, so ``N_CLIENTS`` is 10. Most of the
-partition is storage that the client count does not change: the 16-deep
-write queue of four banks and the 480 header flops. The top's own logic
+partition is storage that the client count does not change: the write
+queue, then four FIFOs of 16 entries, and the 480 header flops. The top's own logic
 synthesized to 15,437 cells.
 
 Layout adds cells at both levels (run record Cell growth from synthesis to

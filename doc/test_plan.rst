@@ -23,14 +23,15 @@ The calendars come in four sets:
   moves every client's slots without changing their count;
 - switch, first stage: on PHY 0 client 1 shrinks from 10 slots to 1, client
   4 grows from 0 to 5 and client 3 from 5 to 9, and client 2 moves, while
-  PHY 1 has two 50G clients;
+  PHY 1 has two 50G clients and PHY 2 one 5G client, on slot 0 in table A
+  and slot 19 in table B (written by the testbench);
 - switch, second stage: PHY 0's table A is rewritten so that the next switch
   turns every change around;
 - queue: PHY 0 has four 20G clients whose slots fall in one bank in every
   round (slots 7, 10, 13 and 16, slots 1, 4, 11 and 14, slots 2, 5, 8 and 15,
   slots 3, 6, 9 and 12) and a client on slot 0, and PHY 1 has one 100G
-  client. PHYs 6 and 7 take PHY 0's tables, so every FIFO of their write
-  queues also takes two entries in one cycle.
+  client. PHYs 6 and 7 take PHY 0's tables, so their write queues also
+  take two entries for one bank in one cycle.
 
 The MAC model keeps a credit counter for each client, clears every counter
 while ``mac_credit_init`` is high, and takes revokes on slot 2. It sends one
@@ -56,7 +57,8 @@ Every run starts with both resets at their least lengths (16 ``clk`` and 4
 throughout that:
 
 - no lane holds more credits than its clients' pools, widened to the larger
-  pool while a switch is pending;
+  pool from a switch request to its boundary (the switch run narrows this,
+  see below);
 - every credit for a block read reaches the MAC within 6 cycles of the read,
   which the bench places 3 cycles before the block's PCS cycle, except for
   clients whose pool changes at a switch;
@@ -83,7 +85,8 @@ throughout that:
   started at once, with the same multiframe and index, and every later
   overhead block at the same distance in blocks (26 blocks, or 25 when
   the strobe was block 1 of its pair);
-- no write FIFO overflows (an assertion in the write queue).
+- the write queue always finds a free entry in its store (an assertion in
+  the write queue).
 
 At rest, after the MACs have finished their packets, the bench checks that
 every block sent has come out, that no credit is owed, that every lane
@@ -112,7 +115,9 @@ Runs
        two blocks and reads two every cycle, the payload of every data block
        is 64 random bits from ``$urandom`` (the scrambled payload of the
        peak workload), and the calendar switch is pending throughout,
-       because at ``P`` = 1023 its boundary lies two multiframes ahead.
+       because at ``P`` = 1023 its boundary lies two multiframes ahead. The
+       command reaches the PHYs only in the multiframe before the boundary,
+       so the check at rest expects the whole pools.
      - R1, D2, H3, the full-load side of H5, the throughput target
    * - idle
      - No PHY enabled. Reads ``PHY_ID`` and ``STATUS`` of every PHY, writes and
@@ -122,13 +127,34 @@ Runs
        group shows no traffic and ``PHY_STATE`` reads 0.
      - R4, the idle side of H5
    * - switch
-     - Switch set on PHYs 0 and 1 at ``P`` = 8 with ``pcs_ready`` high,
+     - Switch set on PHYs 0, 1 and 2 at ``P`` = 8 with ``pcs_ready`` high,
        underruns allowed. The MAC of lane 0 holds back client 1, with all
        its credits, through the first switch. Three switches are requested,
        4, 2 and 1 overhead blocks (32, 16 and 8 rounds) before the end of a
        multiframe, with table A rewritten before the second, and each is
        followed by a check at rest with the counters.
-     - R2, S1, pool changes and revokes, CR and CA
+
+       Each switch is also checked at rest before its boundary. Once every
+       PHY shows CR, its command has arrived, and after the MACs have
+       finished their packets each lane must hold exactly its pending pools
+       (19 times the smaller of each client's slot counts) with
+       ``OVERFLOW`` 0. ``UNDERRUN`` waits for the check after the boundary,
+       because a client that loses its whole pool inside a packet underruns
+       until then. From that check until shortly before the boundary no
+       client may hold more than its pending pool.
+
+       At the first switch the specification's single-slot case is driven
+       on PHY 2. Its client is idle after the check at rest, the readers of
+       all three PHYs are held with PHY 2's count at (Rb - 10, 1), and the
+       client sends all its credits in one packet. It must hold 19 credits,
+       and the 19 blocks must land from (Rb - 5, 0) to (Rb + 13, 19), with
+       ``OVERFLOW`` 0 and every block out in order once ``pcs_ready`` rises.
+       Seed 23 prints ``pending_rest_checks`` 3, ``pending_burst_blocks`` 19
+       and ``pending_burst_placed`` 19. On a copy of the RTL whose pending
+       pool is 20 per slot, the run fails at every check at rest while
+       pending, the credit bound, the burst's credits and its ``OVERFLOW``
+       (the 20th block is dropped).
+     - R2, S1, pool changes and revokes, the pending pool, CR and CA
    * - align
      - Main set on all eight PHYs at ``P`` = 16, each with a ready pattern of
        25 in 34 cycles and 2 cycles off in 680, at its own phase. No flag is
@@ -189,11 +215,14 @@ Runs
        the top, of blocks 9 to 15 and of the PHYs (all eight briefly, PHYs 0
        and 7 in full), write-one-to-clear of ``ERROR`` and ``MISALIGN``, every
        ``STEER`` written and read back, and every slot of both tables of
-       every PHY written with its own value and read back.
+       every PHY written with its own value and read back. ``MARKS`` must
+       read a low mark of 4 whatever is written to it.
        Then PHYs 0, 3, 4 and 6 run at ``P`` = 8: no ``ERROR`` bit, ``STATUS``,
        ``PHY_STATE``, a refused ``STEER`` write, a refused write to the active
        table, one stray block of a
        client without slots (``OVERFLOW`` 1, then 0 on the second read), a
+       PHY ``ERROR`` whose underrun bit follows the stream (the first packets
+       can underrun while the pools are still being granted), a
        pending switch (``CAL_SWITCH``, ``STATUS``, a second request with
        ``ERROR[2]``, a refused table write), the switch itself, and at rest
        ``IDLE_INSERTED``, ``IDLE_DELETED`` and ``FILL``. It prints
@@ -212,12 +241,29 @@ Runs
        PHYs 6 and 7 on PHY 0's tables. The
        MAC of lane 1 first collects its client's whole pool and then keeps
        all but ``+pool=N`` credits unspent (100 by default), which tries a
-       smaller pool. Over 3,000 cycles PHY 0 must accept at least 1.69
-       blocks a cycle and PHY 1 at least 1.99. Client 3 of PHYs 6 and 7 then
-       trickles for 1,500 cycles. It prints
-       ``queue_phy_blocks_per_cycle``, ``small_pool_credits`` and
-       ``small_pool_blocks_per_cycle``.
-     - H2, the smallest pool of R1, S2 and D1 in part
+       smaller pool. The specification gives 93 as the smallest pool for 20
+       slots, with packets of 20 blocks back to back. With this run's
+       packets and the MAC's start rule, 99 credits give only 1.97 blocks a
+       cycle (seed 29), so 100 is the smallest pool that this MAC sustains.
+       Over 3,000 cycles PHY 0 must accept at least 1.69 blocks a cycle and
+       PHY 1 at least 1.99. Client 3 of PHYs 6 and 7 then trickles for 1,500
+       cycles.
+
+       At rest the readers are then held with ``pcs_ready`` low, and on
+       PHYs 0, 6 and 7 the four one-class clients each write one round of
+       their own positions into one bank in turn, 16 entries in 8 cycles.
+       Rule 3 places each client's first block, and a few more blocks walk
+       it to a round whose bank is the same for all four. The slot-0 client
+       opens a packet, the reader is moved on to (R, 19) with the client's
+       next free position at (R + 4, 0), and rule 4 must place its next
+       block at (R + 5, 0) with one underrun. The bench checks the position
+       of each of these blocks, and at rest that nothing was dropped. It
+       prints ``queue_phy_blocks_per_cycle``, ``small_pool_credits``,
+       ``small_pool_blocks_per_cycle``, ``queue_pattern_entries`` (16 for
+       each PHY) and ``queue_pattern_placed`` (the blocks found at their
+       positions).
+     - H2, the smallest pool of R1, S2, D1 and the worst write queue
+       pattern without a switch
 
 Long runs
 ---------
@@ -277,18 +323,19 @@ with ``+limit_us``.
        may change client in any cycle, holds a random client for 200 to
        2,000 cycles about every 500 cycles, mostly between its packets, and
        sends up to 12 idles between packets. ``MARKS`` is written at random
-       over its whole range. Sixty switches of random sets of PHYs are
-       requested at random times, and after each the inactive table is drawn
-       afresh or has a fifth of its slots changed, and the lanes are checked
-       at rest. The write queue's overflow assertion is on throughout. It
-       prints ``random_idles_deleted``, ``random_idles_inserted`` and
+       over its whole range and must read back with a low mark of 4. Sixty
+       switches of random sets of PHYs are requested at random times, and
+       after each the inactive table is drawn afresh or has a fifth of its
+       slots changed, and the lanes are checked at rest. The write queue's
+       overflow assertion is on throughout. It prints
+       ``random_idles_deleted``, ``random_idles_inserted`` and
        ``random_underruns``.
      - the write queue with switches in flight, idle deletion and skips
 
-One run of ``make long-runs`` on the frozen RTL gave these results. It
-took 28 minutes on four cores that other simulations shared, and 23
-minutes in an earlier run that had them alone. The longest run is
-period_long, which needs about 17 minutes of one core.
+One run of ``make long-runs`` on the RTL with the write queue change
+described in the specification (RTL freeze) gave these results. It took
+28 minutes of four cores, which layout and sign-off runs shared. The
+longest run is period_long, which needs about 17 minutes of one core.
 
 .. list-table::
    :header-rows: 1
@@ -298,30 +345,33 @@ period_long, which needs about 17 minutes of one core.
      - cycles
      - result
    * - period_long
-     - 7,258,915
+     - 7,258,809
      - pass, ``P`` changed to 8 in cycle 7,198,639 together with the switch,
-       no ``MISALIGN`` flag, 1,133 overhead blocks checked on each PHY
+       no ``MISALIGN`` flag
    * - switch_sweep, rounds 1 to 512
-     - 21,191,123
+     - 21,191,134
      - pass, 512 switches, 509 to the next boundary and 3 (in rounds 1 to 3,
        within 24 cycles of the start) to the one after
    * - switch_sweep, rounds 513 to 1024
-     - 21,108,692
+     - 21,108,703
      - pass, 512 switches, all to the next boundary
    * - switch_sweep, rounds 1025 to 1536
-     - 21,129,319
+     - 21,129,287
      - pass, 512 switches, all to the next boundary
    * - switch_sweep, rounds 1537 to 2048
-     - 22,221,569
+     - 22,221,527
      - pass, 512 switches, all to the next boundary
    * - switch_sweep, cycles around the start
-     - 3,700,051
+     - 3,700,264
      - pass, 61 switches, ``cutoff_latest_next_cycles`` -25 and
        ``cutoff_first_after_cycles`` -24
    * - queue_random
-     - 4,546,962
-     - pass, 60 switches, 4,789,134 idles deleted, 4,409,855 inserted and
-       1,320,562 underruns
+     - 4,604,287
+     - pass, 60 switches, 4,750,576 idles deleted, 4,797,618 inserted and
+       1,455,433 underruns, every ``MARKS`` read with a low mark of 4
+
+Before the change the same runs passed with close cycle counts (queue_random
+in 4,546,962 cycles with 1,320,562 underruns, clean run clean-3).
 
 A ``CAL_SWITCH`` write whose request rose 25 cycles or more before the
 multiframe start took the next boundary, and every one from 24 cycles
@@ -333,13 +383,14 @@ switch. From the command to the boundary such a client keeps its old slots
 but gets only the smaller pool, so a packet that is open when the command
 arrives runs out of credits for most of a multiframe. In the sweep the
 shrinking and leaving clients of PHY 0 (client 1 goes from 10 slots to 1
-and back) underran about 4,000 times per switch. This is the pool rule of
-the specification, and the runs allow it for those clients only.
+and back) underran about 7,000 times per switch, against about 4,000 with
+the lead of two rounds. This is the pool rule of the specification, and
+the runs allow it for those clients only.
 
 ``make long-runs-case`` runs each long run on a copy of the RTL with a
 planted fault (``tests/cases/long``) and passes only when every one fails.
-None of the twelve runs finds the first two faults, and all twelve pass
-with a write FIFO of 4 entries.
+None of the twelve runs finds the first two faults. The third, a store of
+4 entries, already stops the queue run (seed 29) at 13.3 us.
 
 .. list-table::
    :header-rows: 1
@@ -357,44 +408,40 @@ with a write FIFO of 4 entries.
      - switch_sweep, cycles around the start
      - of the 61 requests around the multiframe start none takes the next
        boundary
-   * - each write FIFO holds 4 entries
+   * - the write queue's store holds 4 entries
      - queue_random
-     - the write queue's assertion stops the run at 36.6 us
+     - the write queue's assertion stops the run at 29.9 us (PHY 7), with
+       the arguments that ``long-runs`` gives it
 
-The random run, with the arguments that ``long-runs`` gives it, was also
-repeated on copies whose write FIFOs hold 5, 6, 8 and 11 entries. The
-assertion stopped it at 176.5 us with 5 and at 2,596 us with 6 entries,
-and it passed with 8 and 11, so with switches in flight it fills a FIFO to
-7 or 8 entries, within the bound of 11 that the specification derives
-without them.
+Before the change, the random run was also repeated on copies whose write
+FIFOs held 5, 6, 8 and 11 entries. The assertion stopped it with 5 and 6
+entries, and it passed with 8 and 11, so with switches in flight it filled
+one bank's FIFO to 7 or 8 entries.
 
 Not yet covered
 ---------------
 
 - The seven-client case of the write queue section of the specification,
-  in which a FIFO overflows with a switch in flight. The reference model
-  shows it, and no run of the RTL testbench drives it.
-- The rule 4 case of S2 and the skip pattern of D1, with ``MARKS`` written
-  to a low mark of 10, steered on purpose.
-- The worst write queue pattern of the specification (16 entries into one
-  bank in 8 cycles). The MAC model stays with one client for a packet, so
-  no FIFO holds more than 4 entries in any run.
+  which keeps 17 entries for bank 0 with a switch in flight. The reference
+  model shows it, and no run of the RTL testbench drives it.
 - A PHY started at a group strobe with ``ALIGN_WINDOW`` at a small value.
 - Resets started at each ``clk`` cycle of a register transfer, where the
   sweeps step by ``reg_clk`` cycles.
-- A least delay from a block's arrival to its PCS cycle, which would show a
-  write placed nearer than 40 slots ahead that still arrives in time. The
-  trickled clients show such writes only when they arrive too late.
+- A check at rest with a switch pending in the sweep and random runs,
+  which keep the larger pool as their credit bound up to the boundary.
+- The lead with the reader moving. The queue run checks where rules 3 and
+  4 place a block only while ``pcs_ready`` is held low, and the trickled
+  clients show a short lead only as underruns.
 
 Surviving mutants
 -----------------
 
-The sign-off command's mutant check passes its bars, with five survivors
-that it could not settle, because its own equivalence proof ran out of
-memory on the whole top. A comparison of every top output in every cycle,
-mutated top against intact top, over all twelve runs and a random switch
-run of 271,000 cycles, found no difference for any of them. The reasons
-follow. No run is added for them, since none could fail on the mutant and
+On the RTL before the write queue change, the sign-off command's mutant
+check passed its bars, with five survivors that it could not settle,
+because its own equivalence proof ran out of memory on the whole top. A
+comparison of every top output in every cycle, mutated top against intact
+top, over all twelve runs and a random switch run of 271,000 cycles, found
+no difference for any of them. The reasons follow. No run is added for them, since none could fail on the mutant and
 pass on the design.
 
 =============================================== =========================================================
@@ -402,7 +449,7 @@ mutant                                          why no run can catch it
 =============================================== =========================================================
 reader ``index`` without its reset (u_phy7)     every use is gated by ``running``, which clears on reset,
                                                 and the start that sets ``running`` loads ``index``
-fill counter compares the wrong client          the compare matters only when a write FIFO drops a
+fill counter compares the wrong client          the compare matters only when the write queue drops a
 (u_phy3)                                        block, and the write queue's assertion fails any run
                                                 in which that happens on the intact design
 lane 6 input clock gate always enabled          the lane's registers are selected only while their

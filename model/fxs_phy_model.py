@@ -7,7 +7,7 @@ from fxs_blocks import (ERROR, IDLE, MULTIFRAME_BLOCKS, POOL_ROUNDS, SLOTS, TERM
                         classify, make_block, next_packet_state, overhead_block)
 
 BUFFER_POSITIONS = 480
-LEAD_SLOTS = 40
+LEAD_SLOTS = 80
 READ_LATENCY = 4
 CREDIT_LATENCY = 3
 START_CREDITS = 16
@@ -28,11 +28,10 @@ class PhyModel:
     a parameter here, and the writer sees the reader's count of that cycle.
     """
 
-    def __init__(self, config, period, n_clients=10, low=4, high=18, ingress_latency=4,
+    def __init__(self, config, period, n_clients=10, high=18, ingress_latency=4,
                  start_multiframe=0, start_index=0):
         self.config = config
         self.n_clients = n_clients
-        self.low = max(low, 2)
         self.high = min(high, 23)
         self.ingress_latency = ingress_latency
         self.period = period
@@ -69,6 +68,11 @@ class PhyModel:
     def pool(self, client, table):
         return POOL_ROUNDS * self.config.tables[table].slot_count(client, self.n_clients)
 
+    # A window across the boundary can hold one position less of each slot.
+    def pending_pool(self, client):
+        slots = min(table.slot_count(client, self.n_clients) for table in self.config.tables)
+        return (POOL_ROUNDS - 1) * slots
+
     def table_of_round(self, round_number):
         if self.boundary_round is not None and round_number >= self.boundary_round:
             return self.active if self.command is None else 1 - self.active
@@ -96,7 +100,7 @@ class PhyModel:
             self.boundary_round = self.read_count // SLOTS + rounds_ahead
             self.old_table = self.active
             for c in range(32):
-                self.limit[c] = min(self.pool(c, 0), self.pool(c, 1))
+                self.limit[c] = self.pending_pool(c)
         elif command.period is None:
             self.command = None
 
@@ -129,9 +133,8 @@ class PhyModel:
             self.idle_deleted += 1
             self.used[client] -= 1
             return
-        if not inside and free < reader + SLOTS * self.low:
-            free = self.next_own(client, reader + SLOTS * self.low)
-        if inside and free < reader + LEAD_SLOTS:
+        # rules 3 and 4, inside a packet or not
+        if free < reader + LEAD_SLOTS:
             free = self.next_own(client, reader + LEAD_SLOTS)
         if free is None:
             self.overflow += 1

@@ -8,10 +8,10 @@ import time
 
 from fxs_blocks import (HEADER_CONTROL, HEADER_DATA, IDLE, SLOTS, START_TYPE, Calendar, OverheadConfig,
                         make_block)
-from fxs_phy_model import BUFFER_POSITIONS, Command, PhyModel
+from fxs_phy_model import BUFFER_POSITIONS, LEAD_SLOTS, Command, PhyModel
 
 BANKS = 4
-QUEUE_DEPTH = 16
+STORE_ENTRIES = 29
 
 BLOCKS = {
     "data": make_block(HEADER_DATA, 0x5555),
@@ -30,34 +30,44 @@ def bank_of(position):
 
 
 class WriteQueue:
-    """The four FIFOs of the write queue, counted as the RTL counts them."""
+    """The write queue's shared store, with each bank's waiting entries counted in arrival order."""
 
-    def __init__(self, depth=QUEUE_DEPTH):
-        self.depth = depth
+    def __init__(self, entries=STORE_ENTRIES):
+        self.entries = entries
         self.count = [0] * BANKS
         self.largest = 0
+        self.largest_total = 0
+        self.peak = 0
         self.dropped = 0
 
     def cycle(self, banks):
-        for bank in range(BANKS):
-            push = banks.count(bank)
-            empty = self.count[bank] == 0
+        # An entry written to its bank in this cycle is free again only in the next one
+        free = self.entries - sum(self.count)
+        busy = [count > 0 for count in self.count]
+        kept = [count - 1 if count else 0 for count in self.count]
 
-            # An entry that finds its FIFO empty goes straight to the bank
-            wanted = push - 1 if empty and push else push
-            space = self.depth - self.count[bank] + (0 if empty else 1)
-            stored = min(wanted, space)
-            self.dropped += wanted - stored
-            self.count[bank] += stored - (0 if empty else 1)
-        self.largest = max(self.largest, max(self.count))
-        return list(self.count)
+        # arrivals, block 0 first
+        for bank in banks:
+            if not busy[bank]:
+                busy[bank] = True
+            elif free:
+                free -= 1
+                kept[bank] += 1
+            else:
+                self.dropped += 1
+
+        self.peak = max(self.peak, self.entries - free)
+        self.count = kept
+        self.largest = max(self.largest, max(kept))
+        self.largest_total = max(self.largest_total, sum(kept))
+        return list(kept)
 
 
 class FastPhy(PhyModel):
     """The model's writer with the tables fixed, so that own positions can be looked up."""
 
-    def __init__(self, config, boundary_round, low, high=18, n_clients=10):
-        super().__init__(config, period=8, n_clients=n_clients, low=low, high=high)
+    def __init__(self, config, boundary_round, high=18, n_clients=10):
+        super().__init__(config, period=8, n_clients=n_clients, high=high)
         self.command = Command(0, 0, switch=True)
         self.boundary_round = boundary_round
         self.old_table = self.active
@@ -102,11 +112,11 @@ def calendar_pair(table_a, table_b):
     return OverheadConfig(0, 0, Calendar.from_owners(owners(table_a)), Calendar.from_owners(owners(table_b)))
 
 
-def run_schedule(config, boundary_round, reader, start, schedule, low=4, depth=QUEUE_DEPTH):
+def run_schedule(config, boundary_round, reader, start, schedule, entries=STORE_ENTRIES):
     """Drives the writer and the queue; schedule holds (client, kinds, reader advance) for each cycle."""
-    phy = FastPhy(config, boundary_round, low)
+    phy = FastPhy(config, boundary_round)
     state = {client: (SLOTS * round_number + slot, inside) for client, (round_number, slot, inside) in start.items()}
-    queue = WriteQueue(depth)
+    queue = WriteQueue(entries)
     trace = []
     for client, kinds, advance in schedule:
         positions = []
@@ -120,9 +130,9 @@ def run_schedule(config, boundary_round, reader, start, schedule, low=4, depth=Q
     return queue, trace
 
 
-# Counterexample: seven clients keep two writes a cycle in bank 0 for 17
-# cycles. Every client holds slots in both tables, so each has a pool of 20
-# credits while the switch is pending, and no block exceeds it.
+# With a switch: seven clients keep two writes a cycle in bank 0 for 17
+# cycles. Every client holds slots in both tables, so each has a pool of at
+# least 19 credits while the switch is pending, and no block exceeds it.
 
 SWITCH_BOUNDARY = 40
 SWITCH_READER = SLOTS * 32
@@ -135,10 +145,10 @@ SWITCH_START = {3: (36, 7, True), 2: (37, 3, True), 1: (38, 2, True), 0: (39, 1,
 SWITCH_ORDER = [3, 3, 2, 2, 1, 1, 0, 0, 0, 0, 0, 6, 6, 5, 5, 4, 4]
 
 
-def switch_case(depth=QUEUE_DEPTH):
+def switch_case(entries=STORE_ENTRIES):
     config = calendar_pair(SWITCH_TABLE_A, SWITCH_TABLE_B)
     schedule = [(client, ("data", "data"), 0) for client in SWITCH_ORDER]
-    return run_schedule(config, SWITCH_BOUNDARY, SWITCH_READER, SWITCH_START, schedule, depth=depth)
+    return run_schedule(config, SWITCH_BOUNDARY, SWITCH_READER, SWITCH_START, schedule, entries)
 
 
 # Without a switch: the four clients of the specification's worst case
@@ -151,7 +161,7 @@ NO_SWITCH_ORDER = [0, 0, 0, 1, 1, 1, 2, 2, 3, 3]
 def no_switch_case():
     config = calendar_pair(NO_SWITCH_TABLE, NO_SWITCH_TABLE)
     schedule = [(client, ("data", "data"), 0) for client in NO_SWITCH_ORDER]
-    return run_schedule(config, 30, SLOTS * 17, NO_SWITCH_START, schedule)
+    return run_schedule(config, 30, SLOTS * 16, NO_SWITCH_START, schedule)
 
 
 # Derived bound
@@ -190,15 +200,15 @@ def class_sets(size):
     return sets
 
 
-def search_client(slots_a, slots_b, boundary_round, low, cycles, rounds_before, skips=True):
+def search_client(slots_a, slots_b, boundary_round, cycles, rounds_before, skips=True):
     """Every reader start, next free position, packet state, block kinds and reader step of one client.
 
     The client writes in consecutive cycles. Between them the reader stands
     or moves 2, 10 or 40 slots, which other clients' cycles would allow.
-    Returns the largest FIFO count and the state that reached it.
+    Returns the largest count of one bank's queue and the state that reached it.
     """
     config = calendar_pair({0: list(slots_a)}, {0: list(slots_b)})
-    phy = FastPhy(config, boundary_round, low, n_clients=1)
+    phy = FastPhy(config, boundary_round, n_clients=1)
     first_reader = SLOTS * (boundary_round - rounds_before)
     boundary = SLOTS * boundary_round
     largest = (0, None)
@@ -208,7 +218,7 @@ def search_client(slots_a, slots_b, boundary_round, low, cycles, rounds_before, 
         phy.read_count = reader
         frontier.add((reader, reader - 1, False, (0,) * BANKS))
         frontier.add((reader, reader - 1, True, (0,) * BANKS))
-        for position in range(reader + 2 * SLOTS, boundary + 4 * SLOTS):
+        for position in range(reader + LEAD_SLOTS, boundary + LEAD_SLOTS + 2 * SLOTS):
             if phy.next_own(0, position) == position:
                 frontier.add((reader, position, False, (0,) * BANKS))
                 frontier.add((reader, position, True, (0,) * BANKS))
@@ -225,7 +235,7 @@ def search_client(slots_a, slots_b, boundary_round, low, cycles, rounds_before, 
                         continue
                     if len(positions) == 2 and positions[1] != phy.next_own(0, positions[0] + 1):
                         continue
-                queue = WriteQueue(depth=64)
+                queue = WriteQueue(entries=64)
                 queue.count = list(counts)
                 after = tuple(queue.cycle([bank_of(p) for p in positions]))
                 if max(after) > largest[0]:
@@ -239,30 +249,30 @@ def search_client(slots_a, slots_b, boundary_round, low, cycles, rounds_before, 
     return largest
 
 
-def search(sizes, boundary_round=40, low=4, cycles=4, rounds_before=4, skips=True):
+def search(sizes, boundary_round=40, cycles=4, rounds_before=8, skips=True):
     """Largest count of every client shape, with the bound derived without skips."""
     results = []
     for size_a, size_b in sizes:
         for slots_a in class_sets(size_a):
             for slots_b in class_sets(size_b):
-                found, where = search_client(slots_a, slots_b, boundary_round, low, cycles, rounds_before, skips)
+                found, where = search_client(slots_a, slots_b, boundary_round, cycles, rounds_before, skips)
                 results.append((found, client_bound(slots_a, slots_b, boundary_round), slots_a, slots_b, where))
     return results
 
 
 def main():
-    parser = argparse.ArgumentParser(description="Largest write FIFO count of one client across a switch")
+    parser = argparse.ArgumentParser(description="Largest write queue count of one client across a switch")
     parser.add_argument("--largest", type=int, default=2, help="most slots of the client in a table")
     parser.add_argument("--cycles", type=int, default=4)
-    parser.add_argument("--low", type=int, default=4)
-    parser.add_argument("--rounds-before", type=int, default=4)
+    parser.add_argument("--rounds-before", type=int, default=8,
+                        help="rounds before the boundary in which the reader starts")
     args = parser.parse_args()
 
     sizes = [(a, b) for a in range(1, args.largest + 1) for b in range(1, args.largest + 1)]
     failed = False
     for skips in (False, True):
         began = time.time()
-        results = search(sizes, low=args.low, cycles=args.cycles, rounds_before=args.rounds_before, skips=skips)
+        results = search(sizes, cycles=args.cycles, rounds_before=args.rounds_before, skips=skips)
         worst = max(results, key=lambda r: (r[0] - r[1], r[0]))
         excess = max(r[0] - r[1] for r in results)
         allowed = 1 if skips else 0
@@ -272,8 +282,11 @@ def main():
               f"(slots {worst[2]} in A, {worst[3]} in B, count {worst[0]}, bound {worst[1]}), "
               f"{time.time() - began:.0f} s")
 
-    queue, trace = switch_case(depth=64)
-    print(f"switch case: largest count {queue.largest}, {len(trace)} cycles")
+    queue, trace = switch_case()
+    failed |= queue.dropped > 0
+    print(f"switch case: {len(trace)} cycles, bank queue at most {queue.largest}, store at most "
+          f"{queue.largest_total} after a cycle and {queue.peak} of {queue.entries} in a cycle, "
+          f"{queue.dropped} dropped")
     for client, positions, banks, counts in trace:
         print(f"  client {client} positions {positions} banks {banks} counts {counts}")
     return 1 if failed else 0

@@ -24,8 +24,8 @@ class Writer:
     writer built for one slot set serves every calendar that holds it.
     """
 
-    def __init__(self, slots_a, slots_b, low, bank, boundary=BOUNDARY):
-        self.phy = FastPhy(calendar_pair({0: list(slots_a)}, {0: list(slots_b)}), boundary, low, n_clients=1)
+    def __init__(self, slots_a, slots_b, bank, boundary=BOUNDARY):
+        self.phy = FastPhy(calendar_pair({0: list(slots_a)}, {0: list(slots_b)}), boundary, n_clients=1)
         self.bank = bank
         self.cached_moves = {}
         self.cached_free = {}
@@ -39,7 +39,7 @@ class Writer:
             position = self.phy.next_own(0, position + 1)
         return positions
 
-    # A next free position less than 40 slots ahead of the reader takes a skip on the
+    # A next free position less than the lead ahead of the reader takes a skip on the
     # next block whatever its exact value, so all of them are one state.
     def canonical(self, reader, free):
         key = (reader, free)
@@ -70,7 +70,7 @@ def search(writers, readers, cycles, reach, steps=READER_STEPS, spread=None):
     """Largest A - T of one bank over every stretch of up to `cycles` cycles.
 
     A state is the reader's count and each client's next free position and packet state.
-    The count of a state is the FIFO's count after the cycle, which is the largest A - T
+    The count of a state is the bank's queue count after the cycle, which is the largest A - T
     of the stretches that end there. Only states with a positive count are carried, since
     one with a count of 0 is covered by the stretch that starts from it.
     """
@@ -191,17 +191,17 @@ def slot_sets(size, up_to_rotation=False):
 WRITERS = {}
 
 
-def writer_of(shape, low, bank):
-    key = (shape, low, bank)
+def writer_of(shape, bank):
+    key = (shape, bank)
     if key not in WRITERS:
-        WRITERS[key] = Writer(shape[0], shape[1], low, bank)
+        WRITERS[key] = Writer(shape[0], shape[1], bank)
     return WRITERS[key]
 
 
 def run_job(job):
     shapes, bank, settings = job[:3]
     began = time.time()
-    writers = [writer_of(shape, settings["low"], bank) for shape in shapes]
+    writers = [writer_of(shape, bank) for shape in shapes]
     found, trace = search(writers, settings["readers"], settings["cycles"], settings["reach"],
                           settings.get("steps", READER_STEPS), settings.get("spread"))
     return shapes, bank, found, trace, time.time() - began
@@ -258,12 +258,12 @@ def run_pairs(jobs, workers):
     return results
 
 
-# Check of a trace on a fresh writer and the model's FIFO
+# Check of a trace on a fresh writer and the model's write queue
 
-def replay(shapes, bank, low, trace):
-    writers = [Writer(shape[0], shape[1], low, bank) for shape in shapes]
+def replay(shapes, bank, trace):
+    writers = [Writer(shape[0], shape[1], bank) for shape in shapes]
     states = [(LAG if free == LAG else free, inside) for free, inside in trace[0]["states"][:len(shapes)]]
-    queue = WriteQueue(depth=64)
+    queue = WriteQueue(entries=64)
     for cycle in trace:
         positions = []
         if cycle["client"] is not None:
@@ -290,8 +290,8 @@ def no_skip_bound(shapes, bank, switch):
     return total
 
 
-def case_settings(switch, low, cycles, rounds_before, spread=False):
-    settings = {"low": low, "cycles": cycles, "reach": 160 + 2 * cycles}
+def case_settings(switch, cycles, rounds_before, spread=False):
+    settings = {"cycles": cycles, "reach": LEAD_SLOTS + 120 + 2 * cycles}
     if switch:
         settings["readers"] = range(SLOTS * (BOUNDARY - rounds_before), SLOTS * BOUNDARY)
     else:
@@ -302,10 +302,10 @@ def case_settings(switch, low, cycles, rounds_before, spread=False):
     return settings
 
 
-def summarize(name, switch, low, cycles, results, seconds):
+def summarize(name, switch, cycles, results, seconds):
     largest = max(results, key=lambda r: (r[2], r[2] - no_skip_bound(r[0], r[1], switch)))
     excess = max(r[2] - no_skip_bound(r[0], r[1], switch) for r in results)
-    return {"name": name, "switch": switch, "low": low, "cycles": cycles, "calendars": len(results),
+    return {"name": name, "switch": switch, "cycles": cycles, "calendars": len(results),
             "largest": largest[2], "excess": excess, "worst": largest, "seconds": seconds}
 
 
@@ -324,7 +324,7 @@ def run_cases(args):
     def timed(name, switch, cycles, function):
         began = time.time()
         results = function()
-        rows.append(summarize(name, switch, args.low, cycles, results, time.time() - began))
+        rows.append(summarize(name, switch, cycles, results, time.time() - began))
         print(f"  {name}: {rows[-1]['largest']} in {rows[-1]['seconds']:.0f} s", flush=True)
         return results
 
@@ -333,25 +333,25 @@ def run_cases(args):
 
     # one client, no switch
     for size in range(1, args.largest_no_switch + 1):
-        exact = case_settings(False, args.low, args.cycles, args.rounds_before)
+        exact = case_settings(False, args.cycles, args.rounds_before)
         timed(f"no switch, one client of {size}", False, args.cycles,
               lambda: run_jobs(single_jobs(False, [(size, size)], exact), args.workers))
-        spread = case_settings(False, args.low, args.cycles, args.rounds_before, spread=True)
+        spread = case_settings(False, args.cycles, args.rounds_before, spread=True)
         timed(f"no switch, one client of {size}, reader spread", False, args.cycles,
               lambda: run_jobs(single_jobs(False, [(size, size)], spread), args.workers))
 
     # two clients, no switch
-    spread = case_settings(False, args.low, args.cycles, args.rounds_before, spread=True)
-    exact = case_settings(False, args.low, args.cycles, args.rounds_before)
+    spread = case_settings(False, args.cycles, args.rounds_before, spread=True)
+    exact = case_settings(False, args.cycles, args.rounds_before)
     bounds = bounds_of(run_jobs(single_jobs(False, [(2, 2)], spread), args.workers))
     timed("no switch, two clients of 2 and 2", False, args.cycles,
           lambda: run_pairs(pair_jobs(bounds, every_place(bounds), exact), args.workers))
 
     # one client with one slot in each table, switch
-    exact = case_settings(True, args.low, args.cycles, args.rounds_before)
+    exact = case_settings(True, args.cycles, args.rounds_before)
     timed("switch, one client of 1 and 1", True, args.cycles,
           lambda: run_jobs(single_jobs(True, [(1, 1)], exact), args.workers))
-    spread = case_settings(True, args.low, args.cycles, args.rounds_before, spread=True)
+    spread = case_settings(True, args.cycles, args.rounds_before, spread=True)
     singles = timed("switch, one client of 1 and 1, reader spread", True, args.cycles,
                     lambda: run_jobs(single_jobs(True, [(1, 1)], spread), args.workers))
 
@@ -362,9 +362,9 @@ def run_cases(args):
     return rows
 
 
-def show_trace(row, low):
+def show_trace(row):
     shapes, bank, found, trace, _ = row["worst"]
-    print(f"worst of '{row['name']}': bank {bank}, count {found}, replayed {replay(shapes, bank, low, trace)}")
+    print(f"worst of '{row['name']}': bank {bank}, count {found}, replayed {replay(shapes, bank, trace)}")
     for number, (slots_a, slots_b) in enumerate(shapes):
         print(f"  client {number}: slots {list(slots_a)} in A, {list(slots_b)} in B")
     for number, cycle in enumerate(trace, 1):
@@ -378,10 +378,10 @@ def show_trace(row, low):
 
 
 def main():
-    parser = argparse.ArgumentParser(description="Largest write FIFO count with skips, clients sharing the reader")
-    parser.add_argument("--low", type=int, default=4)
+    parser = argparse.ArgumentParser(description="Largest write queue count with skips, clients sharing the reader")
     parser.add_argument("--cycles", type=int, default=12)
-    parser.add_argument("--rounds-before", type=int, default=4)
+    parser.add_argument("--rounds-before", type=int, default=8,
+                        help="rounds before the boundary in which the reader starts")
     parser.add_argument("--largest-no-switch", type=int, default=3, help="most slots of a client without a switch")
     parser.add_argument("--workers", type=int, default=4)
     args = parser.parse_args()
@@ -389,8 +389,8 @@ def main():
     began = time.time()
     rows = run_cases(args)
     print()
-    print(f"LOW {args.low}, stretches of up to {args.cycles} cycles, switch at round {BOUNDARY} with the reader "
-          f"in the {args.rounds_before} rounds before it")
+    print(f"lead {LEAD_SLOTS} slots, stretches of up to {args.cycles} cycles, switch at round {BOUNDARY} with the "
+          f"reader in the {args.rounds_before} rounds before it")
     print(f"{'case':48} {'calendars':>9} {'largest A - T':>14} {'excess':>7} {'time':>6}")
     for row in rows:
         print(f"{row['name']:48} {row['calendars']:9} {row['largest']:14} {row['excess']:7} {row['seconds']:5.0f}s")
@@ -398,9 +398,10 @@ def main():
     print()
     for row in rows:
         if row["largest"] > 0 and "spread" not in row["name"] and "two" in row["name"]:
-            show_trace(row, args.low)
+            show_trace(row)
     worst = max((row for row in rows if "spread" in row["name"]), key=lambda row: row["excess"])
-    show_trace(worst, args.low)
+    if worst["largest"] > 0:
+        show_trace(worst)
     return 0
 
 

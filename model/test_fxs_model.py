@@ -140,6 +140,46 @@ def test_pool_of_22_rounds_overflows_after_drain(monkeypatch):
     assert burst_after_drain().overflow > 0
 
 
+def straddle_burst(blocks):
+    # Client 0 on slot 0 in table A and slot 19 in table B, the boundary 10
+    # rounds ahead and the reader standing at (R, 1): the window from 80 to
+    # 479 slots ahead holds 19 of the client's positions.
+    config = default_config()
+    config.tables[0] = Calendar.from_owners([0] + [1] * 19)
+    config.tables[1] = Calendar.from_owners([1] * 19 + [0])
+    phy = PhyModel(config, period=PERIOD, n_clients=N_CLIENTS)
+    phy.read_count = 20 * 30 + 1
+    phy.command = Command(0, 0, switch=True)
+    phy.boundary_round = 40
+    for _ in range(blocks):
+        phy.write(0, make_block(1, 0x55))
+    return phy
+
+
+def test_pending_pool_fits_a_window_across_the_boundary():
+    phy = straddle_burst(0)
+    assert phy.pending_pool(0) == 19
+    assert straddle_burst(19).overflow == 0
+    assert straddle_burst(20).overflow == 1
+
+
+@pytest.mark.parametrize("inside", (True, False))
+def test_skip_goes_to_the_first_own_position_of_the_lead(inside):
+    # Reader at (R, 19) and client on slot 0 free at (R+4, 0), 61 slots ahead
+    config = default_config()
+    config.tables[0] = Calendar.from_owners([0] + [1] * 19)
+    phy = PhyModel(config, period=PERIOD, n_clients=N_CLIENTS)
+    phy.read_count = 20 * 30 + 19
+    phy.next_free[0] = 20 * 34
+    phy.ingress_inside[0] = inside
+    phy.write(0, make_block(1, 0x55) if inside else make_block(2, 0x78))
+    assert list(phy.buffer) == [20 * 35]
+
+    phy.read_count = 20 * 31
+    phy.write(0, make_block(1, 0x55))
+    assert list(phy.buffer) == [20 * 35, 20 * 36]
+
+
 def test_held_client_keeps_pool():
     config, phy, mac, result = run(hold=(3,))
     assert mac.counter[3] == POOL_ROUNDS * config.tables[0].slot_count(3, N_CLIENTS)

@@ -8,6 +8,7 @@ module fxs_tb;
   localparam int SLOTS = 20;
   localparam int CLIENTS = 10;
   localparam int POOL_ROUNDS = 20;
+  localparam int PENDING_ROUNDS = 19;
   localparam int CREDIT_DEADLINE = 6;
   localparam int READ_TO_PCS = 3;
   localparam int START_CREDITS = 8;
@@ -15,6 +16,7 @@ module fxs_tb;
   localparam int SMALL_PERIOD = 8;
   localparam int SMALL_POOL = 100;
   localparam int FOLLOW_LAG = 13;
+  localparam int LEAD_SLOTS = 80;
 
   // Loops run to these variables rather than to the constants, so the
   // simulator keeps them as loops instead of unrolling every call site.
@@ -201,12 +203,16 @@ module fxs_tb;
     return -1;
   endfunction
 
-  function automatic int pool_of(input int phy, input int table_b, input int client);
+  function automatic int slots_of(input int phy, input int table_b, input int client);
     int count = 0;
     for (int s = 0; s < slot_count; s++) begin
       if (slot_owner(phy, table_b, s) == client) count++;
     end
-    return POOL_ROUNDS * count;
+    return count;
+  endfunction
+
+  function automatic int pool_of(input int phy, input int table_b, input int client);
+    return POOL_ROUNDS * slots_of(phy, table_b, client);
   endfunction
 
   function automatic int phy_of_lane(input int lane);
@@ -363,6 +369,16 @@ module fxs_tb;
   bit  flush_on_init [LANES];
   bit  init_seen [LANES];
   longint startup_until [LANES];
+
+  // Directed steps of a lane, one a cycle: a client (-1 for none), its
+  // block count and the positions where the bench expects the blocks (-1
+  // for any). They take the place of the lane's own choice.
+  localparam int PLAN_DEPTH = 96;
+  int     plan_client [LANES][PLAN_DEPTH];
+  int     plan_count [LANES][PLAN_DEPTH];
+  longint plan_position [LANES][PLAN_DEPTH][2];
+  int     plan_length [LANES];
+  int     plan_next [LANES];
 
   bit  in_packet [LANES][CLIENTS];
   int  data_left [LANES][CLIENTS];
@@ -582,6 +598,8 @@ module fxs_tb;
     logic [65:0] block1 = '0;
     int chosen;
     int count;
+    bit planned;
+    int step;
 
     // Until a lane's pools are first granted, a packet can outrun its credits.
     if (mac_credit_init[lane]) init_seen[lane] = 1'b1;
@@ -610,8 +628,15 @@ module fxs_tb;
         end
       end
 
-      chosen = stray_client[lane] >= 0 ? -1 : choose_client(lane);
-      if (stray_client[lane] >= 0) begin
+      planned = plan_next[lane] < plan_length[lane];
+      if (planned) begin
+        step = plan_next[lane];
+        plan_next[lane]++;
+        chosen = plan_client[lane][step];
+      end else begin
+        chosen = stray_client[lane] >= 0 ? -1 : choose_client(lane);
+      end
+      if (!planned && stray_client[lane] >= 0) begin
         // one block that no credit covers and no scoreboard expects
         valid = 2'b01;
         client_id = 5'(stray_client[lane]);
@@ -619,10 +644,21 @@ module fxs_tb;
         stray_client[lane] = -1;
       end
       if (chosen >= 0) begin
-        count = spendable(lane, chosen) >= 2 && trickle_every[lane][chosen] == 0 ? 2 : 1;
+        if (planned) begin
+          count = plan_count[lane][step];
+          if (spendable(lane, chosen) < count) begin
+            fail($sformatf("lane %0d client %0d: directed step %0d without credits", lane, chosen, step));
+          end
+        end else begin
+          count = spendable(lane, chosen) >= 2 && trickle_every[lane][chosen] == 0 ? 2 : 1;
+        end
         block0 = next_block(lane, chosen);
-        if (count == 2 && mac_mode[lane] == MAC_STOP && !in_packet[lane][chosen]) count = 1;
+        if (!planned && count == 2 && mac_mode[lane] == MAC_STOP && !in_packet[lane][chosen]) count = 1;
         if (count == 2) block1 = next_block(lane, chosen);
+        if (planned) begin
+          watch_add(phy_of_lane(lane), as_stored(block0), plan_position[lane][step][0]);
+          if (count == 2) watch_add(phy_of_lane(lane), as_stored(block1), plan_position[lane][step][1]);
+        end
         valid = count == 2 ? 2'b11 : 2'b01;
         client_id = 5'(chosen);
         credit_count[lane][chosen] -= count;
@@ -675,6 +711,8 @@ module fxs_tb;
     for (int lane = 0; lane < lane_count; lane++) begin
       current_client[lane] = -1;
       mac_mode[lane] = MAC_OFF;
+      plan_length[lane] = 0;
+      plan_next[lane] = 0;
       init_seen[lane] = 1'b0;
       startup_until[lane] = 0;
       for (int c = 0; c < client_count; c++) begin
@@ -701,10 +739,12 @@ module fxs_tb;
   localparam int READY_PATTERN = 2;
   localparam int READY_RANDOM = 3;
   localparam int READY_CATCH_UP = 4;
+  localparam int READY_COUNT = 5;
 
   int     ready_mode [PHYS];
   int     ready_phase [PHYS];
   int     catch_up_reference;
+  int     ready_budget [PHYS];
   bit     ready_history [PHYS][8];
   longint ready_total [PHYS];
 
@@ -722,6 +762,7 @@ module fxs_tb;
   int     oh_multiframe [PHYS];
   bit     frame_pending [PHYS];
   bit     reader_inside [PHYS][CLIENTS];
+  longint read_count [PHYS];
 
   bit     switch_requested [PHYS];
   int     switch_first [PHYS];
@@ -755,6 +796,7 @@ module fxs_tb;
       READY_PATTERN: return (position % 34) < 25 && (position % 680) >= 2;
       READY_RANDOM: return ($urandom_range(3, 0) != 0);
       READY_CATCH_UP: return ready_total[phy] < ready_total[catch_up_reference];
+      READY_COUNT: return ready_budget[phy] > 0;
       default: return 1'b0;
     endcase
   endfunction
@@ -906,6 +948,46 @@ module fxs_tb;
     end
   endtask
 
+  // Blocks whose position the bench predicts. The tracker counts positions
+  // from the first slot after the start, so they match the reader's count
+  // up to whole rounds.
+  localparam int WATCH_DEPTH = 64;
+  logic [65:0] watch_block [PHYS][WATCH_DEPTH];
+  longint      watch_position [PHYS][WATCH_DEPTH];
+  bit          watch_seen [PHYS][WATCH_DEPTH];
+  int          watch_count [PHYS];
+  int          watch_placed = 0;
+
+  function automatic string position_text(input longint position);
+    return $sformatf("(%0d, %0d)", position / SLOTS, position % SLOTS);
+  endfunction
+
+  function automatic void watch_add(input int phy, input logic [65:0] block, input longint position);
+    if (phy < 0 || position < 0) return;
+    if (watch_count[phy] == WATCH_DEPTH) begin
+      ring_overflow = 1'b1;
+      return;
+    end
+    watch_block[phy][watch_count[phy]] = block;
+    watch_position[phy][watch_count[phy]] = position;
+    watch_seen[phy][watch_count[phy]] = 1'b0;
+    watch_count[phy]++;
+  endfunction
+
+  task automatic watch_item(input int phy, input int client, input logic [65:0] block);
+    longint position = read_count[phy] - 1;
+    for (int k = 0; k < watch_count[phy]; k++) begin
+      if (watch_seen[phy][k] || watch_block[phy][k] != block) continue;
+      watch_seen[phy][k] = 1'b1;
+      if (position == watch_position[phy][k]) watch_placed++;
+      else begin
+        fail($sformatf("PHY %0d client %0d: block %s came out at position %s, expected at %s", phy, client,
+                       hex66(block), position_text(position), position_text(watch_position[phy][k])));
+      end
+      return;
+    end
+  endtask
+
   task automatic client_item(input int phy, input int client, input logic [65:0] block);
     int lane = steer[phy];
     int found;
@@ -946,6 +1028,7 @@ module fxs_tb;
       if (found < 0) return;
     end
     expect_drop(lane, client, 1);
+    if (watch_count[phy] > 0) watch_item(phy, client, block);
 
     if (block[65:64] == 2'b10 && block[7:0] == 8'h78) reader_inside[phy][client] = 1'b1;
     if (block[65:64] == 2'b10 && block[7:0] inside {8'h87, 8'h99, 8'hAA, 8'hB4, 8'hCC, 8'hD2, 8'hE1, 8'hFF}) begin
@@ -969,6 +1052,7 @@ module fxs_tb;
     items_to_overhead[phy]--;
     slot = slot_next[phy];
     slot_next[phy] = (slot + 1) % SLOTS;
+    read_count[phy]++;
     owner = slot_owner(phy, active_table[phy], slot);
     if (owner < 0) begin
       if (block != ERROR_BLOCK) fail($sformatf("PHY %0d: unused slot %0d carries %s", phy, slot, hex66(block)));
@@ -980,6 +1064,7 @@ module fxs_tb;
   task automatic tracker_start(input int phy);
     items_to_overhead[phy] = 0;
     slot_next[phy] = 0;
+    read_count[phy] = 0;
     synced[phy] = 1'b0;
     for (int c = 0; c < client_count; c++) reader_inside[phy][c] = 1'b0;
   endtask
@@ -1041,6 +1126,7 @@ module fxs_tb;
       pcs_ready[phy] <= ready;
       ready_history[phy][(cycle + 1) & 7] = ready;
       if (ready) ready_total[phy]++;
+      if (ready && ready_mode[phy] == READY_COUNT) ready_budget[phy]--;
     end
     if (init_holdoff > 0) init_holdoff--;
     for (int lane = 0; lane < lane_count; lane++) begin
@@ -1344,7 +1430,16 @@ module fxs_tb;
     if (waited >= 200000) fail($sformatf("PHY %0d never reached overhead block %0d", phy, index));
   endtask
 
-  // Marks the PHYs of mask as switching and widens their clients' credit bounds until the boundary.
+  // Pool from the switch command to the boundary
+  function automatic int pending_pool(input int phy, input int client);
+    int old_slots = slots_of(phy, active_table[phy], client);
+    int new_slots = slots_of(phy, 1 - active_table[phy], client);
+    return PENDING_ROUNDS * (old_slots < new_slots ? old_slots : new_slots);
+  endfunction
+
+  // Marks the PHYs of mask as switching and lets their clients hold the larger
+  // of their two pools, because the bench cannot tell when the command
+  // arrives and its revokes end.
   task automatic request_switch(input logic [7:0] mask);
     logic [31:0] before_count;
     logic [31:0] after_count;
@@ -1473,12 +1568,180 @@ module fxs_tb;
     if (value[15:0] != 0) fail($sformatf("PHY_STATE reads %04h in the idle group", value[15:0]));
   endtask
 
+  // A PHY shows CR only once its command has arrived, and its revokes then
+  // end within a few hundred cycles. The lanes are brought to rest while the
+  // switch is still pending and must hold exactly the pending pools, which
+  // then bound them until widen_ceilings.
+  int pending_rests = 0;
+
+  task automatic check_pending_rest(input logic [7:0] mask);
+    int waited = 0;
+    bit waiting;
+    do begin
+      @(posedge clk);
+      waiting = 1'b0;
+      for (int p = 0; p < phy_count; p++) begin
+        if (mask[p] && switch_requested[p] && !frame_pending[p]) waiting = 1'b1;
+      end
+      waited++;
+    end while (waiting && waited < 50000);
+    if (waiting) begin
+      fail($sformatf("PHYs %02h never showed the switch pending", mask));
+      return;
+    end
+
+    for (int p = 0; p < phy_count; p++) begin
+      if (!mask[p] || !switch_requested[p]) continue;
+      for (int c = 0; c < client_count; c++) pool_expect[steer[p]][c] = pending_pool(p, c);
+    end
+    wait_drained(600);
+    for (int p = 0; p < phy_count; p++) begin
+      if (mask[p] && phy_enabled[p] && !switch_requested[p]) begin
+        fail($sformatf("PHY %0d reached its boundary before the lanes were at rest", p));
+      end
+    end
+    // A client that loses its whole pool inside a packet underruns until the
+    // boundary, so UNDERRUN is left for the check after it.
+    check_at_rest(1'b0);
+    for (int p = 0; p < phy_count; p++) begin
+      if (mask[p] && phy_enabled[p]) expect_read(p + 1, PHY_OVERFLOW, 32'hFFFF, 0, "OVERFLOW at rest with a switch pending");
+    end
+    pending_rests++;
+  endtask
+
+  // Grants for a growing pool can reach the MAC before the bench sees the
+  // boundary's overhead block, so the bound is raised to the new pool first.
+  task automatic widen_ceilings(input logic [7:0] mask);
+    int new_pool;
+    for (int p = 0; p < phy_count; p++) begin
+      if (!mask[p] || !phy_enabled[p]) continue;
+      for (int c = 0; c < client_count; c++) begin
+        new_pool = pool_of(p, 1 - active_table[p], c);
+        if (new_pool > pool_ceiling[steer[p]][c]) pool_ceiling[steer[p]][c] = new_pool;
+      end
+    end
+  endtask
+
+  // Owner of a position while the reader is within 24 rounds of the boundary
+  function automatic int owner_across(input int phy, input longint position, input longint boundary);
+    int table_b = position < boundary ? active_table[phy] : 1 - active_table[phy];
+    return slot_owner(phy, table_b, int'(position % SLOTS));
+  endfunction
+
+  // The readers are held with the given PHY's count at (Rb - 10, 1), and its
+  // client, idle since the check at rest, sends all its credits in one
+  // packet. On slot 0 before Rb and slot 19 from Rb the window holds 19 of
+  // its positions, from (Rb - 5, 0) to (Rb + 13, 19), so a pool of 20 would
+  // lose its last block.
+  int burst_blocks = 0;
+
+  task automatic pending_burst(input int phy, input int client);
+    int lane = steer[phy];
+    int boundary_multiframe = switch_last[phy];
+    int group = phy_period[phy] * SLOTS;
+    longint positions [40];
+    longint boundary;
+    longint target;
+    longint position;
+    longint distance;
+    longint reader;
+    int overhead_before;
+    int overhead_at;
+    int items;
+    int count;
+
+    if (switch_first[phy] != switch_last[phy]) begin
+      fail($sformatf("PHY %0d: the switch may take multiframe %0d or %0d, so the burst cannot be placed",
+                     phy, switch_first[phy], switch_last[phy]));
+      return;
+    end
+    wait_oh_index(phy, 254);
+    freeze_readers(1'b1);
+
+    // reader count to stop at, with the overhead blocks on the way
+    boundary = read_count[phy] + longint'(items_to_overhead[phy])
+               + longint'(((boundary_multiframe - oh_multiframe[phy] + 16) % 16) * 256 - oh_index[phy]) * group;
+    target = boundary - 10 * SLOTS + 1;
+    do begin
+      distance = target - read_count[phy];
+      overhead_before = distance > items_to_overhead[phy] ? 1 + int'((distance - items_to_overhead[phy] - 1) / group) : 0;
+      overhead_at = distance >= items_to_overhead[phy] ? 1 + int'((distance - items_to_overhead[phy]) / group) : 0;
+      items = int'(distance) + ((distance + overhead_before) % 2 == 0 ? overhead_before : overhead_at);
+      if (items % 2 != 0) target++;
+    end while (items % 2 != 0);
+
+    for (int p = 0; p < phy_count; p++) begin
+      if (!running[p]) continue;
+      ready_budget[p] = items / 2;
+      ready_mode[p] = READY_COUNT;
+    end
+    repeat (items / 2 + 12) @(posedge clk);
+    reader = read_count[phy];
+    if (reader != target) begin
+      fail($sformatf("PHY %0d: reader held at %s, the bench aimed at %s", phy, position_text(reader),
+                     position_text(target)));
+    end
+    $display("PHY %0d: reader held at %s, %0d rounds before the boundary at %s", phy, position_text(reader),
+             (boundary - reader + SLOTS - 1) / SLOTS, position_text(boundary));
+
+    // the whole pool in one packet, placed from the first own position 80 ahead
+    count = credit_count[lane][client];
+    if (count != pending_pool(phy, client)) begin
+      fail($sformatf("PHY %0d client %0d holds %0d credits before the burst, its pending pool is %0d",
+                     phy, client, count, pending_pool(phy, client)));
+    end
+    if (count < 2 || count > 40) begin
+      fail($sformatf("PHY %0d client %0d: no burst of %0d blocks", phy, client, count));
+      return;
+    end
+    position = reader + LEAD_SLOTS;
+    for (int n = 0; n < count; n++) begin
+      while (owner_across(phy, position, boundary) != client) position++;
+      positions[n] = position < reader + 480 ? position : -1;
+      position++;
+    end
+    gap_left[lane][client] = 0;
+    next_length[lane][client] = count - 2;
+    for (int n = 0; n < count; n += 2) begin
+      plan_add(lane, client, n + 1 < count ? 2 : 1, positions[n], n + 1 < count ? positions[n + 1] : -1);
+    end
+    wait_plans();
+    burst_blocks += count;
+
+    expect_read(phy + 1, PHY_OVERFLOW, 32'hFFFF, 0, "OVERFLOW after a whole pending pool with the reader held");
+    freeze_readers(1'b0);
+    client_hold[lane][client] = 1'b0;
+  endtask
+
+  task automatic watch_done();
+    for (int p = 0; p < phy_count; p++) begin
+      for (int k = 0; k < watch_count[p]; k++) begin
+        if (!watch_seen[p][k]) fail($sformatf("PHY %0d: block expected at %s never came out", p, position_text(watch_position[p][k])));
+      end
+      watch_count[p] = 0;
+    end
+  endtask
+
   task automatic run_switch();
     int blocks_before [3] = '{4, 2, 1};
     underrun_allowed = 1'b1;
-    bring_up(1, 8'h03, SMALL_PERIOD, READY_HIGH);
+
+    // PHY 2 has one client on slot 0 of table A and slot 19 of table B
+    for (int p = 0; p < phy_count; p++) begin
+      if (p < 3) program_phy(1, p, 1'b0);
+      ready_mode[p] = READY_HIGH;
+      ready_phase[p] = 5 * p;
+    end
+    phy_write(2, PHY_CAL_A, 32'h100);
+    phy_write(2, PHY_CAL_B + 12'd19, 32'h100);
+    table_shadow[2][0][0] = 9'h100;
+    table_shadow[2][1][19] = 9'h100;
+    set_period_at_rest(SMALL_PERIOD);
+    write_enable(8'h07, 8'h07);
+    for (int p = 0; p < 3; p++) mac_mode[steer[p]] = MAC_RUN;
+    wait_lanes_ready(8'h07);
     client_hold[0][1] = 1'b1;
-    wait_running(8'h03);
+    wait_running(8'h07);
     repeat (1500) @(posedge clk);
 
     for (int step = 0; step < 3; step++) begin
@@ -1493,14 +1756,28 @@ module fxs_tb;
         repeat (300) @(posedge clk);
       end
       wait_oh_index(0, 256 - blocks_before[step]);
-      request_switch(8'h03);
-      wait_switched(8'h03);
+      request_switch(8'h07);
+      check_pending_rest(8'h07);
+      mac_set_mode(MAC_RUN);
+      if (step == 0) begin
+        client_hold[2][0] = 1'b1;
+        pending_burst(2, 0);
+      end else begin
+        wait_oh_index(0, 248);
+      end
+      widen_ceilings(8'h07);
+      wait_switched(8'h07);
       repeat (400) @(posedge clk);
       wait_drained(600);
       check_at_rest(1'b1);
+      watch_done();
       $display("switch %0d requested %0d rounds before a boundary: PHY 0 on table %0d",
                step, blocks_before[step] * SMALL_PERIOD, active_table[0]);
     end
+    $display("FIGURE pending_rest_checks %0d", pending_rests);
+    $display("FIGURE pending_burst_blocks %0d", burst_blocks);
+    $display("FIGURE pending_burst_placed %0d", watch_placed);
+    if (pending_rests != 3) fail($sformatf("%0d of 3 switches were checked at rest while pending", pending_rests));
     report_latency();
   endtask
 
@@ -1873,6 +2150,198 @@ module fxs_tb;
     if (!test_bist_done || test_bist_fail) fail($sformatf("test_bist_done %0d test_bist_fail %0d", test_bist_done, test_bist_fail));
   endtask
 
+  // Directed write queue pattern
+
+  function automatic int bank_class(input int slot);
+    return (slot + slot / 4) % 4;
+  endfunction
+
+  // Bank of a position, as the tracker counts positions
+  function automatic int bank_of(input longint position);
+    return int'((bank_class(int'(position % SLOTS)) + position / SLOTS) % 4);
+  endfunction
+
+  function automatic longint first_own(input int phy, input int client, input longint from);
+    for (longint position = from; position < from + 480; position++) begin
+      if (slot_owner(phy, active_table[phy], int'(position % SLOTS)) == client) return position;
+    end
+    return -1;
+  endfunction
+
+  function automatic void plan_add(input int lane, input int client, input int count, input longint position0,
+                                   input longint position1);
+    int step = plan_length[lane];
+    if (step == PLAN_DEPTH) begin
+      ring_overflow = 1'b1;
+      return;
+    end
+    plan_client[lane][step] = client;
+    plan_count[lane][step] = count;
+    plan_position[lane][step][0] = position0;
+    plan_position[lane][step][1] = position1;
+    plan_length[lane]++;
+  endfunction
+
+  // Holds pcs_ready low on every running PHY until the reader's count stands
+  // still, so the bench knows the count that the writer takes.
+  task automatic freeze_readers(input bit frozen);
+    for (int p = 0; p < phy_count; p++) begin
+      if (running[p]) ready_mode[p] = frozen ? READY_LOW : READY_HIGH;
+    end
+    repeat (12) @(posedge clk);
+  endtask
+
+  task automatic wait_plans();
+    bit busy;
+    do begin
+      @(posedge clk);
+      busy = 1'b0;
+      for (int lane = 0; lane < lane_count; lane++) if (plan_next[lane] < plan_length[lane]) busy = 1'b1;
+    end while (busy);
+    for (int lane = 0; lane < lane_count; lane++) begin
+      plan_length[lane] = 0;
+      plan_next[lane] = 0;
+    end
+    repeat (12) @(posedge clk);
+  endtask
+
+  // The four clients of the queue set with one bank class each write one
+  // round of their own positions into one bank in turn, 16 entries in 8
+  // cycles, with the readers held. Rule 3 places each client's first block,
+  // padding walks it to a round whose bank is the same for all four, and the
+  // slot-0 client then checks the lead of rule 4 at a second hold.
+  task automatic queue_pattern(input logic [7:0] phys);
+    int class_client [4];
+    int single_client;
+    int open_client [PHYS];
+    longint open_start [PHYS];
+    longint stop [PHYS];
+    int lane;
+    longint reader;
+    longint landing;
+    longint target;
+    longint position;
+    longint pattern [16];
+    int pad;
+    int slots;
+    int items;
+    int entries = 0;
+
+    freeze_readers(1'b1);
+    for (int p = 0; p < phy_count; p++) begin
+      open_client[p] = -1;
+      if (!phys[p]) continue;
+      lane = steer[p];
+      reader = read_count[p];
+
+      // one-class clients and the single-slot client
+      for (int k = 0; k < 4; k++) class_client[k] = -1;
+      single_client = -1;
+      for (int c = 0; c < client_count; c++) begin
+        slots = pool_of(p, active_table[p], c) / POOL_ROUNDS;
+        if (slots == 1) single_client = c;
+        if (slots != 4) continue;
+        for (int s = 0; s < slot_count; s++) begin
+          if (slot_owner(p, active_table[p], s) == c) class_client[bank_class(s)] = c;
+        end
+      end
+      if (single_client < 0 || class_client[0] < 0 || class_client[1] < 0 || class_client[2] < 0
+          || class_client[3] < 0) begin
+        fail($sformatf("PHY %0d: the tables lack the clients of the queue pattern", p));
+        continue;
+      end
+
+      // a packet left open for the rule 4 check
+      open_client[p] = single_client;
+      landing = first_own(p, single_client, reader + LEAD_SLOTS);
+      open_start[p] = landing;
+      gap_left[lane][single_client] = 0;
+      next_length[lane][single_client] = 2;
+      plan_add(lane, single_client, 1, landing, -1);
+      client_hold[lane][single_client] = 1'b1;
+      underrun_exempt[lane][single_client] = 1'b1;
+
+      // class k writes round reader / 20 + 9 - k, so all four land in one bank
+      for (int k = 3; k >= 0; k--) begin
+        int c = class_client[k];
+        landing = first_own(p, c, reader + LEAD_SLOTS);
+        target = first_own(p, c, SLOTS * (reader / SLOTS + 9 - k));
+        pad = 0;
+        for (position = landing; position < target; position++) begin
+          if (slot_owner(p, active_table[p], int'(position % SLOTS)) == c) pad++;
+        end
+        gap_left[lane][c] = 0;
+        next_length[lane][c] = pad + 2;
+        plan_add(lane, c, pad >= 2 ? 2 : 1, landing, -1);
+        pad -= 2;
+        while (pad > 0) begin
+          plan_add(lane, c, pad >= 2 ? 2 : 1, -1, -1);
+          pad -= 2;
+        end
+        position = target;
+        for (int n = 0; n < 4; n++) begin
+          pattern[4 * (3 - k) + n] = position;
+          position = first_own(p, c, position + 1);
+        end
+      end
+
+      // the queue drains, then the 16 entries
+      for (int n = 0; n < 24; n++) plan_add(lane, -1, 0, -1, -1);
+      for (int n = 0; n < 8; n++) plan_add(lane, class_client[3 - n / 2], 2, pattern[2 * n], pattern[2 * n + 1]);
+      for (int n = 0; n < 16; n++) begin
+        if (bank_of(pattern[n]) != bank_of(pattern[0])) begin
+          fail($sformatf("PHY %0d: pattern position %s is not in the bank of %s", p,
+                         position_text(pattern[n]), position_text(pattern[0])));
+        end
+      end
+      entries += 16;
+    end
+    wait_plans();
+
+    // The reader moves on to (R, 19) with the open packet's next free
+    // position at (R + 4, 0), 61 slots ahead, and rule 4 must move the next
+    // block to (R + 5, 0). An odd distance stops it at (R, 18) instead.
+    for (int p = 0; p < phy_count; p++) begin
+      if (!phys[p] || open_client[p] < 0) continue;
+      target = first_own(p, open_client[p], open_start[p] + 1);
+      stop[p] = SLOTS * (target / SLOTS - 4) + 20;
+      do begin
+        stop[p]--;
+        items = int'(stop[p] - read_count[p]) + (items_to_overhead[p] < stop[p] - read_count[p] ? 1 : 0);
+      end while (items % 2 != 0);
+      ready_budget[p] = items / 2;
+      ready_mode[p] = READY_COUNT;
+    end
+    repeat (80) @(posedge clk);
+    for (int p = 0; p < phy_count; p++) begin
+      if (!phys[p] || open_client[p] < 0) continue;
+      lane = steer[p];
+      if (read_count[p] != stop[p]) begin
+        fail($sformatf("PHY %0d: reader held at %s, the bench aimed at %s", p, position_text(read_count[p]),
+                       position_text(stop[p])));
+      end
+      target = first_own(p, open_client[p], read_count[p] + LEAD_SLOTS);
+      $display("PHY %0d: reader held at %s, next block of client %0d expected at %s", p,
+               position_text(read_count[p]), open_client[p], position_text(target));
+      plan_add(lane, open_client[p], 1, target, -1);
+      client_hold[lane][open_client[p]] = 1'b0;
+    end
+    wait_plans();
+    freeze_readers(1'b0);
+
+    wait_drained(600);
+    for (int p = 0; p < phy_count; p++) begin
+      if (phys[p] && underruns[p] != 1) begin
+        fail($sformatf("PHY %0d: %0d underruns after the rule 4 block, expected the one position it skipped",
+                       p, underruns[p]));
+      end
+    end
+    watch_done();
+    $display("FIGURE queue_pattern_entries %0d", entries);
+    $display("FIGURE queue_pattern_placed %0d", watch_placed);
+    check_at_rest(1'b1);
+  endtask
+
   task automatic run_queue();
     real lowest;
     int small_pool;
@@ -1881,7 +2350,7 @@ module fxs_tb;
     gap_max = 1;
     if (!$value$plusargs("pool=%d", small_pool)) small_pool = SMALL_POOL;
     junk_headers = 1'b1;
-    // PHYs 6 and 7 take PHY 0's one-bank clients too, for the FIFOs of their own banks
+    // PHYs 6 and 7 take PHY 0's one-bank clients too
     table_source[6] = 0;
     table_source[7] = 0;
     bring_up(3, 8'hC3, 1023, READY_HIGH);
@@ -1901,6 +2370,7 @@ module fxs_tb;
     report_latency();
     wait_drained(400);
     check_at_rest(1'b1);
+    queue_pattern(8'hC1);
   endtask
 
   task automatic check_reset_values();
@@ -1932,8 +2402,11 @@ module fxs_tb;
 
     // read-write fields and the bits around them
     phy_write(phy, PHY_MARKS, 32'hFFFF_FFFF);
-    expect_read(block, PHY_MARKS, 32'hFFFF_FFFF, 32'h1F1F, "MARKS all ones");
+    expect_read(block, PHY_MARKS, 32'hFFFF_FFFF, 32'h1F04, "MARKS all ones");
+    phy_write(phy, PHY_MARKS, 32'h0000_0702);
+    expect_read(block, PHY_MARKS, 32'hFFFF_FFFF, 32'h0704, "MARKS with a low mark of 2 written");
     phy_write(phy, PHY_MARKS, 32'h1204);
+    expect_read(block, PHY_MARKS, 32'hFFFF_FFFF, 32'h1204, "MARKS restored");
     phy_write(phy, PHY_GROUP, 32'hFFFF_FFFF);
     expect_read(block, PHY_GROUP, 32'hFFFF_FFFF, 32'hFFFFF, "GROUP all ones");
     phy_write(phy, PHY_GROUP, 0);
@@ -1999,6 +2472,13 @@ module fxs_tb;
     expect_read(phy + 1, other_base + 12'(slot), 32'h11F, {23'h0, table_shadow[phy][1 - active][slot]},
                 "inactive table after a write");
   endtask
+
+  // ERROR of a running PHY that has not been cleared since its start. Its
+  // underrun bit follows the stream, because the packets of the first
+  // credits can underrun while the pools are still being granted.
+  function automatic logic [31:0] phy_error_value(input int phy, input bit table_refused);
+    return {29'h0, underruns[phy] != 0, 1'b0, table_refused};
+  endfunction
 
   task automatic run_regs();
     logic [31:0] value;
@@ -2080,12 +2560,12 @@ module fxs_tb;
     top_write(TOP_ERROR, 32'hF);
 
     phy_write(3, PHY_CAL_A + 12'd2, 32'h101);
-    expect_read(4, PHY_ERROR, 32'h7, 32'h1, "PHY ERROR after a write to the active table");
+    expect_read(4, PHY_ERROR, 32'h7, phy_error_value(3, 1'b1), "PHY ERROR after a write to the active table");
     expect_read(4, PHY_CAL_A + 12'd2, 32'h11F, table_shadow[3][0][2], "active table after a refused write");
     phy_write(3, PHY_ERROR, 32'h1);
-    expect_read(4, PHY_ERROR, 32'h7, 32'h0, "PHY ERROR after clearing");
+    expect_read(4, PHY_ERROR, 32'h7, phy_error_value(3, 1'b0), "PHY ERROR after clearing");
     phy_write(3, PHY_CAL_B + 12'd2, {23'h0, table_shadow[3][1][2]});
-    expect_read(4, PHY_ERROR, 32'h7, 32'h0, "PHY ERROR after a write to the inactive table");
+    expect_read(4, PHY_ERROR, 32'h7, phy_error_value(3, 1'b0), "PHY ERROR after a write to the inactive table");
 
     // one stray block of a client without slots is dropped and counted
     stray_client[0] = 9;
@@ -2104,7 +2584,7 @@ module fxs_tb;
     wait_multiframe(6, (switch_last[6] + 15) % 16, 16);
     expect_read(7, PHY_STATUS, 32'h3, 32'h2, "STATUS with a switch pending");
     phy_write(6, PHY_CAL_B + 12'd5, 32'h0);
-    expect_read(7, PHY_ERROR, 32'h7, 32'h1, "PHY ERROR after a table write with a switch pending");
+    expect_read(7, PHY_ERROR, 32'h7, phy_error_value(6, 1'b1), "PHY ERROR after a table write with a switch pending");
     expect_read(7, PHY_CAL_B + 12'd5, 32'h11F, table_shadow[6][1][5], "table after a refused write");
     wait_switched(8'h59);
     expect_read(7, PHY_STATUS, 32'h7, 32'h5, "STATUS after the switch");
@@ -2680,8 +3160,11 @@ module fxs_tb;
     end
   endtask
 
+  // The low mark field ignores writes and reads 4, and the high mark reads as written.
   task automatic random_marks(input int phy);
-    phy_write(phy, PHY_MARKS, {19'h0, 5'($urandom_range(31, 0)), 3'h0, 5'($urandom_range(31, 0))});
+    logic [4:0] high = 5'($urandom_range(31, 0));
+    phy_write(phy, PHY_MARKS, {19'h0, high, 3'h0, 5'($urandom_range(31, 0))});
+    expect_read(phy + 1, PHY_MARKS, 32'hFFFF_FFFF, {19'h0, high, 8'h04}, "MARKS after a random write");
   endtask
 
   task automatic run_queue_random();
@@ -2771,6 +3254,7 @@ module fxs_tb;
     for (int p = 0; p < phy_count; p++) begin
       ready_mode[p] = READY_LOW;
       ready_phase[p] = 0;
+      watch_count[p] = 0;
       ready_total[p] = 0;
       pcs_client_blocks[p] = 0;
       overhead_seen[p] = 0;

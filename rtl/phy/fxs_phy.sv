@@ -121,7 +121,6 @@ module fxs_phy
   logic        active_b;
   logic [4:0]  count_a [N_CLIENTS];
   logic [4:0]  count_b [N_CLIENTS];
-  logic [4:0]  low_mark;
   logic [4:0]  high_mark;
   logic [19:0] group_number;
   logic [9:0]  fill [N_CLIENTS];
@@ -206,7 +205,6 @@ module fxs_phy
     .active_b       (active_b),
     .count_a        (count_a),
     .count_b        (count_b),
-    .low_mark       (low_mark),
     .high_mark      (high_mark),
     .group_number   (group_number)
   );
@@ -241,7 +239,6 @@ module fxs_phy
     .in_terminate  (ingress_terminate),
     .table_a       (table_a),
     .table_b       (table_b),
-    .low_mark      (low_mark),
     .high_mark     (high_mark),
     .reader        (reader_view),
     .write_valid   (write_valid),

@@ -32,8 +32,8 @@ module fxs_phy_credit #(
 
   // Room of each client. It goes negative when the pool shrinks.
   logic signed [10:0]   room [N_CLIENTS];
-  logic [4:0]           slots [N_CLIENTS];
-  logic [4:0]           slots_before [N_CLIENTS];
+  logic [8:0]           limit [N_CLIENTS];
+  logic [8:0]           limit_before [N_CLIENTS];
   logic signed [9:0]    limit_change [N_CLIENTS];
   logic [N_CLIENTS-1:0] below_limit;
   logic [N_CLIENTS-1:0] two_below;
@@ -48,23 +48,27 @@ module fxs_phy_credit #(
   logic                 granted;
   logic [4:0]           granted_client;
 
-  // Pools in slots, and by how many credits they changed
+  // Pools in credits, and by how many they changed. While a switch is
+  // pending the pool is 19 credits a slot of the smaller table, because a
+  // window that spans the boundary holds one position less of each slot.
   always_ff @(posedge clk) begin
     for (int c = 0; c < N_CLIENTS; c++) begin
-      logic signed [9:0] change;
-      change = 10'(slots[c]) - 10'(slots_before[c]);
+      logic [4:0] fewer;
+      logic [4:0] active;
+      fewer = count_a[c] < count_b[c] ? count_a[c] : count_b[c];
+      active = active_b ? count_b[c] : count_a[c];
       if (reset) begin
-        slots[c] <= '0;
-        slots_before[c] <= '0;
+        limit[c] <= '0;
+        limit_before[c] <= '0;
         limit_change[c] <= '0;
       end else begin
         if (switch_pending) begin
-          slots[c] <= count_a[c] < count_b[c] ? count_a[c] : count_b[c];
+          limit[c] <= (9'(fewer) << 4) + (9'(fewer) << 1) + 9'(fewer);
         end else begin
-          slots[c] <= active_b ? count_b[c] : count_a[c];
+          limit[c] <= (9'(active) << 4) + (9'(active) << 2);
         end
-        slots_before[c] <= slots[c];
-        limit_change[c] <= (change <<< 4) + (change <<< 2);
+        limit_before[c] <= limit[c];
+        limit_change[c] <= 10'(limit[c]) - 10'(limit_before[c]);
       end
     end
   end

@@ -5,7 +5,8 @@ package fxs_phy_pkg;
   localparam int ROUNDS = 24;
   localparam int ROWS = 120;
   localparam int BANKS = 4;
-  localparam int QUEUE_DEPTH = 16;
+  localparam int QUEUE_ENTRIES = 29;
+  localparam logic [4:0] LEAD_ROUNDS = 5'd4;
 
   // Block constants
   localparam logic [1:0] HEADER_DATA = 2'b01;

@@ -37,7 +37,6 @@ module fxs_phy_regs
   output logic        active_b,
   output logic [4:0]  count_a [N_CLIENTS],
   output logic [4:0]  count_b [N_CLIENTS],
-  output logic [4:0]  low_mark,
   output logic [4:0]  high_mark,
   output logic [19:0] group_number
 );
@@ -97,13 +96,11 @@ module fxs_phy_regs
   // Configuration
   always_ff @(posedge clk) begin
     if (reset) begin
-      low_mark <= 5'd4;
       high_mark <= 5'd18;
       group_number <= '0;
       active_b <= 1'b0;
     end else begin
       if (write_access && address == ADDR_MARKS) begin
-        low_mark <= write_data[4:0];
         high_mark <= write_data[12:8];
       end
       if (write_access && address == ADDR_GROUP) begin
@@ -209,7 +206,7 @@ module fxs_phy_regs
     case (address)
       ADDR_PHY_ID: read_data[2:0] = phy_id;
       ADDR_ERROR: read_data[2:0] = error;
-      ADDR_MARKS: read_data = {19'd0, high_mark, 3'd0, low_mark};
+      ADDR_MARKS: read_data = {19'd0, high_mark, 3'd0, LEAD_ROUNDS};
       ADDR_STATUS: read_data[2:0] = {running, switch_pending, active_b};
       ADDR_UNDERRUN: read_data[15:0] = counter[0];
       ADDR_OVERFLOW: read_data[15:0] = counter[1];

@@ -21,7 +21,6 @@ module fxs_phy_writer
 
   input  entry_t             table_a [SLOTS],
   input  entry_t             table_b [SLOTS],
-  input  logic [4:0]         low_mark,
   input  logic [4:0]         high_mark,
   input  reader_view_t       reader,
 
@@ -74,11 +73,10 @@ module fxs_phy_writer
     logic       zero;
   } threshold_t;
 
-  // Comparisons of one position with the drop, deletion and low marks
+  // Comparisons of one position with the drop and deletion marks
   typedef struct packed {
     logic beyond_window;
     logic above_high;
-    logic above_low;
   } marks_t;
 
   function automatic slots_t slots_of(input logic [SLOTS-1:0] mask, input logic [SLOTS-1:0] before_reader);
@@ -230,18 +228,16 @@ module fxs_phy_writer
   endfunction
 
   function automatic marks_t marks_of(input slots_t slots_a, input slots_t slots_b, input position_t position,
-                                      input threshold_t window, input threshold_t high, input threshold_t low);
+                                      input threshold_t window, input threshold_t high);
     return '{beyond_window: reaches(slots_a, slots_b, position, window),
-             above_high: reaches(slots_a, slots_b, position, high),
-             above_low: reaches(slots_a, slots_b, position, low)};
+             above_high: reaches(slots_a, slots_b, position, high)};
   endfunction
 
   function automatic marks_t next_marks_of(input slots_t slots_a, input slots_t slots_b, input boundary_t where,
                                            input position_t position, input threshold_t window,
-                                           input threshold_t high, input threshold_t low);
+                                           input threshold_t high);
     return '{beyond_window: next_reaches(slots_a, slots_b, where, position, window),
-             above_high: next_reaches(slots_a, slots_b, where, position, high),
-             above_low: next_reaches(slots_a, slots_b, where, position, low)};
+             above_high: next_reaches(slots_a, slots_b, where, position, high)};
   endfunction
 
   function automatic position_t step_back(input position_t position, input logic tick);
@@ -281,21 +277,19 @@ module fxs_phy_writer
 
   assign tick = round_p2 != round_l;
 
-  // Marks in rounds
+  // Marks in rounds. The lead of four rounds is also the low mark, which
+  // keeps the write queue within its store.
   threshold_t window;
   threshold_t lead;
   threshold_t high;
-  threshold_t low;
 
   assign window = threshold_of(5'd24);
-  assign lead = threshold_of(5'd2);
+  assign lead = threshold_of(LEAD_ROUNDS);
 
   always_ff @(posedge clk) begin
     if (reset) begin
-      low <= threshold_of(5'd4);
       high <= threshold_of(5'd18);
     end else begin
-      low <= threshold_of(low_mark < 5'd2 ? 5'd2 : (low_mark > 5'd4 ? 5'd4 : low_mark));
       high <= threshold_of(high_mark < 5'd6 ? 5'd6 : (high_mark > 5'd23 ? 5'd23 : high_mark));
     end
   end
@@ -375,9 +369,8 @@ module fxs_phy_writer
     end
   end
 
-  // Stage P2: skip targets and their following positions, which do not
+  // Stage P2: the skip target and its following positions, which do not
   // depend on the client's position
-  position_t        low_target;
   position_t        lead_target;
   position_t        p1_stored;
   logic             p1_stored_packet;
@@ -392,10 +385,6 @@ module fxs_phy_writer
   logic [SLOTS-1:0] l_mask_b;
   slots_t           l_slots_a;
   slots_t           l_slots_b;
-  position_t        l_low_target;
-  position_t        l_low_following;
-  position_t        l_low_second;
-  marks_t           l_low_following_marks;
   position_t        l_lead_target;
   position_t        l_lead_following;
   position_t        l_lead_second;
@@ -405,8 +394,7 @@ module fxs_phy_writer
   logic             l_forward;
 
   always_comb begin
-    low_target = first_from(p1_slots_a, p1_slots_b, boundary_p2, low.rounds);
-    lead_target = first_from(p1_slots_a, p1_slots_b, boundary_p2, 5'd2);
+    lead_target = first_from(p1_slots_a, p1_slots_b, boundary_p2, LEAD_ROUNDS);
     p1_stored = POSITION_BEHIND;
     p1_stored_packet = 1'b0;
     for (int c = 0; c < N_CLIENTS; c++) begin
@@ -432,10 +420,6 @@ module fxs_phy_writer
       l_mask_b <= '0;
       l_slots_a <= '0;
       l_slots_b <= '0;
-      l_low_target <= POSITION_BEHIND;
-      l_low_following <= POSITION_BEHIND;
-      l_low_second <= POSITION_BEHIND;
-      l_low_following_marks <= '0;
       l_lead_target <= POSITION_BEHIND;
       l_lead_following <= POSITION_BEHIND;
       l_lead_second <= POSITION_BEHIND;
@@ -453,14 +437,10 @@ module fxs_phy_writer
       l_mask_b <= p1_mask_b;
       l_slots_a <= p1_slots_a;
       l_slots_b <= p1_slots_b;
-      l_low_target <= low_target;
-      l_low_following <= following(p1_slots_a, p1_slots_b, boundary_p2, low_target);
-      l_low_second <= second_following(p1_slots_a, p1_slots_b, boundary_p2, low_target);
-      l_low_following_marks <= next_marks_of(p1_slots_a, p1_slots_b, boundary_p2, low_target, window, high, low);
       l_lead_target <= lead_target;
       l_lead_following <= following(p1_slots_a, p1_slots_b, boundary_p2, lead_target);
       l_lead_second <= second_following(p1_slots_a, p1_slots_b, boundary_p2, lead_target);
-      l_lead_following_marks <= next_marks_of(p1_slots_a, p1_slots_b, boundary_p2, lead_target, window, high, low);
+      l_lead_following_marks <= next_marks_of(p1_slots_a, p1_slots_b, boundary_p2, lead_target, window, high);
       l_stored <= step_back(p1_stored, tick);
       l_stored_packet <= p1_stored_packet;
       l_forward <= l_valid != 2'b00 && l_client == p1_client;
@@ -474,16 +454,14 @@ module fxs_phy_writer
   // Stage L: the rules, block 0 before block 1. Everything that depends on
   // the position is worked out for the position and its two successors at
   // once; the rules only choose among them.
-  typedef enum logic [1:0] {
+  typedef enum logic {
     AT_POSITION,
-    AT_LOW_TARGET,
     AT_LEAD_TARGET
   } place_t;
 
   typedef enum logic [1:0] {
     BASE_POSITION,
     BASE_FOLLOWING,
-    BASE_LOW_FOLLOWING,
     BASE_LEAD_FOLLOWING
   } base_t;
 
@@ -505,7 +483,7 @@ module fxs_phy_writer
 
   function automatic action_t decide(input logic valid, input logic idle, input logic in_packet_before,
                                      input marks_t marks, input logic reaches_lead,
-                                     input logic low_none, input logic lead_none, output place_t where);
+                                     input logic lead_none, output place_t where);
     where = AT_POSITION;
     if (!valid) begin
       return ACTION_NONE;
@@ -516,11 +494,9 @@ module fxs_phy_writer
     if (idle && !in_packet_before && marks.above_high) begin
       return ACTION_DELETE;
     end
-    if (!in_packet_before && !marks.above_low) begin
-      where = AT_LOW_TARGET;
-      return low_none ? ACTION_DROP : ACTION_WRITE;
-    end
-    if (in_packet_before && !reaches_lead) begin
+    // Rules 3 and 4 skip to the same target. The reader tells idles from
+    // underruns by the packet state of the slot's client.
+    if (!reaches_lead) begin
       where = AT_LEAD_TARGET;
       return lead_none ? ACTION_DROP : ACTION_WRITE;
     end
@@ -545,33 +521,25 @@ module fxs_phy_writer
     // The position and its successors
     position_following = following(l_slots_a, l_slots_b, boundary_l, position);
     position_second = second_following(l_slots_a, l_slots_b, boundary_l, position);
-    position_marks = marks_of(l_slots_a, l_slots_b, position, window, high, low);
-    following_marks = next_marks_of(l_slots_a, l_slots_b, boundary_l, position, window, high, low);
+    position_marks = marks_of(l_slots_a, l_slots_b, position, window, high);
+    following_marks = next_marks_of(l_slots_a, l_slots_b, boundary_l, position, window, high);
     position_reaches_lead = reaches(l_slots_a, l_slots_b, position, lead);
 
     // Block 0
     action[0] = decide(l_valid[0], l_idle[0], packet, position_marks, position_reaches_lead,
-                       l_low_target.none, l_lead_target.none, place[0]);
+                       l_lead_target.none, place[0]);
     packet_after[0] = packet_state(l_valid[0], l_start[0], l_terminate[0], packet);
 
     // Block 1 starts where block 0 left the position; after a write it is
     // beyond the lead, so only the marks are needed
     base = BASE_POSITION;
     if (action[0] == ACTION_WRITE) begin
-      case (place[0])
-        AT_LOW_TARGET: base = BASE_LOW_FOLLOWING;
-        AT_LEAD_TARGET: base = BASE_LEAD_FOLLOWING;
-        default: base = BASE_FOLLOWING;
-      endcase
+      base = place[0] == AT_LEAD_TARGET ? BASE_LEAD_FOLLOWING : BASE_FOLLOWING;
     end
     case (base)
       BASE_FOLLOWING: begin
         base_marks = following_marks;
         base_position = position_following;
-      end
-      BASE_LOW_FOLLOWING: begin
-        base_marks = l_low_following_marks;
-        base_position = l_low_following;
       end
       BASE_LEAD_FOLLOWING: begin
         base_marks = l_lead_following_marks;
@@ -584,31 +552,24 @@ module fxs_phy_writer
     endcase
     action[1] = decide(l_valid[1], l_idle[1], packet_after[0], base_marks,
                        base == BASE_POSITION ? position_reaches_lead : 1'b1,
-                       l_low_target.none, l_lead_target.none, place[1]);
+                       l_lead_target.none, place[1]);
     packet_after[1] = packet_state(l_valid[1], l_start[1], l_terminate[1], packet_after[0]);
 
     // Positions written, and the next free position after the pair
     for (int k = 0; k < 2; k++) begin
-      case (place[k])
-        AT_LOW_TARGET: written[k] = l_low_target;
-        AT_LEAD_TARGET: written[k] = l_lead_target;
-        default: written[k] = k == 0 ? position : base_position;
-      endcase
+      written[k] = place[k] == AT_LEAD_TARGET ? l_lead_target : (k == 0 ? position : base_position);
     end
     result = base_position;
     if (action[1] == ACTION_WRITE) begin
-      case (place[1])
-        AT_LOW_TARGET: result = l_low_following;
-        AT_LEAD_TARGET: result = l_lead_following;
-        default: begin
-          case (base)
-            BASE_FOLLOWING: result = position_second;
-            BASE_LOW_FOLLOWING: result = l_low_second;
-            BASE_LEAD_FOLLOWING: result = l_lead_second;
-            default: result = position_following;
-          endcase
-        end
-      endcase
+      if (place[1] == AT_LEAD_TARGET) begin
+        result = l_lead_following;
+      end else begin
+        case (base)
+          BASE_FOLLOWING: result = position_second;
+          BASE_LEAD_FOLLOWING: result = l_lead_second;
+          default: result = position_following;
+        endcase
+      end
     end
   end
 
