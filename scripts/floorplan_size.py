@@ -35,6 +35,14 @@ def outline(settings, synth, macro_width, macro_height):
 
     height = on_grid(max(math.sqrt(core_area / rules["aspect"]), least_height), rules["y_grid_um"])
     width = on_grid(core_area / height, rules["x_grid_um"])
+
+    # A frozen outline is kept as long as the derived one fits in it, so that the top stays put.
+    if "frozen_um" in rules:
+        frozen_width, frozen_height = rules["frozen_um"]
+        if frozen_width * frozen_height < width * height or frozen_height < least_height:
+            raise SystemExit(f"floorplan_size: the derived outline {width} x {height} um does not fit the "
+                             f"frozen one of {frozen_width} x {frozen_height} um")
+        width, height = frozen_width, frozen_height
     return {
         "macro_area_um2": round(macro_area, 4),
         "core_area_target_um2": round(core_area, 2),

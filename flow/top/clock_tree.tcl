@@ -6,8 +6,12 @@ source flow/top/open.tcl
 # The partitions' clock pins are sinks whose own tree, the max_clock_tree_path of their
 # views, the builder counts in, so the top's registers are clocked with the partitions' flops.
 # Skew on purpose is bounded as well as the tree's own.
+# Cells of the tree stand at most a set distance apart. Without that bound the builder once
+# put the root at the spine's east end and left the clk port to drive 440 um of wire with a
+# 320 ps slew (run top-route-6, 216 ps of wire delay).
 clock_tree_synthesis -buf_list $floorplan(clock.buffers) -root_buf $floorplan(clock.root_buffer) \
-  -max_skew $floorplan(clock.max_skew_ps) -may_skew $floorplan(clock.may_skew_ps) -no_inverters
+  -max_skew $floorplan(clock.max_skew_ps) -may_skew $floorplan(clock.may_skew_ps) -no_inverters \
+  -distance_between_buffers $floorplan(clock.buffer_distance_um)
 
 set block [ord::get_db_block]
 

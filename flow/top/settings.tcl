@@ -29,6 +29,8 @@ set floorplan(placement.density) 0.5
 set floorplan(clock.buffers) {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set floorplan(clock.root_buffer) BUFx12f_ASAP7_75t_L
 set floorplan(clock.max_skew_ps) 30
+# Longest wire between two cells of the tree, about the spacing of the trunk's repeaters
+set floorplan(clock.buffer_distance_um) 120
 set floorplan(clock.may_skew_ps) 20
 set floorplan(clock.wire_layer) M5
 # The lane gates take their clock this many levels above their place in the balanced tree.
