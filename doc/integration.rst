@@ -57,17 +57,16 @@ workload, 2.0% from the bumps to the partitions' pins and 0.4% inside a
 partition, which is 3% at 1.25 times peak power. The package and the bumps
 themselves are outside that budget and belong to the chip. Sign-off takes power over the workload's
 window of 4,000 cycles, in which every PHY runs at full rate with
-scrambled payload and a calendar switch pending. In the clean run clean-2
-it reads 47.4 mW per partition at the typical corner, of which 31.6 mW are
+scrambled payload and a calendar switch pending. In run phy-route-5
+it reads 46.1 mW per partition at the typical corner, of which 31.7 mW are
 its four SRAMs (their Liberty's clock energy plus the specified 2.0 mW
-each), and 403.6 mW for the whole block with the top of run top-route-5.
-The static drop at that power is 0.31% on VDD and 0.28% on VSS inside a
-partition and 1.34% on VDD and 1.21% on VSS from the bumps to the
-partitions' pins. The project's own IR
-map, which counts each SRAM at 2.0 mW alone, reads 0.490% on VDD and 0.392% on VSS inside the partition and 2.313% and
-1.904% over both levels at 1.25 times
+each), and 394.1 mW for the whole block with the top of run top-route-7.
+The static drop at that power is 0.29% inside a partition and 1.39%
+from the bumps to the partitions' pins. The project's own IR map, which
+counts each SRAM at 2.0 mW alone, reads 0.431% on VDD and 0.386% on VSS
+inside the partition and 1.970% and 2.284% over both levels at 1.25 times
 the peak. With the group unprovisioned the clock trees of every PHY,
-column and lane stop, and the standard-cell power falls to 9.54% (14.66 of 153.60 mW) of full
+column and lane stop, and the standard-cell power falls to 9.86% (14.14 of 143.37 mW) of full
 load against the limit of 15%. These figures are estimates, because the
 SRAM model is abstract.
 
@@ -111,6 +110,12 @@ the die. The MAC must:
 
 A credit comes back three cycles after its block is read from the buffer,
 so a MAC that sizes its own pipeline for a round trip of 6 cycles keeps up.
+While a calendar switch is pending, a client's pool is 19 credits for each
+slot of the smaller of its two tables, and revokes take the difference
+back. A client that shrinks to less than about a quarter of its slots
+should be slowed to its new rate when the switch is commanded, or it
+underruns inside its packets until the boundary.
+
 How far a client can run ahead is set by its pool, not by the round trip. A
 block sent without a credit is dropped inside the block and counted, and
 that lane's count is exact again only after its PHY is disabled and
@@ -310,8 +315,8 @@ model. Ports that the
 model times but flat timing holds constant by case analysis, such as
 ``scan_en`` in functional mode, are noted and not compared.
 
-Every item passes, the worst within 4.3 ps (``scan_out[13]`` in shift at
-SS, run top-route-5). Two layout measures keep the model that close. Each
+Every item passes, the worst within 4.0 ps (``scan_out[28]`` in shift at
+SS, run top-route-7). Two layout measures keep the model that close. Each
 partition scan input has a buffer beside its pin, so the model lumps no
 long wire on the pin, and each partition's clock pin is driven by a
 BUFx12f, since the partition's view holds 75 um of its own clock wire as
@@ -326,19 +331,19 @@ good views by a small edit script among the test cases.
 Measured results
 ----------------
 
-The partition's figures come from the clean run clean-2, ``make signoff``
-from a fresh clone of commit f2c3139, and the top's from the working run
-top-route-5, whose records are in ``runs/``. A clean run of the top's new
-layout is still to be made. Timing at the block's boundary:
+The figures come from the working runs phy-route-5 and top-route-7, whose
+records are in ``runs/``. A clean run of this layout is still to be made.
+The layout before the write queue change passed one (clean-3). Timing at
+the block's boundary:
 
 =========================== ============= ============= ====================
 check                       setup (SS)    hold (FF)     from
 =========================== ============= ============= ====================
-fxs_phy alone               +36.7 ps      +15.9 ps      sign-off, fxs_phy
-fxs_top on the views        +50.5 ps      +4.9 ps       sign-off, fxs_top
-both levels flat            +6.3 ps       +6.0 ps       flat timing
+fxs_phy alone               +27.2 ps      +13.2 ps      sign-off, fxs_phy
+fxs_top on the views        +34.9 ps      +5.9 ps        sign-off, fxs_top
+both levels flat            +16.9 ps      +6.3 ps       flat timing
 =========================== ============= ============= ====================
 
 The die is 542.592 x 336.96 um (182,832 um2), each partition 122.688 x
-112.32 um at 53.6% utilization. Power, drop and the idle ratio are given
+112.32 um at 49.3% utilization. Power, drop and the idle ratio are given
 under Power entry above, and all of them rest on the abstract SRAM model.

@@ -32,6 +32,12 @@ top-trial-trunk  fxs_top   flat timing       -3.9      n/a       n/a        0   
 top-trial-out    fxs_top   flat timing       -44.0     n/a       n/a        0        n/a   n/a        `Scan items of the hand-off check`_
 top-trial-margin fxs_top   flat timing       -8.6      n/a       n/a        0        n/a   n/a        `Scan items of the hand-off check`_
 top-route-5      fxs_top   SIGNOFF PASS      +50.5     0         +4.9       0        0     4,573      `Top closed against flat timing`_
+clean-3          both      SIGNOFF PASS x 2  +6.3      0         +6.0       0        0     n/a        `Third clean sign-off run`_
+phy-route-5      fxs_phy   SIGNOFF PASS      +27.2     0         +13.2      0        0     5,592      `Write queue change`_
+top-route-6a     both      flat timing       -26.5     n/a       +25.8      0        n/a   n/a        `Write queue change`_
+top-route-6b     both      flat timing       -14.2     n/a       +34.2      0        n/a   n/a        `Write queue change`_
+top-route-6c     fxs_top   global route      -138.2    -728.0    +10.0      n/a      n/a   n/a        `Write queue change`_
+top-route-7      fxs_top   sign-off fail     +34.9     0         +5.9       0        0     4,762      `Write queue change`_
 ================ ========= ================= ========= ========= ========== ======== ===== ========== ============================
 
 The RTL was frozen at commit bda0f82, after phy-route-3 and top-route-1
@@ -52,6 +58,8 @@ showed no further need to change it.
 .. _Second clean sign-off run: clean_run_2.rst
 .. _Scan items of the hand-off check: handoff_trials.rst
 .. _Top closed against flat timing: top_route_5.rst
+.. _Third clean sign-off run: clean_run_3.rst
+.. _Write queue change: write_queue_change.rst
 
 The WNS of clean-1 and clean-2 is that of flat timing across both levels,
 and so is that of the top trials that reached it. Top-route-5 meets flat

@@ -6,7 +6,12 @@ fxs_phy,bench_credits_measured,74622
 fxs_phy,bench_cycles,37262
 fxs_phy,bench_init_after_reset_cycles,1
 fxs_phy,bench_overhead_blocks_from_vectors,1184
+fxs_phy,bench_pending_burst_blocks,19
+fxs_phy,bench_pending_burst_placed,19
+fxs_phy,bench_pending_rest_checks,3
 fxs_phy,bench_phy_blocks_per_cycle,2
+fxs_phy,bench_queue_pattern_entries,48
+fxs_phy,bench_queue_pattern_placed,66
 fxs_phy,bench_queue_phy_blocks_per_cycle,1.7057
 fxs_phy,bench_queue_window_end_ns,17245.7
 fxs_phy,bench_queue_window_start_ns,14419.7
@@ -15,19 +20,19 @@ fxs_phy,bench_small_pool_blocks_per_cycle,2
 fxs_phy,bench_small_pool_credits,100
 fxs_phy,bench_window_end_ns,34459.8
 fxs_phy,bench_window_start_ns,30691.8
-fxs_phy,cell_area_um2,6183.22
+fxs_phy,cell_area_um2,5591.74
 fxs_phy,core_area_um2,13714.1
 fxs_phy,die_area_um2,13780.3
 fxs_phy,excepted_endpoints,18
 fxs_phy,exceptions,9
-fxs_phy,hold_slack_ns,0.015922
+fxs_phy,hold_slack_ns,0.013198
 fxs_phy,max_delays_ns,0.941
 fxs_phy,period_ns,0.941
-fxs_phy,power_mw,47.413
-fxs_phy,setup_slack_ns,0.036731
-fxs_phy,synth_cells,29558
-fxs_phy,timed_endpoints,56198
-fxs_phy,wire_length_um,234968
+fxs_phy,power_mw,46.111
+fxs_phy,setup_slack_ns,0.027212
+fxs_phy,synth_cells,31143
+fxs_phy,timed_endpoints,40796
+fxs_phy,wire_length_um,285441
 fxs_top,bench_bist_cycles,600
 fxs_top,bench_credit_latency_max,3
 fxs_top,bench_credit_latency_mean,3
@@ -35,7 +40,12 @@ fxs_top,bench_credits_measured,74622
 fxs_top,bench_cycles,37262
 fxs_top,bench_init_after_reset_cycles,1
 fxs_top,bench_overhead_blocks_from_vectors,1184
+fxs_top,bench_pending_burst_blocks,19
+fxs_top,bench_pending_burst_placed,19
+fxs_top,bench_pending_rest_checks,3
 fxs_top,bench_phy_blocks_per_cycle,2
+fxs_top,bench_queue_pattern_entries,48
+fxs_top,bench_queue_pattern_placed,66
 fxs_top,bench_queue_phy_blocks_per_cycle,1.7057
 fxs_top,bench_queue_window_end_ns,17245.7
 fxs_top,bench_queue_window_start_ns,14419.7
@@ -44,16 +54,16 @@ fxs_top,bench_small_pool_blocks_per_cycle,2
 fxs_top,bench_small_pool_credits,100
 fxs_top,bench_window_end_ns,34459.8
 fxs_top,bench_window_start_ns,30691.8
-fxs_top,cell_area_um2,4572.96
+fxs_top,cell_area_um2,4574.4
 fxs_top,core_area_um2,182539
 fxs_top,die_area_um2,182832
 fxs_top,excepted_endpoints,756
 fxs_top,exceptions,19
-fxs_top,hold_slack_ns,0.004863
+fxs_top,hold_slack_ns,0.005941
 fxs_top,max_delays_ns,17.1994
 fxs_top,period_ns,0.941
-fxs_top,power_mw,403.604
-fxs_top,setup_slack_ns,0.050501
+fxs_top,power_mw,394.108
+fxs_top,setup_slack_ns,0.034886
 fxs_top,synth_cells,15437
 fxs_top,timed_endpoints,35505
-fxs_top,wire_length_um,821838
+fxs_top,wire_length_um,831541
