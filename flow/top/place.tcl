@@ -348,6 +348,30 @@ foreach bterm [$block getBTerms] {
 }
 global_connect
 puts "place: $scan_buffers buffers at scan inputs"
+
+# Port buffer of rst_n's own loads
+# buffer_ports skips rst_n, because the trunk's first buffer on its net is dont-touch, so the
+# top's reset synchronizers and the gate enable would take the port with no buffer between.
+# They move to a buffer of their own beside the pin, kept through the repairs.
+set reset_net [$reset_port getNet]
+set local_loads [lmap iterm [$reset_net getITerms] {
+  expr {[[$iterm getInst] getName] eq "rst_n_trunk_buffer0" ? [continue] : $iterm}
+}]
+set local_net [odb::dbNet_create $block rst_n_local]
+foreach iterm $local_loads {
+  $iterm disconnect
+  $iterm connect $local_net
+}
+set buffer [odb::dbInst_create $block $port_buffer rst_n_port_buffer]
+[$buffer findITerm A] connect $reset_net
+[$buffer findITerm Y] connect $local_net
+set pin_box [[lindex [$reset_port getBPins] 0] getBBox]
+$buffer setLocation [expr {[$pin_box xMax] + round(2 * $micron) + [$reset_master getWidth]}] [$pin_box yMin]
+$buffer setPlacementStatus PLACED
+$lanes_group addInst $buffer
+$buffer setDoNotTouch 1
+global_connect
+puts "place: rst_n port buffer to [llength $local_loads] loads of the top"
 estimate_parasitics -placement
 repair_design
 eliminate_dead_logic
