@@ -280,14 +280,15 @@ Derivations in the specification
        entries kept for one bank, and the four FIFOs became one store of 29
        entries shared by the banks (see Write queue bound).
      - reference model (the case, 17 entries in bank 0 and no drop);
-       queue_random (a long run with 60 switches and skips); the write
+       regs (the case moved to bank 1, 17 entries, the position of each
+       of its 34 blocks checked); queue_random (a long run with 60 switches and skips); the write
        queue's assertion in every run
 
 Review of the write queue change
 --------------------------------
 
 The change of D6 was reviewed in the same way, from the requirements, the
-plan and the changed specification alone. The reviewer confirmed the bound
+plan and the changed specification alone. The review confirmed the bound
 of 27, the store of 29 entries and that every queued write reaches its bank
 before its read, with and without overhead blocks and with ``pcs_ready``
 low and then high, and found three faults elsewhere.

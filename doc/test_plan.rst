@@ -129,10 +129,13 @@ Runs
    * - switch
      - Switch set on PHYs 0, 1 and 2 at ``P`` = 8 with ``pcs_ready`` high,
        underruns allowed. The MAC of lane 0 holds back client 1, with all
-       its credits, through the first switch. Three switches are requested,
-       4, 2 and 1 overhead blocks (32, 16 and 8 rounds) before the end of a
-       multiframe, with table A rewritten before the second, and each is
-       followed by a check at rest with the counters.
+       its credits, through the first switch. Four switches are requested,
+       4, 2, 1 and 3 overhead blocks (32, 16, 8 and 24 rounds) before the end
+       of a multiframe, with table A rewritten before the second, and each is
+       followed by a check at rest with the counters. The fourth is requested
+       in multiframe 7, so its boundary falls in multiframe 9 and the reader
+       counts it from block 224 of multiframe 8, the first multiframe number
+       that needs all four bits.
 
        Each switch is also checked at rest before its boundary. Once every
        PHY shows CR, its command has arrived, and after the MACs have
@@ -149,12 +152,13 @@ Runs
        client sends all its credits in one packet. It must hold 19 credits,
        and the 19 blocks must land from (Rb - 5, 0) to (Rb + 13, 19), with
        ``OVERFLOW`` 0 and every block out in order once ``pcs_ready`` rises.
-       Seed 23 prints ``pending_rest_checks`` 3, ``pending_burst_blocks`` 19
+       Seed 23 prints ``pending_rest_checks`` 4, ``pending_burst_blocks`` 19
        and ``pending_burst_placed`` 19. On a copy of the RTL whose pending
        pool is 20 per slot, the run fails at every check at rest while
        pending, the credit bound, the burst's credits and its ``OVERFLOW``
        (the 20th block is dropped).
-     - R2, S1, pool changes and revokes, the pending pool, CR and CA
+     - R2, S1, pool changes and revokes, the pending pool, CR and CA, a
+       boundary above multiframe 7
    * - align
      - Main set on all eight PHYs at ``P`` = 16, each with a ready pattern of
        25 in 34 cycles and 2 cycles off in 680, at its own phase. No flag is
@@ -199,17 +203,30 @@ Runs
        and 1, and their enables must be refused with ``ERROR[0]``. PHY 4 is
        steered back, and PHY 7 is steered to lane 4 and enabled in the same
        write as PHY 4, which starts while PHY 7 is refused. PHY 0 is disabled
-       and enabled again at a group strobe of the others. The run ends at
-       rest with no flag.
-     - R9, S3, lane conflicts, starts at a group strobe
+       and enabled again at a group strobe of the others. While it is off,
+       its table A is rewritten with client 7 on the ten odd slots and
+       client 2 on the ten even slots, so the lane must then hold pools of
+       200 for two clients of more than eight slots. The run ends at rest
+       with no flag.
+     - R9, S3, lane conflicts, starts at a group strobe, a table written
+       while the PHY is off
    * - period
      - PHYs 0, 2, 4 and 6 at ``P`` = 8, each on a ready pattern at its own
        phase. At overhead block 40 of PHY 0 the period is set to 16, and
        writes of 0 and 8 must set ``ERROR[1]`` and ``ERROR[2]`` and leave
-       ``OH_PERIOD_ACTIVE`` at 8. Once the command has gone out, PHY 1 is
-       enabled and must get it again. Every PHY must take 16 at the
-       multiframe named, and no flag is expected after it.
-     - R11, D3, the period command and its repeat
+       ``OH_PERIOD_ACTIVE`` at 8. PHY 0 is then held with ``pcs_ready`` low
+       just before block 0 of the multiframe before the boundary, until the
+       other PHYs have shown that block and 45 cycles more have passed. The
+       window closes without PHY 0, which gets ``MISALIGN[0]``, and the
+       command reaches PHY 0 ahead of its own block 0, but PHY 0 must still
+       take the new period only at the multiframe named. The hold stays
+       below one overhead period, so PHY 0's late strobe is swallowed, and
+       PHY 0 then catches up with PHY 2 and ``MISALIGN`` is cleared. Once the
+       command has gone out, PHY 1 is enabled and must get it again. Every
+       PHY must take 16 at the multiframe named, and no flag is expected
+       after it.
+     - R11, D3, the period command and its repeat, a command that reaches
+       a PHY out of step
    * - regs
      - Reset values, read-write fields, read-only and unmapped addresses of
        the top, of blocks 9 to 15 and of the PHYs (all eight briefly, PHYs 0
@@ -217,7 +234,8 @@ Runs
        ``STEER`` written and read back, and every slot of both tables of
        every PHY written with its own value and read back. ``MARKS`` must
        read a low mark of 4 whatever is written to it.
-       Then PHYs 0, 3, 4 and 6 run at ``P`` = 8: no ``ERROR`` bit, ``STATUS``,
+       Then PHYs 0, 3, 4 and 6 run at ``P`` = 8, PHY 6 on the seven-client
+       tables below: no ``ERROR`` bit, ``STATUS``,
        ``PHY_STATE``, a refused ``STEER`` write, a refused write to the active
        table, one stray block of a
        client without slots (``OVERFLOW`` 1, then 0 on the second read), a
@@ -227,7 +245,19 @@ Runs
        ``ERROR[2]``, a refused table write), the switch itself, and at rest
        ``IDLE_INSERTED``, ``IDLE_DELETED`` and ``FILL``. It prints
        ``overhead_blocks_from_vectors``.
-     - the register map, D5
+
+       While the switch is pending, the lanes are checked at rest with their
+       pending pools, and PHY 6 then drives the seven-client case of the
+       specification's write queue bound, with every slot moved one class up
+       so that the run falls into bank 1. The readers are held with PHY 6's
+       count 8 rounds before the boundary, at slot 2 to 4. Each client fills
+       its own positions from the lead up to its place in the run, the queue
+       drains, and the 17 cycles of the run follow with both blocks of each
+       cycle in bank 1, which keeps 17 entries. Client 4 spends its whole
+       pending pool of 19. The bench checks the position of each of the 34
+       blocks of the run and ``OVERFLOW`` 0, and prints
+       ``queue_switch_entries`` (34) and ``queue_switch_placed`` (34).
+     - the register map, D5, the write queue with a switch in flight
    * - bist
      - ``test_mbist`` is high from the start, so the first reset ends in
        ``mbist`` mode with every PHY disabled. ``BIST`` reads no done and no
@@ -262,8 +292,17 @@ Runs
        ``small_pool_blocks_per_cycle``, ``queue_pattern_entries`` (16 for
        each PHY) and ``queue_pattern_placed`` (the blocks found at their
        positions).
-     - H2, the smallest pool of R1, S2, D1 and the worst write queue
-       pattern without a switch
+
+       Rule 2 is then checked at the high mark on the same PHYs. With
+       ``HIGH`` at 6 and the readers held at a slot from 5 to 12, a client
+       with own slots ``s_a`` before the reader's slot and ``s_b`` at or
+       after it sends idles from the lead up to (R + 6, ``s_a``), just below
+       the mark, so that the pair written there has its block 1 at
+       (R + 6, ``s_b``), on the mark in the same round. That idle must be
+       deleted (``IDLE_DELETED`` 1), and a start block that follows must
+       take (R + 6, ``s_b``). ``MARKS`` is set back to a high mark of 18.
+     - H2, the smallest pool of R1, S2, D1, the worst write queue pattern
+       without a switch, rule 2 at the mark
 
 Long runs
 ---------
@@ -421,9 +460,6 @@ one bank's FIFO to 7 or 8 entries.
 Not yet covered
 ---------------
 
-- The seven-client case of the write queue section of the specification,
-  which keeps 17 entries for bank 0 with a switch in flight. The reference
-  model shows it, and no run of the RTL testbench drives it.
 - A PHY started at a group strobe with ``ALIGN_WINDOW`` at a small value.
 - Resets started at each ``clk`` cycle of a register transfer, where the
   sweeps step by ``reg_clk`` cycles.
@@ -436,27 +472,107 @@ Not yet covered
 Surviving mutants
 -----------------
 
-On the RTL before the write queue change, the sign-off command's mutant
-check passed its bars, with five survivors that it could not settle,
-because its own equivalence proof ran out of memory on the whole top. A
-comparison of every top output in every cycle, mutated top against intact
-top, over all twelve runs and a random switch run of 271,000 cycles, found
-no difference for any of them. The reasons follow. No run is added for them, since none could fail on the mutant and
-pass on the design.
+Before the checks below were added, the sign-off runs left twelve
+survivors: six in the partition run, where every mutant sits in
+``u_phy0``, and six in the top run, where each sits in the partition
+instance named. We rebuilt each one as a patch on a copy of the RTL,
+limited to its instance, and repeated the twelve runs on it. Six are now
+caught by the checks added to the disable, period, regs, switch and queue
+runs, and the sign-off command's own mutant check agrees: on the
+partition (phy-route-5, the mutant check alone with this testbench) it
+leaves 25 and 99, and in the whole top run of top-route-8 it leaves 2, 15,
+94 and 95. The other six were never seen to differ from the design at its
+ports and registers. Five of them are equivalent, two because the write
+queue's store never gets as full as they need and three because the
+registers they change are read only where they hold the design's values.
+The sixth (25) needs more entries in the store than any known ingress
+pattern leaves there, which is not proven impossible.
 
-=============================================== =========================================================
-mutant                                          why no run can catch it
-=============================================== =========================================================
-reader ``index`` without its reset (u_phy7)     every use is gated by ``running``, which clears on reset,
-                                                and the start that sets ``running`` loads ``index``
-fill counter compares the wrong client          the compare matters only when the write queue drops a
-(u_phy3)                                        block, and the write queue's assertion fails any run
-                                                in which that happens on the intact design
-lane 6 input clock gate always enabled          the lane's registers are selected only while their
-                                                PHY is fed, at least 13 cycles after the gate opens,
-                                                so the extra clocking shows only as power
-writer ``forward_valid`` stuck at 1 (u_phy5)    with no block in the cycle the forwarded position
-                                                equals the stored one
-header store clear write during reset (u_phy3)  the reset write and the blocked clear write both give
-                                                00 to the row
-=============================================== =========================================================
+For the six that remain, a comparison run backs the argument: a hash of
+every top output in every cycle, printed every 1,024 cycles, was the same
+for the mutated and the intact RTL over all twelve runs. A count of the
+store's entries in use at each clock edge gave at most 8 in the queue run
+and 17 in the regs run (PHY 6, the seven-client case), and 0 to 2 in the
+others.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 36 56
+
+   * - mutant
+     - change
+     - run that fails, or why no run can
+   * - 16
+     - reader: bit 3 of the multiframe number dropped where the switch
+       boundary is loaded at block 224 (``u_phy0``)
+     - switch: the fourth switch's boundary falls in multiframe 9, the
+       boundary is never loaded, and the writer keeps the old table past
+       it (``PHY 0 client 1 (lane 0): ... out of order``)
+   * - 23
+     - writer: bit 0 of the round stuck at 1 where block 1 of a pair is
+       compared with the high mark (``u_phy0``)
+     - queue: the idle on the high mark is written instead of deleted
+       (``IDLE_DELETED ... reads 00000000, expected 00000001``), and the
+       start block after it lands one slot late
+   * - 91
+     - register block: bit 3 of client 2's slot count in table A dropped
+       when a slot is added (``u_phy0``). The mutant names bit 38 of the
+       flattened counts, which are numbered from client 9 down, so it is
+       client 2's count and not client 7's.
+     - disable: client 2 gets ten slots while PHY 0 is off, its count
+       comes out at 2 instead of 10, and it underruns
+       (``PHY 0: underrun of client 2``). The first version of the check
+       gave the ten slots to client 7 alone and missed the mutant in the
+       sign-off command's own mutant run; with client 2 added, that run
+       catches it.
+   * - 98
+     - reader: a period change taken at the first block 0 after the
+       command, whatever its multiframe (``u_phy0``)
+     - period: PHY 0, held back over block 0 of the multiframe before the
+       boundary, takes the new period a multiframe early
+       (``PHY 0: overhead block 1 of multiframe 1 is ..., expected ...``)
+   * - 96
+     - write queue: the link of entry 11 as the tail of bank 1 is written
+       in the wrong cycles (``u_phy6``)
+     - regs: entry 11 is taken only with at least ten entries in use,
+       which the seven-client case in bank 1 reaches, and the run's blocks
+       then come out of order or never (``PHY 6 client 6 (lane 6): ... out
+       of order``)
+   * - 101
+     - write queue: the link of entry 12 overwritten whenever bank 1
+       appends behind a waiting entry (``u_phy6``)
+     - regs: as for 96, with entry 12
+   * - 25
+     - write queue: block 1 stored in entry 26 goes to entry 10
+       (``u_phy0``)
+     - Entry 26 is taken for block 1 only with 25 entries in use. The
+       specification bounds the store at 27 kept entries, but that bound is
+       far from tight, and the worst pattern known (the seven-client case)
+       keeps 17. No run can reach it, and it is not proven equivalent.
+   * - 99
+     - write queue: the second free entry always reported found
+       (``u_phy0``)
+     - The flag differs only when exactly one of the 29 entries is free,
+       which needs 28 kept from the cycle before, above the bound of 27 that
+       the specification proves. Equivalent.
+   * - 15
+     - fill: the client compare of the write queue's drops inverted
+       (``u_phy3``)
+     - The compare counts only blocks that the write queue drops, which
+       needs a full store, above the same bound. Equivalent.
+   * - 2
+     - reader: ``index`` without its reset (``u_phy7``)
+     - Every use of ``index`` waits for ``running``, which the reset clears,
+       and the start that sets ``running`` loads ``index``. Equivalent.
+   * - 94
+     - writer: ``forward_valid`` stuck at 1 (``u_phy5``)
+     - In a cycle without a block the forwarded position is the stored one,
+       stepped back in the same way, so the next free positions do not
+       change. Equivalent.
+   * - 95
+     - credit unit: ``limit`` without its reset (``u_phy4``)
+     - In a datapath reset the limit follows the table instead of 0, so the
+       room is filled one cycle earlier after the reset. Grants wait for
+       the reader to run, and the top sends ``grp_start`` 4 cycles after
+       ``cfg_hold`` falls, which is after the room is filled in both.
+       Equivalent at the top's ports.

@@ -1628,30 +1628,22 @@ module fxs_tb;
     return slot_owner(phy, table_b, int'(position % SLOTS));
   endfunction
 
-  // The readers are held with the given PHY's count at (Rb - 10, 1), and its
-  // client, idle since the check at rest, sends all its credits in one
-  // packet. On slot 0 before Rb and slot 19 from Rb the window holds 19 of
-  // its positions, from (Rb - 5, 0) to (Rb + 13, 19), so a pool of 20 would
-  // lose its last block.
-  int burst_blocks = 0;
-
-  task automatic pending_burst(input int phy, input int client);
-    int lane = steer[phy];
+  // Holds every running reader with the given PHY's count the given number
+  // of slots before its switch boundary, or one slot less where the pairs of
+  // items need it, and returns the boundary and the count reached.
+  task automatic hold_before_boundary(input int phy, input int slots_before, output longint boundary,
+                                      output longint reader, output bit held);
     int boundary_multiframe = switch_last[phy];
     int group = phy_period[phy] * SLOTS;
-    longint positions [40];
-    longint boundary;
     longint target;
-    longint position;
     longint distance;
-    longint reader;
     int overhead_before;
     int overhead_at;
     int items;
-    int count;
 
+    held = 1'b0;
     if (switch_first[phy] != switch_last[phy]) begin
-      fail($sformatf("PHY %0d: the switch may take multiframe %0d or %0d, so the burst cannot be placed",
+      fail($sformatf("PHY %0d: the switch may take multiframe %0d or %0d, so the readers cannot be placed",
                      phy, switch_first[phy], switch_last[phy]));
       return;
     end
@@ -1661,7 +1653,7 @@ module fxs_tb;
     // reader count to stop at, with the overhead blocks on the way
     boundary = read_count[phy] + longint'(items_to_overhead[phy])
                + longint'(((boundary_multiframe - oh_multiframe[phy] + 16) % 16) * 256 - oh_index[phy]) * group;
-    target = boundary - 10 * SLOTS + 1;
+    target = boundary - slots_before;
     do begin
       distance = target - read_count[phy];
       overhead_before = distance > items_to_overhead[phy] ? 1 + int'((distance - items_to_overhead[phy] - 1) / group) : 0;
@@ -1683,6 +1675,27 @@ module fxs_tb;
     end
     $display("PHY %0d: reader held at %s, %0d rounds before the boundary at %s", phy, position_text(reader),
              (boundary - reader + SLOTS - 1) / SLOTS, position_text(boundary));
+    held = 1'b1;
+  endtask
+
+  // The readers are held with the given PHY's count at (Rb - 10, 1), and its
+  // client, idle since the check at rest, sends all its credits in one
+  // packet. On slot 0 before Rb and slot 19 from Rb the window holds 19 of
+  // its positions, from (Rb - 5, 0) to (Rb + 13, 19), so a pool of 20 would
+  // lose its last block.
+  int burst_blocks = 0;
+
+  task automatic pending_burst(input int phy, input int client);
+    int lane = steer[phy];
+    longint positions [40];
+    longint boundary;
+    longint position;
+    longint reader;
+    bit held;
+    int count;
+
+    hold_before_boundary(phy, 10 * SLOTS - 1, boundary, reader, held);
+    if (!held) return;
 
     // the whole pool in one packet, placed from the first own position 80 ahead
     count = credit_count[lane][client];
@@ -1713,6 +1726,88 @@ module fxs_tb;
     client_hold[lane][client] = 1'b0;
   endtask
 
+  // The write queue case of a switch in flight, moved to bank 1 (every slot
+  // one class up from the specification's tables). With the readers held 8
+  // rounds before the boundary, seven clients fill their own positions from
+  // the lead up to their place in the run, and then, each inside its packet,
+  // put both writes of 17 cycles in a row into bank 1, which keeps 17
+  // entries. Client 4 spends its whole pending pool of 19.
+  localparam logic [8:0] SEVEN_TABLE_A [SLOTS] = '{
+    9'h102, 9'h104, 9'h100, 9'h101, 9'h103, 9'h100, 9'h101, 9'h102, 9'h100, 9'h101,
+    9'h102, 9'h103, 9'h101, 9'h102, 9'h103, 9'h100, 9'h106, 9'h103, 9'h100, 9'h105};
+  localparam logic [8:0] SEVEN_TABLE_B [SLOTS] = '{
+    9'h106, 9'h100, 9'h104, 9'h105, 9'h100, 9'h104, 9'h105, 9'h106, 9'h104, 9'h105,
+    9'h106, 9'h100, 9'h105, 9'h106, 9'h100, 9'h104, 9'h103, 9'h100, 9'h101, 9'h102};
+
+  task automatic program_seven(input int phy);
+    for (int s = 0; s < slot_count; s++) begin
+      phy_write(phy, PHY_CAL_A + 12'(s), {23'h0, SEVEN_TABLE_A[s]});
+      phy_write(phy, PHY_CAL_B + 12'(s), {23'h0, SEVEN_TABLE_B[s]});
+      table_shadow[phy][0][s] = SEVEN_TABLE_A[s];
+      table_shadow[phy][1][s] = SEVEN_TABLE_B[s];
+    end
+    main_tables[phy] = 1'b0;
+  endtask
+
+  int seven_entries = 0;
+
+  task automatic seven_client_run(input int phy);
+    int order [17] = '{3, 3, 2, 2, 1, 1, 0, 0, 0, 0, 0, 6, 6, 5, 5, 4, 4};
+    int clients [7] = '{3, 2, 1, 0, 6, 5, 4};
+    int first_round [7] = '{-4, -3, -2, -1, 1, 2, 3};
+    int first_slot [7] = '{4, 0, 3, 2, 0, 3, 2};
+    int lane = steer[phy];
+    longint next_position [CLIENTS];
+    longint boundary;
+    longint reader;
+    longint position;
+    longint second;
+    bit held;
+    int client;
+    int blocks;
+
+    hold_before_boundary(phy, 8 * SLOTS - 2, boundary, reader, held);
+    if (!held) return;
+    if (reader % SLOTS > 4) fail($sformatf("PHY %0d: reader held at %s, past slot 4", phy, position_text(reader)));
+
+    // each client's own positions from the lead up to its run
+    for (int k = 0; k < 7; k++) begin
+      client = clients[k];
+      next_position[client] = boundary + SLOTS * first_round[k] + first_slot[k];
+      if (owner_across(phy, next_position[client], boundary) != client) begin
+        fail($sformatf("PHY %0d: %s is not a position of client %0d", phy, position_text(next_position[client]), client));
+      end
+      blocks = 0;
+      for (position = reader + LEAD_SLOTS; position < next_position[client]; position++) begin
+        if (owner_across(phy, position, boundary) == client) blocks++;
+      end
+      gap_left[lane][client] = 0;
+      next_length[lane][client] = blocks + (client == 0 ? 10 : 4);
+      for (int n = 0; n < blocks; n += 2) plan_add(lane, client, blocks - n >= 2 ? 2 : 1, -1, -1);
+    end
+
+    // the queue drains, then the run into one bank
+    for (int n = 0; n < 24; n++) plan_add(lane, -1, 0, -1, -1);
+    for (int n = 0; n < 17; n++) begin
+      client = order[n];
+      position = next_position[client];
+      second = position + 1;
+      while (owner_across(phy, second, boundary) != client) second++;
+      next_position[client] = second + 1;
+      while (owner_across(phy, next_position[client], boundary) != client) next_position[client]++;
+      if (bank_of(position) != bank_of(boundary - 4 * SLOTS + 4) || bank_of(second) != bank_of(position)) begin
+        fail($sformatf("PHY %0d: run positions %s and %s are not in one bank", phy, position_text(position),
+                       position_text(second)));
+      end
+      plan_add(lane, client, 2, position, second);
+      seven_entries += 2;
+    end
+    wait_plans();
+
+    expect_read(phy + 1, PHY_OVERFLOW, 32'hFFFF, 0, "OVERFLOW after 34 writes into one bank");
+    freeze_readers(1'b0);
+  endtask
+
   task automatic watch_done();
     for (int p = 0; p < phy_count; p++) begin
       for (int k = 0; k < watch_count[p]; k++) begin
@@ -1723,7 +1818,7 @@ module fxs_tb;
   endtask
 
   task automatic run_switch();
-    int blocks_before [3] = '{4, 2, 1};
+    int blocks_before [4] = '{4, 2, 1, 3};
     underrun_allowed = 1'b1;
 
     // PHY 2 has one client on slot 0 of table A and slot 19 of table B
@@ -1744,17 +1839,21 @@ module fxs_tb;
     wait_running(8'h07);
     repeat (1500) @(posedge clk);
 
-    for (int step = 0; step < 3; step++) begin
+    // The fourth switch is requested in multiframe 7, so its boundary falls
+    // in multiframe 9 and the multiframe before it is 8, the first number
+    // that needs all four bits.
+    for (int step = 0; step < 4; step++) begin
       if (step == 1) begin
         rewrite_table(2, 0, 0);
         client_hold[0][1] = 1'b0;
         mac_set_mode(MAC_RUN);
         repeat (300) @(posedge clk);
       end
-      if (step == 2) begin
+      if (step >= 2) begin
         mac_set_mode(MAC_RUN);
         repeat (300) @(posedge clk);
       end
+      if (step == 3) wait_multiframe(0, 7, 0);
       wait_oh_index(0, 256 - blocks_before[step]);
       request_switch(8'h07);
       check_pending_rest(8'h07);
@@ -1777,7 +1876,7 @@ module fxs_tb;
     $display("FIGURE pending_rest_checks %0d", pending_rests);
     $display("FIGURE pending_burst_blocks %0d", burst_blocks);
     $display("FIGURE pending_burst_placed %0d", watch_placed);
-    if (pending_rests != 3) fail($sformatf("%0d of 3 switches were checked at rest while pending", pending_rests));
+    if (pending_rests != 4) fail($sformatf("%0d of 4 switches were checked at rest while pending", pending_rests));
     report_latency();
   endtask
 
@@ -1835,6 +1934,27 @@ module fxs_tb;
     top_write(TOP_OH_PERIOD, 8);
     expect_read(0, TOP_ERROR, 32'h6, 32'h6, "ERROR after period 0 and a second request");
     expect_read(0, TOP_OH_PERIOD_ACTIVE, 32'h3FF, SMALL_PERIOD, "OH_PERIOD_ACTIVE before the boundary");
+
+    // PHY 0 is held back just before block 0 of the multiframe before the
+    // boundary until the others' window has closed, so the command reaches it
+    // ahead of that block. It must still take the new period at the boundary.
+    // The hold stays below one overhead period, so that its late strobe is
+    // swallowed, and PHY 0 then catches up with PHY 2.
+    wait_multiframe(0, (period_multiframe + 15) % 16, 0);
+    while (items_to_overhead[0] > 24) @(posedge clk);
+    ready_mode[0] = READY_LOW;
+    for (int p = 2; p < phy_count; p += 2) begin
+      while (!(oh_multiframe[p] == (period_multiframe + 15) % 16 && oh_index[p] >= 1)) @(posedge clk);
+    end
+    repeat (45) @(posedge clk);
+    catch_up_reference = 2;
+    ready_phase[0] = ready_phase[2];
+    ready_mode[0] = READY_CATCH_UP;
+    while (ready_total[0] < ready_total[2]) @(posedge clk);
+    ready_mode[0] = READY_PATTERN;
+    repeat (400) @(posedge clk);
+    check_misalign(8'hFF, 8'h01, "PHY 0 held back over block 0");
+    top_write(TOP_MISALIGN, 32'hFF);
 
     // The command has gone out once the window of block 0 of the multiframe
     // before the boundary has closed, so this PHY must get it again.
@@ -1982,9 +2102,17 @@ module fxs_tb;
     top_write(TOP_STEER + 12'd7, 7);
     expect_read(0, TOP_STEER + 12'd7, 32'h7, 7, "STEER of a refused PHY");
 
-    // PHY 0 leaves and comes back at a group strobe of the others
+    // PHY 0 leaves and comes back at a group strobe of the others, with a
+    // table A written while it is off that gives client 7 ten slots, so
+    // its pool of 200 counts more than eight slots
     repeat (500) @(posedge clk);
     disable_phys(8'h1E, 8'h01);
+    for (int s = 0; s < slot_count; s++) begin
+      logic [8:0] entry = s % 2 == 1 ? 9'h107 : 9'h102;
+      phy_write(0, PHY_CAL_A + 12'(s), {23'h0, entry});
+      table_shadow[0][0][s] = entry;
+    end
+    main_tables[0] = 1'b0;
     repeat (200) @(posedge clk);
     enable_following(8'h1F, 8'h01);
 
@@ -2342,6 +2470,94 @@ module fxs_tb;
     check_at_rest(1'b1);
   endtask
 
+  // Rule 2 at the high mark, with the readers held and HIGH at 6. One client
+  // with two slots s_a < s_b around the reader's slot sends idles up to
+  // (R + 6, s_a), just below the mark, and the pair written there has its
+  // block 1 at (R + 6, s_b), on the mark and in the same round, which must
+  // be deleted. A start block then takes (R + 6, s_b).
+  task automatic high_mark_pair(input logic [7:0] phys);
+    int high = 6;
+    int lane;
+    int chosen;
+    int slot_a;
+    int slot_b;
+    int blocks;
+    int items;
+    longint stop [PHYS];
+    longint reader;
+    longint below_mark;
+    longint on_mark;
+    longint position;
+    logic [31:0] unused;
+
+    freeze_readers(1'b1);
+    for (int p = 0; p < phy_count; p++) begin
+      if (!phys[p]) continue;
+      phy_write(p, PHY_MARKS, {19'h0, 5'(high), 8'h04});
+      phy_read(p, PHY_IDLE_DELETED, unused);
+      stop[p] = read_count[p];
+      do begin
+        stop[p]++;
+        items = int'(stop[p] - read_count[p]) + (items_to_overhead[p] < stop[p] - read_count[p] ? 1 : 0);
+      end while (items % 2 != 0 || stop[p] % SLOTS < 5 || stop[p] % SLOTS > 12);
+      ready_budget[p] = items / 2;
+      ready_mode[p] = READY_COUNT;
+    end
+    repeat (80) @(posedge clk);
+
+    for (int p = 0; p < phy_count; p++) begin
+      if (!phys[p]) continue;
+      lane = steer[p];
+      reader = read_count[p];
+      if (reader != stop[p]) begin
+        fail($sformatf("PHY %0d: reader held at %s, the bench aimed at %s", p, position_text(reader),
+                       position_text(stop[p])));
+      end
+
+      // a client with own slots on both sides of the reader's slot
+      chosen = -1;
+      for (int c = 0; c < client_count && chosen < 0; c++) begin
+        slot_a = -1;
+        slot_b = -1;
+        for (int s = 0; s < slot_count; s++) begin
+          if (slot_owner(p, active_table[p], s) != c) continue;
+          if (s < reader % SLOTS) slot_a = s;
+          else if (slot_b < 0) slot_b = s;
+        end
+        if (slot_a >= 0 && slot_b >= 0) chosen = c;
+      end
+      if (chosen < 0) begin
+        fail($sformatf("PHY %0d: no client has slots on both sides of slot %0d", p, reader % SLOTS));
+        continue;
+      end
+      below_mark = SLOTS * (reader / SLOTS + high) + slot_a;
+      on_mark = SLOTS * (reader / SLOTS + high) + slot_b;
+
+      // idles from the lead to the mark, then the start block
+      blocks = 0;
+      for (position = first_own(p, chosen, reader + LEAD_SLOTS); position <= below_mark;
+           position = first_own(p, chosen, position + 1)) blocks++;
+      gap_left[lane][chosen] = blocks + 1;
+      next_length[lane][chosen] = 0;
+      if (blocks % 2 == 0) plan_add(lane, chosen, 1, -1, -1);
+      for (int n = 0; n < blocks / 2 + (blocks % 2 == 0 ? 0 : 1); n++) plan_add(lane, chosen, 2, -1, -1);
+      plan_add(lane, chosen, 1, on_mark, -1);
+      $display("PHY %0d: reader held at %s, client %0d writes idles up to %s, start expected at %s", p,
+               position_text(reader), chosen, position_text(below_mark), position_text(on_mark));
+    end
+    wait_plans();
+
+    for (int p = 0; p < phy_count; p++) begin
+      if (!phys[p]) continue;
+      expect_read(p + 1, PHY_IDLE_DELETED, 32'hFFFF, 1, "IDLE_DELETED after an idle pair across the high mark");
+      phy_write(p, PHY_MARKS, 32'h1204);
+    end
+    freeze_readers(1'b0);
+    wait_drained(600);
+    watch_done();
+    check_at_rest(1'b1);
+  endtask
+
   task automatic run_queue();
     real lowest;
     int small_pool;
@@ -2371,6 +2587,7 @@ module fxs_tb;
     wait_drained(400);
     check_at_rest(1'b1);
     queue_pattern(8'hC1);
+    high_mark_pair(8'hC1);
   endtask
 
   task automatic check_reset_values();
@@ -2543,7 +2760,7 @@ module fxs_tb;
     program_phy(0, 0, 1'b1);
     program_phy(0, 3, 1'b1);
     program_phy(0, 4, 1'b1);
-    program_phy(0, 6, 1'b1);
+    program_seven(6);
     set_period_at_rest(SMALL_PERIOD);
     for (int p = 0; p < phy_count; p++) ready_mode[p] = READY_HIGH;
     write_enable(8'h59, 8'h59);
@@ -2577,6 +2794,11 @@ module fxs_tb;
     if (value[9:0] == 0 || value[9:0] > pool_expect[0][0]) fail($sformatf("FILL of client 0 reads %0d in traffic", value[9:0]));
 
     wait_oh_index(0, 100);
+
+    // PHY 6's clients that lose slots at the switch may underrun until it
+    for (int c = 0; c < client_count; c++) begin
+      if (pool_of(6, 0, c) != pool_of(6, 1, c)) underrun_exempt[steer[6]][c] = 1'b1;
+    end
     request_switch(8'h59);
     expect_read(0, TOP_CAL_SWITCH, 32'hFF, 32'h59, "CAL_SWITCH pending");
     top_write(TOP_CAL_SWITCH, 32'h59);
@@ -2586,6 +2808,10 @@ module fxs_tb;
     phy_write(6, PHY_CAL_B + 12'd5, 32'h0);
     expect_read(7, PHY_ERROR, 32'h7, phy_error_value(6, 1'b1), "PHY ERROR after a table write with a switch pending");
     expect_read(7, PHY_CAL_B + 12'd5, 32'h11F, table_shadow[6][1][5], "table after a refused write");
+    check_pending_rest(8'h59);
+    seven_client_run(6);
+    mac_set_mode(MAC_RUN);
+    widen_ceilings(8'h59);
     wait_switched(8'h59);
     expect_read(7, PHY_STATUS, 32'h7, 32'h5, "STATUS after the switch");
     expect_read(0, TOP_CAL_SWITCH, 32'hFF, 32'h0, "CAL_SWITCH after the switch");
@@ -2593,6 +2819,9 @@ module fxs_tb;
 
     wait_drained(600);
     check_at_rest(1'b1);
+    watch_done();
+    $display("FIGURE queue_switch_entries %0d", seven_entries);
+    $display("FIGURE queue_switch_placed %0d", watch_placed);
     for (int p = 0; p < phy_count; p += 3) begin
       longint first_read;
       logic [31:0] inserted_before;
