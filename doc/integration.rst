@@ -60,9 +60,10 @@ window of 4,000 cycles, in which every PHY runs at full rate with
 scrambled payload and a calendar switch pending. In run phy-route-5
 it reads 46.1 mW per partition at the typical corner, of which 31.7 mW are
 its four SRAMs (their Liberty's clock energy plus the specified 2.0 mW
-each), and 394.1 mW for the whole block with the top of run top-route-7.
-The static drop at that power is 0.29% inside a partition and 1.39%
-from the bumps to the partitions' pins. The project's own IR map, which
+each), and 393.0 mW for the whole block with the top of run top-route-8.
+The static drop at that power is 0.29% inside a partition and 1.18%
+from the bumps to the partitions' pins. The project's own IR map (run
+top-route-7), which
 counts each SRAM at 2.0 mW alone, reads 0.431% on VDD and 0.386% on VSS
 inside the partition and 1.970% and 2.284% over both levels at 1.25 times
 the peak. With the group unprovisioned the clock trees of every PHY,
@@ -315,8 +316,8 @@ model. Ports that the
 model times but flat timing holds constant by case analysis, such as
 ``scan_en`` in functional mode, are noted and not compared.
 
-Every item passes, the worst within 4.0 ps (``scan_out[28]`` in shift at
-SS, run top-route-7). Two layout measures keep the model that close. Each
+Every item passes, the worst within 3.6 ps (``scan_out[12]`` in shift at
+SS, run top-route-8). Two layout measures keep the model that close. Each
 partition scan input has a buffer beside its pin, so the model lumps no
 long wire on the pin, and each partition's clock pin is driven by a
 BUFx12f, since the partition's view holds 75 um of its own clock wire as
@@ -331,7 +332,7 @@ good views by a small edit script among the test cases.
 Measured results
 ----------------
 
-The figures come from the working runs phy-route-5 and top-route-7, whose
+The figures come from the working runs phy-route-5 and top-route-8, whose
 records are in ``runs/``. A clean run of this layout is still to be made.
 The layout before the write queue change passed one (clean-3). Timing at
 the block's boundary:
@@ -340,8 +341,8 @@ the block's boundary:
 check                       setup (SS)    hold (FF)     from
 =========================== ============= ============= ====================
 fxs_phy alone               +27.2 ps      +13.2 ps      sign-off, fxs_phy
-fxs_top on the views        +34.9 ps      +5.9 ps        sign-off, fxs_top
-both levels flat            +16.9 ps      +6.3 ps       flat timing
+fxs_top on the views        +18.8 ps      +5.3 ps       sign-off, fxs_top
+both levels flat            +12.9 ps      +6.9 ps       flat timing
 =========================== ============= ============= ====================
 
 The die is 542.592 x 336.96 um (182,832 um2), each partition 122.688 x

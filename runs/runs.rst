@@ -38,6 +38,7 @@ top-route-6a     both      flat timing       -26.5     n/a       +25.8      0   
 top-route-6b     both      flat timing       -14.2     n/a       +34.2      0        n/a   n/a        `Write queue change`_
 top-route-6c     fxs_top   global route      -138.2    -728.0    +10.0      n/a      n/a   n/a        `Write queue change`_
 top-route-7      fxs_top   sign-off fail     +34.9     0         +5.9       0        0     4,762      `Write queue change`_
+top-route-8      fxs_top   SIGNOFF PASS      +18.8     0         +5.3       0        0     4,410      `Top reset port buffer`_
 ================ ========= ================= ========= ========= ========== ======== ===== ========== ============================
 
 The RTL was frozen at commit bda0f82, after phy-route-3 and top-route-1
@@ -60,6 +61,7 @@ showed no further need to change it.
 .. _Top closed against flat timing: top_route_5.rst
 .. _Third clean sign-off run: clean_run_3.rst
 .. _Write queue change: write_queue_change.rst
+.. _Top reset port buffer: top_reset_port.rst
 
 The WNS of clean-1 and clean-2 is that of flat timing across both levels,
 and so is that of the top trials that reached it. Top-route-5 meets flat

@@ -5,14 +5,16 @@ fxs_phy,bench_credit_latency_mean,3
 fxs_phy,bench_credits_measured,74622
 fxs_phy,bench_cycles,37262
 fxs_phy,bench_init_after_reset_cycles,1
-fxs_phy,bench_overhead_blocks_from_vectors,1184
+fxs_phy,bench_overhead_blocks_from_vectors,888
 fxs_phy,bench_pending_burst_blocks,19
 fxs_phy,bench_pending_burst_placed,19
-fxs_phy,bench_pending_rest_checks,3
+fxs_phy,bench_pending_rest_checks,4
 fxs_phy,bench_phy_blocks_per_cycle,2
 fxs_phy,bench_queue_pattern_entries,48
 fxs_phy,bench_queue_pattern_placed,66
 fxs_phy,bench_queue_phy_blocks_per_cycle,1.7057
+fxs_phy,bench_queue_switch_entries,34
+fxs_phy,bench_queue_switch_placed,34
 fxs_phy,bench_queue_window_end_ns,17245.7
 fxs_phy,bench_queue_window_start_ns,14419.7
 fxs_phy,bench_register_transfer_cycles,7
@@ -39,14 +41,16 @@ fxs_top,bench_credit_latency_mean,3
 fxs_top,bench_credits_measured,74622
 fxs_top,bench_cycles,37262
 fxs_top,bench_init_after_reset_cycles,1
-fxs_top,bench_overhead_blocks_from_vectors,1184
+fxs_top,bench_overhead_blocks_from_vectors,888
 fxs_top,bench_pending_burst_blocks,19
 fxs_top,bench_pending_burst_placed,19
-fxs_top,bench_pending_rest_checks,3
+fxs_top,bench_pending_rest_checks,4
 fxs_top,bench_phy_blocks_per_cycle,2
 fxs_top,bench_queue_pattern_entries,48
 fxs_top,bench_queue_pattern_placed,66
 fxs_top,bench_queue_phy_blocks_per_cycle,1.7057
+fxs_top,bench_queue_switch_entries,34
+fxs_top,bench_queue_switch_placed,34
 fxs_top,bench_queue_window_end_ns,17245.7
 fxs_top,bench_queue_window_start_ns,14419.7
 fxs_top,bench_register_transfer_cycles,7
@@ -54,16 +58,16 @@ fxs_top,bench_small_pool_blocks_per_cycle,2
 fxs_top,bench_small_pool_credits,100
 fxs_top,bench_window_end_ns,34459.8
 fxs_top,bench_window_start_ns,30691.8
-fxs_top,cell_area_um2,4574.4
+fxs_top,cell_area_um2,4409.94
 fxs_top,core_area_um2,182539
 fxs_top,die_area_um2,182832
 fxs_top,excepted_endpoints,756
 fxs_top,exceptions,19
-fxs_top,hold_slack_ns,0.005941
+fxs_top,hold_slack_ns,0.005262
 fxs_top,max_delays_ns,17.1994
 fxs_top,period_ns,0.941
-fxs_top,power_mw,394.108
-fxs_top,setup_slack_ns,0.034886
+fxs_top,power_mw,393.047
+fxs_top,setup_slack_ns,0.018848
 fxs_top,synth_cells,15437
 fxs_top,timed_endpoints,35505
-fxs_top,wire_length_um,831541
+fxs_top,wire_length_um,825060
