@@ -62,12 +62,12 @@ it reads 46.1 mW per partition at the typical corner, of which 31.7 mW are
 its four SRAMs (their Liberty's clock energy plus the specified 2.0 mW
 each), and 393.0 mW for the whole block with the top of run top-route-8.
 The static drop at that power is 0.29% inside a partition and 1.18%
-from the bumps to the partitions' pins. The project's own IR map (run
-top-route-7), which
+from the bumps to the partitions' pins. The project's own IR map (clean
+run clean-4), which
 counts each SRAM at 2.0 mW alone, reads 0.431% on VDD and 0.386% on VSS
-inside the partition and 1.970% and 2.284% over both levels at 1.25 times
+inside the partition and 1.977% and 1.931% over both levels at 1.25 times
 the peak. With the group unprovisioned the clock trees of every PHY,
-column and lane stop, and the standard-cell power falls to 9.86% (14.14 of 143.37 mW) of full
+column and lane stop, and the standard-cell power falls to 9.98% (14.29 of 143.20 mW) of full
 load against the limit of 15%. These figures are estimates, because the
 SRAM model is abstract.
 
@@ -332,9 +332,9 @@ good views by a small edit script among the test cases.
 Measured results
 ----------------
 
-The figures come from the working runs phy-route-5 and top-route-8, whose
-records are in ``runs/``. A clean run of this layout is still to be made.
-The layout before the write queue change passed one (clean-3). Timing at
+The figures come from the clean run clean-4, which signed off both
+levels, and whose layouts equal those of the working runs phy-route-5 and
+top-route-8. Their records are in ``runs/``. Timing at
 the block's boundary:
 
 =========================== ============= ============= ====================

@@ -409,7 +409,9 @@ longest run is period_long, which needs about 17 minutes of one core.
      - pass, 60 switches, 4,750,576 idles deleted, 4,797,618 inserted and
        1,455,433 underruns, every ``MARKS`` read with a low mark of 4
 
-Before the change the same runs passed with close cycle counts (queue_random
+The long runs of clean run clean-4, with the testbench of that commit,
+gave the same cycle counts and figures. Before the change the same runs
+passed with close cycle counts (queue_random
 in 4,546,962 cycles with 1,320,562 underruns, clean run clean-3).
 
 A ``CAL_SWITCH`` write whose request rose 25 cycles or more before the

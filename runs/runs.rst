@@ -39,6 +39,7 @@ top-route-6b     both      flat timing       -14.2     n/a       +34.2      0   
 top-route-6c     fxs_top   global route      -138.2    -728.0    +10.0      n/a      n/a   n/a        `Write queue change`_
 top-route-7      fxs_top   sign-off fail     +34.9     0         +5.9       0        0     4,762      `Write queue change`_
 top-route-8      fxs_top   SIGNOFF PASS      +18.8     0         +5.3       0        0     4,410      `Top reset port buffer`_
+clean-4          both      SIGNOFF PASS x 2  +12.9     0         +6.9       0        0     n/a        `Fourth clean sign-off run`_
 ================ ========= ================= ========= ========= ========== ======== ===== ========== ============================
 
 The RTL was frozen at commit bda0f82, after phy-route-3 and top-route-1
@@ -62,6 +63,7 @@ showed no further need to change it.
 .. _Third clean sign-off run: clean_run_3.rst
 .. _Write queue change: write_queue_change.rst
 .. _Top reset port buffer: top_reset_port.rst
+.. _Fourth clean sign-off run: clean_run_4.rst
 
 The WNS of clean-1 and clean-2 is that of flat timing across both levels,
 and so is that of the top trials that reached it. Top-route-5 meets flat
