@@ -69,3 +69,12 @@ multiplexer to an SRAM write data pin (+27.2 ps), is one of them. Review
 item W2 of the design review (underruns while a switch is pending for a
 client that shrinks below about a quarter of its slots) is accepted and
 documented, not fixed.
+
+Release runs
+------------
+
+``signoff run --release`` then ran on both levels in the clean clone of
+this run, from 18:02 to 18:49 UTC, each into a folder of its own::
+
+  SIGNOFF PASS fxs_phy: 30 passed; not applicable: frozen, antenna, levels, faults
+  SIGNOFF PASS fxs_top: 32 passed; not applicable: frozen, antenna
