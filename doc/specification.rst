@@ -902,7 +902,7 @@ are on the ungated clock.
 Floorplan
 ---------
 
-The die is a rectangle of 542.592 x 336.96 um. It holds two rows of four
+The die is a rectangle of 501.12 x 336.96 um. It holds two rows of four
 partitions with the spine between them. The upper row (``u_phy0`` to
 ``u_phy3``, west to east) is placed R0 and the lower row (``u_phy4`` to
 ``u_phy7``) MX, so every partition has its south edge, with every port but
@@ -914,32 +914,56 @@ edge, within the height of the spine.
 ======================== ============== ==============================================
 item                     size           how it is set
 ======================== ============== ==============================================
-partition outline        122.688 x      core = (1.3 x synthesized cell area + SRAM
-                         112.32 um      area) / 0.54, width on the 1.728 um grid and
-                                        height on the 8.64 um grid
+partition outline        112.32 x       core = routed cells, taps and banks / 0.54,
+                         112.32 um      height kept at 13 x 8.64 um, width the nearest
+                                        step of the 1.728 um grid
 channel between columns  10.368 um      at most 12 um, on the 1.728 um grid
-column pitch             133.056 um     outline width plus channel
+column pitch             122.688 um     outline width plus channel
 spine height             95.04 um       11 x 8.64 um, for the wires below
 west margin              15.552 um      room to bring the west pins into the spine
 east margin              5.184 um
 north and south margins  8.64 um
-die width                542.592 um     15.552 + 4 x 133.056 - 10.368 + 5.184
+die width                501.12 um      15.552 + 4 x 122.688 - 10.368 + 5.184
 die height               336.96 um      8.64 + 112.32 + 95.04 + 112.32 + 8.64
 ======================== ============== ==============================================
 
-The factor 1.3 covers scan, repair, hold buffers and the clock tree, which
-add about 30% to the first netlist, and the utilization of 54% (standard
-cells, taps and macros over the core area) is measured on the routed
-partition. The height cannot go below the bank stack. Two banks of 33.6 um
-with a 4 um gap and 2 um halos take 75.2 um, and the ingress band in the
-south and the output band in the north take at least 8.64 um each, which
-gives 92.48 um and 95.04 um on the grid. The height is taken for the
-plan's aspect ratio of 1.16 (its first estimate was 110.592 x 95.04 um for
-about 3,500 um2 of synthesized cells), and the width follows from the area.
-The partition synthesized to 29,558 cells and 4,819 um2 at ``N_CLIENTS`` of
-10 with clock gates (run phy-route-2), so the core is (1.3 x 4,819 + 1,124)
-/ 0.54 = 13,683 um2, which gives 122.688 x 112.32 um on the grid. It routed
-at 53.4%.
+Utilization is standard cells, taps and macros over the core area, and it
+is measured on the routed partition. The core is one row (0.27 um) short of
+the outline at the north and south edges, so a 112.32 um outline has a
+111.78 um core.
+
+The outline is sized from a routed partition, because the netlist grows by
+a third on its way there. In run phy-route-5 the cells, taps and banks took
+6,763.8 um2 (5,591.7 um2 of cells, 48.5 um2 of taps and 1,123.6 um2 of
+banks), so 54% needs a core of 6,763.8 / 0.54 = 12,526 um2. The sides are
+then chosen as follows.
+
+* Height. The bank stack sets the least height. Two banks of 33.6 um with a
+  4 um gap and 2 um halos take 75.2 um, and the ingress band in the south
+  and the output band in the north take at least 8.64 um each, which gives
+  92.48 um, or 95.04 um on the grid. We keep 112.32 um (13 x 8.64 um), so
+  the supply pins, the bank stack and the top's rows keep their places, and
+  the bands stay about 18 um high.
+* Width. The core area over the 111.78 um core height is 112.06 um, and the
+  nearest grid steps are 110.592 um (64 steps, 54.7%) and 112.32 um (65
+  steps, 53.9%). We take 112.32 um, which leaves room for the taps and
+  repair of a narrower core to move the figure either way.
+* Pins. The south edge carries 301 pins and the north edge 134, on M5 at a
+  pitch of four tracks (0.192 um) with eight-track gaps between groups and
+  none on the tracks beside a strap. The south pins span 64.4 um, so any
+  width above about 70 um holds them.
+* Straps. The M5 strap pairs stand about 1 um inside the rows' ends beside
+  the banks on both sides, at 10.96 and 100.816 um (see Power). Between
+  them are 18 pitches of 4.992 um (104 M5 tracks).
+
+A narrower outline was chosen over a lower one of the same area (120.96 x
+103.68 um, 54.2%) for two reasons. The partition's worst path runs from the
+write queue store in the middle to the write data pins of the banks at the
+west and east edges, and a narrower core shortens it. The die also loses
+four partition widths but only two heights, so it shrinks more: 168,857 um2
+against 171,246 um2. Release 1.1 had a 122.688 x 112.32 um outline at
+49.3% and a 542.592 x 336.96 um die of 182,832 um2. The routed partition now
+fills its core to 53.6% (run phy-route-6).
 
 Every margin, channel and spine height is a whole number of grid steps,
 1.728 um (32 sites) in x and 8.64 um (32 rows) in y. Every partition origin
@@ -1076,8 +1100,8 @@ because the SRAM model is abstract.
 The partition grid uses M1 and M2 rails, M5 straps and M6 straps that are
 its supply pins, symmetric about the partition's horizontal centre line net
 by net, so a mirrored partition presents the same pins. The M5 straps come
-in VSS and VDD pairs at a pitch of 5.28 um, placed so that a pair stands
-0.6 um inside the rows' ends beside the banks on both sides, because row
+in VSS and VDD pairs at a pitch of 4.992 um, placed so that a pair stands
+about 1 um inside the rows' ends beside the banks on both sides, because row
 ends fed along the rails alone dropped twice as much as the rest (run
 record Partition drop on the peak workload). The partition's M5 signal pins
 keep off the strap columns, so every strap runs the full height to the edge
@@ -1085,7 +1109,7 @@ rails. The top adds M7
 straps over the whole die, which land on the partitions' M6 pins by V6, and
 a dense, wide mesh on M8 and M9 for power only. Bumps at 50 um pitch over
 the whole die, with VDD and VSS alternating, feed the mesh, each over its
-pad footprint. The die holds 10 x 6 bumps, 30 a rail.
+pad footprint. The die holds 10 x 7 bumps, 35 a rail.
 
 The IR limit of 3% per rail at 1.25 times peak power is 2.4% at peak, since
 the drop scales with the current. The drops of the two levels add, so we
@@ -1127,6 +1151,13 @@ lead grew from two rounds to four, the low mark was fixed at the lead, and
 the four FIFOs of 16 entries became one store of 29 entries shared by the
 banks, which the bound with skips and with a switch now covers. The store
 is smaller than the FIFOs it replaces, so the outline holds.
+
+The smaller store left the routed partition at 49.3% of the frozen outline,
+and eight partitions carried about 1,200 um2 each that no cell needed. For
+release 1.2 the outline was sized again from the routed partition, with the
+RTL unchanged, to 112.32 x 112.32 um, and the die shrank to 501.12 x
+336.96 um (see Floorplan and the run record Partition outline at 54%). The
+die areas held as limits at the freeze stay as ceilings.
 
 Sizes
 -----

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Partition outline from the synthesized cell area, written with the floorplan settings as Tcl."""
+"""Partition outline from the measured area of a routed partition, written with the floorplan settings as Tcl."""
 
 import argparse
 import json
@@ -17,37 +17,43 @@ def macro_size(lef_path, master):
     return float(match.group(1)), float(match.group(2))
 
 
+ROW_HEIGHT_UM = 0.27
+
+
 def on_grid(value, grid):
     """Round up to the grid, in whole nanometres so that 8.64 x 11 stays 95.04."""
     steps = math.ceil(round(value / grid, 6))
     return round(steps * grid, 3)
 
 
-def outline(settings, synth, macro_width, macro_height):
+def outline(settings, macro_width, macro_height):
     rules = settings["outline"]
     macros = settings["macros"]
     macro_area = macros["count"] * macro_width * macro_height
-    core_area = (rules["growth"] * synth["cell_area_um2"] + macro_area) / rules["utilization"]
+    core_area = rules["occupied_um2"] / rules["utilization"]
 
     # The banks stand two high at each edge, between the ingress and the output band.
     stack = 2 * macro_height + macros["stack_gap_um"] + 2 * macros["halo_um"]
-    least_height = stack + 2 * rules["band_min_um"]
+    least_height = on_grid(stack + 2 * rules["band_min_um"], rules["y_grid_um"])
+    height = rules["height_um"]
+    if height < least_height or abs(height / rules["y_grid_um"] - round(height / rules["y_grid_um"])) > 1e-6:
+        raise SystemExit(f"floorplan_size: a height of {height} um is off the grid or below the "
+                         f"{least_height} um that the bank stack needs")
 
-    height = on_grid(max(math.sqrt(core_area / rules["aspect"]), least_height), rules["y_grid_um"])
-    width = on_grid(core_area / height, rules["x_grid_um"])
-
-    # A frozen outline is kept as long as the derived one fits in it, so that the top stays put.
-    if "frozen_um" in rules:
-        frozen_width, frozen_height = rules["frozen_um"]
-        if frozen_width * frozen_height < width * height or frozen_height < least_height:
-            raise SystemExit(f"floorplan_size: the derived outline {width} x {height} um does not fit the "
-                             f"frozen one of {frozen_width} x {frozen_height} um")
-        width, height = frozen_width, frozen_height
+    # The core is one row short of the die at the north and south edges.
+    core_height = height - 2 * ROW_HEIGHT_UM
+    steps = core_area / core_height / rules["x_grid_um"]
+    width = min((math.floor(steps), math.ceil(steps)),
+                key=lambda count: abs(count * rules["x_grid_um"] * core_height - core_area))
+    width = round(width * rules["x_grid_um"], 3)
     return {
         "macro_area_um2": round(macro_area, 4),
         "core_area_target_um2": round(core_area, 2),
+        "least_height_um": least_height,
         "die_width_um": width,
         "die_height_um": height,
+        "core_area_um2": round(width * core_height, 2),
+        "utilization_estimate": round(rules["occupied_um2"] / (width * core_height), 4),
         "macro_width_um": macro_width,
         "macro_height_um": macro_height,
     }
@@ -77,7 +83,7 @@ def main():
     if synth["macros"] != settings["macros"]["count"]:
         raise SystemExit(f"floorplan_size: the netlist holds {synth['macros']} macros, the settings expect "
                          f"{settings['macros']['count']}")
-    derived = outline(settings, synth, width, height)
+    derived = outline(settings, width, height)
 
     lines = []
     for section, values in settings.items():
@@ -91,7 +97,8 @@ def main():
     pathlib.Path(args.json).write_text(json.dumps(record, indent=2) + "\n")
     print(f"floorplan: {synth['cells']} cells of {synth['cell_area_um2']:.1f} um2, "
           f"{synth['macros']} banks of {width} x {height} um, core target {derived['core_area_target_um2']:.0f} um2, "
-          f"outline {derived['die_width_um']} x {derived['die_height_um']} um")
+          f"outline {derived['die_width_um']} x {derived['die_height_um']} um, core {derived['core_area_um2']:.0f} um2 "
+          f"({100 * derived['utilization_estimate']:.2f}% of the measured area)")
 
 
 if __name__ == "__main__":

@@ -222,11 +222,23 @@ lappend regions [make_region $block $micron lanes [list 0 $spine_bottom $lane_wi
   [concat $lanes [cone $lanes]]]
 
 # Each column's registers sit in a band along its partition's spine-side pins, at the top of
-# the spine for the upper row and at its bottom for the lower row.
+# the spine for the upper row and at its bottom for the lower row. The band spans the pins of
+# the abstract and reaches a little further on both sides.
+set phy_master [[ord::get_db] findMaster fxs_phy]
+set pin_x {}
+foreach mterm [$phy_master getMTerms] {
+  if {[$mterm getSigType] in {POWER GROUND} || [string match pcs_* [$mterm getName]]} continue
+  set box [$mterm getBBox]
+  lappend pin_x [expr {([$box xMin] + [$box xMax]) / 2.0 / $micron}]
+}
+set reach $floorplan(placement.band_reach_um)
+set band_x0 [expr {floor(([tcl::mathfunc::min {*}$pin_x] - $reach) / 1.728) * 1.728}]
+set band_x1 [expr {ceil(([tcl::mathfunc::max {*}$pin_x] + $reach) / 1.728) * 1.728}]
+puts [format "place: column bands span x %.3f to %.3f um of each partition" $band_x0 $band_x1]
 for {set column 0} {$column < 4} {incr column} {
   set phy_x [expr {[dict get $figures margin_west] + $column * [dict get $figures column_pitch]}]
-  set x0 [expr {$phy_x + $floorplan(placement.band_x0_um)}]
-  set x1 [expr {$phy_x + $floorplan(placement.band_x1_um)}]
+  set x0 [expr {$phy_x + $band_x0}]
+  set x1 [expr {$phy_x + $band_x1}]
   foreach phy [list $column [expr {$column + 4}]] \
       y0 [list [expr {$spine_top - $band}] $spine_bottom] y1 [list $spine_top [expr {$spine_bottom + $band}]] {
     set registers [matching $block [list "u_col$phy.*"] {*.lane_select* *.u_icg_select}]

@@ -13,11 +13,10 @@ set floorplan(scan.exclude) {{*sync_stage[0]*}}
 set floorplan(scan.column_um) 8.64
 
 # Placement
-# Each column's registers stand in a band along its partition's spine-side pins, which span
-# x 32.1 to 90.6 um of the partition. The band reaches a little further on both sides.
+# Each column's registers stand in a band along its partition's spine-side pins, this high
+# and reaching this far beyond the outermost pins.
 set floorplan(placement.band_um) 8.64
-set floorplan(placement.band_x0_um) 25.92
-set floorplan(placement.band_x1_um) 96.768
+set floorplan(placement.band_reach_um) 3.0
 set floorplan(placement.lane_width_um) 25.92
 set floorplan(placement.crossbar_width_um) 34.56
 set floorplan(placement.control_width_um) 25.92
