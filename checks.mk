@@ -201,7 +201,7 @@ bist-netlist-case: $(CHECK_CELL_MODELS)
 # top, and the SLVT share over the eight partitions and the top together.
 #   $(call target_figures,DIR,PHY_DEF,TOP_DEF,PHY_NETLIST,TOP_NETLIST)
 target_figures = python3 scripts/checks/targets.py --phy-def $(2) --top-def $(3) --phy-netlist $(4) \
-  --top-netlist $(5) --lefs $(CHECK_LEFS) --utilization-pct 54 --channel-um 12 --slvt-pct 32 \
+  --top-netlist $(5) --lefs $(CHECK_LEFS) --utilization-pct 53 55 --channel-um 12 --slvt-pct 32 \
   --report $(1)/targets.txt > $(1)/targets.log 2>&1 || true
 
 TARGETS_DIR := $(CHECK_DIR)/targets
@@ -213,7 +213,8 @@ targets:
 	@$(check_verdict) --check targets --report $(TARGETS_DIR)/verdict.txt $(addprefix $(TARGETS_DIR)/,inputs.log targets.log)
 
 # A top DEF with one partition moved east, which widens one channel, and a partition netlist
-# with 40% of its cells in SLVT
+# with 40% of its cells in SLVT. Apart from them, the partition's layout on the wider outline
+# of release 1.1, cells unmoved, which leaves its utilization under the band.
 TARGETS_CASE_DIR := $(CHECK_DIR)/targets-case
 TARGETS_CASE_IN := $(TARGETS_CASE_DIR)/inputs
 
@@ -223,9 +224,14 @@ targets-case:
 	  --out $(TARGETS_CASE_DIR)/top_channel.def
 	$(call check_edit,$(CHECK_CASES)/slvt_phy.json,$(TARGETS_CASE_IN)/phy.v,$(TARGETS_CASE_IN)/phy.v,$(TARGETS_CASE_DIR)/phy_slvt.v)
 	@$(call target_figures,$(TARGETS_CASE_DIR),$(TARGETS_CASE_IN)/phy.def,$(TARGETS_CASE_DIR)/top_channel.def,$(TARGETS_CASE_DIR)/phy_slvt.v,$(TARGETS_CASE_IN)/top.v)
+	@mkdir -p $(TARGETS_CASE_DIR)/outline
+	python3 scripts/checks/edit_def.py --case $(CHECK_CASES)/outline_phy.json --def $(TARGETS_CASE_IN)/phy.def \
+	  --out $(TARGETS_CASE_DIR)/outline/phy_outline.def
+	@$(call target_figures,$(TARGETS_CASE_DIR)/outline,$(TARGETS_CASE_DIR)/outline/phy_outline.def,$(TARGETS_CASE_IN)/top.def,$(TARGETS_CASE_IN)/phy.v,$(TARGETS_CASE_IN)/top.v)
 	@$(check_verdict) --check targets-case --report $(TARGETS_CASE_DIR)/verdict.txt \
 	  --case $(CHECK_CASES)/channel_top.json --case $(CHECK_CASES)/slvt_phy.json \
-	  $(addprefix $(TARGETS_CASE_DIR)/,inputs.log targets.log)
+	  --case $(CHECK_CASES)/outline_phy.json \
+	  $(addprefix $(TARGETS_CASE_DIR)/,inputs.log targets.log outline/targets.log)
 
 # Activity of the testbench's workload and idle runs on the netlists
 # Each run goes twice: once to find its measured window, then with activity from the window's

@@ -1,11 +1,33 @@
 #!/usr/bin/env python3
-"""A copy of a DEF with one component moved, as a failing case of a check describes it."""
+"""A copy of a DEF with one component moved, or its outline widened, as a failing case of a check describes it."""
 
 import argparse
 import json
 import re
 import sys
 from pathlib import Path
+
+
+def widen(text, units, case, args):
+    """The die and the rows that end at its east edge grow to the case's width, cells unmoved."""
+    die = re.search(r"DIEAREA\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)", text)
+    if not die:
+        sys.exit(f"edit_def: no DIEAREA in {args.def_path}")
+    width = round(case["width_um"] * units)
+    if width <= int(die.group(3)):
+        sys.exit(f"edit_def: the case's width of {case['width_um']} um does not widen {args.def_path}")
+    row = re.compile(r"^(ROW\s+\S+\s+\S+\s+(-?\d+)\s+-?\d+\s+\S+\s+DO\s+)(\d+)(\s+BY\s+\d+\s+STEP\s+(\d+)\s+\d+)", re.M)
+    rows = list(row.finditer(text))
+    east = max(int(m.group(2)) + int(m.group(3)) * int(m.group(5)) for m in rows)
+    widened = 0
+    for match in reversed(rows):
+        x, count, step = int(match.group(2)), int(match.group(3)), int(match.group(5))
+        if x + count * step == east:
+            text = text[:match.start(3)] + str((width - x) // step) + text[match.end(3):]
+            widened += 1
+    text = text[:die.start(3)] + str(width) + text[die.end(3):]
+    Path(args.out).write_text(text)
+    print(f"edit_def: {args.out}: die and {widened} rows widened to {case['width_um']} um")
 
 
 def main():
@@ -16,10 +38,13 @@ def main():
     args = parser.parse_args()
 
     case = json.loads(Path(args.case).read_text())
-    if case["fault"] != "move":
+    if case["fault"] not in ("move", "outline"):
         sys.exit(f"edit_def: unknown fault {case['fault']}")
     text = Path(args.def_path).read_text(errors="replace")
     units = float(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
+    if case["fault"] == "outline":
+        widen(text, units, case, args)
+        return
     placement = re.compile(r"(-\s+" + re.escape(case["instance"]) + r"\s+\S+.*?\+\s+(?:PLACED|FIXED)\s+\(\s*)(-?\d+)(\s+-?\d+\s*\))")
     match = placement.search(text)
     if not match:

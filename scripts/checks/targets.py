@@ -19,7 +19,7 @@ def emit(line):
     lines.append(line)
 
 
-def utilization(phy_def, lef, target_pct):
+def utilization(phy_def, lef, low_pct, high_pct):
     layout = Layout(phy_def)
     ys = sorted({row[2] for row in layout.rows})
     row_height = min(b - a for a, b in zip(ys, ys[1:])) / layout.units if len(ys) > 1 else 0.27
@@ -42,9 +42,9 @@ def utilization(phy_def, lef, target_pct):
     percent = 100.0 * used / core_area
     emit(f"FIGURE phy_utilization_pct {percent:.2f}")
     emit(f"FIGURE phy_core_area_um2 {core_area:.1f}")
-    verdict = "PASS" if percent <= target_pct else "FAIL"
+    verdict = "PASS" if low_pct <= percent <= high_pct else "FAIL"
     emit(f"{verdict} utilization {percent:.2f}% of the {x1 - x0:.3f} x {y1 - y0:.3f} um core "
-          f"(cells, taps and banks), target {target_pct:g}%")
+          f"(cells, taps and banks), {low_pct:g} to {high_pct:g}%")
     return percent
 
 
@@ -119,7 +119,7 @@ def main():
     parser.add_argument("--top-netlist", required=True)
     parser.add_argument("--lefs", nargs="+", required=True)
     parser.add_argument("--block", default="fxs_phy")
-    parser.add_argument("--utilization-pct", type=float, default=54.0)
+    parser.add_argument("--utilization-pct", type=float, nargs=2, default=(53.0, 55.0), metavar=("LOW", "HIGH"))
     parser.add_argument("--channel-um", type=float, default=12.0)
     parser.add_argument("--slvt-pct", type=float, default=32.0)
     parser.add_argument("--report", required=True)
@@ -129,7 +129,7 @@ def main():
     for name, path in (("partition layout", args.phy_def), ("top layout", args.top_def),
                        ("partition netlist", args.phy_netlist), ("top netlist", args.top_netlist)):
         emit(f"NOTE {name}: {path}")
-    steps = (("utilization", lambda: utilization(args.phy_def, lef, args.utilization_pct)),
+    steps = (("utilization", lambda: utilization(args.phy_def, lef, *args.utilization_pct)),
              ("channels", lambda: channels(args.top_def, args.phy_def, args.block, args.channel_um)),
              ("slvt", lambda: slvt(args.phy_netlist, args.top_netlist, args.block, args.slvt_pct)))
     for name, step in steps:
