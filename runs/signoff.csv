@@ -22,19 +22,19 @@ fxs_phy,bench_small_pool_blocks_per_cycle,2
 fxs_phy,bench_small_pool_credits,100
 fxs_phy,bench_window_end_ns,34459.8
 fxs_phy,bench_window_start_ns,30691.8
-fxs_phy,cell_area_um2,5591.74
-fxs_phy,core_area_um2,13714.1
-fxs_phy,die_area_um2,13780.3
+fxs_phy,cell_area_um2,5560.68
+fxs_phy,core_area_um2,12555.1
+fxs_phy,die_area_um2,12615.8
 fxs_phy,excepted_endpoints,18
 fxs_phy,exceptions,9
-fxs_phy,hold_slack_ns,0.013198
+fxs_phy,hold_slack_ns,0.01589
 fxs_phy,max_delays_ns,0.941
 fxs_phy,period_ns,0.941
-fxs_phy,power_mw,46.111
-fxs_phy,setup_slack_ns,0.027212
+fxs_phy,power_mw,46.0914
+fxs_phy,setup_slack_ns,0.023812
 fxs_phy,synth_cells,31143
 fxs_phy,timed_endpoints,40796
-fxs_phy,wire_length_um,285441
+fxs_phy,wire_length_um,272788
 fxs_top,bench_bist_cycles,600
 fxs_top,bench_credit_latency_max,3
 fxs_top,bench_credit_latency_mean,3
@@ -58,16 +58,16 @@ fxs_top,bench_small_pool_blocks_per_cycle,2
 fxs_top,bench_small_pool_credits,100
 fxs_top,bench_window_end_ns,34459.8
 fxs_top,bench_window_start_ns,30691.8
-fxs_top,cell_area_um2,4409.94
-fxs_top,core_area_um2,182539
-fxs_top,die_area_um2,182832
+fxs_top,cell_area_um2,4261.92
+fxs_top,core_area_um2,168587
+fxs_top,die_area_um2,168857
 fxs_top,excepted_endpoints,756
 fxs_top,exceptions,19
-fxs_top,hold_slack_ns,0.005262
+fxs_top,hold_slack_ns,0.009739
 fxs_top,max_delays_ns,17.1994
 fxs_top,period_ns,0.941
-fxs_top,power_mw,393.047
-fxs_top,setup_slack_ns,0.018848
+fxs_top,power_mw,391.79
+fxs_top,setup_slack_ns,0.044069
 fxs_top,synth_cells,15437
 fxs_top,timed_endpoints,35505
-fxs_top,wire_length_um,825060
+fxs_top,wire_length_um,808756

@@ -37,6 +37,8 @@ set floorplan(clock.lane_gate_levels) 1
 # The MAC credit registers take theirs this many levels higher, behind a buffer of their own.
 set floorplan(clock.credit_register_levels) 1
 set floorplan(clock.credit_buffer) BUFx8_ASAP7_75t_L
+# The BIST result registers take theirs this many levels higher.
+set floorplan(clock.bist_register_levels) 1
 # The buffers that drive the partitions' clock pins
 set floorplan(clock.partition_driver) BUFx12f_ASAP7_75t_L
 
@@ -45,7 +47,11 @@ set floorplan(clock.partition_driver) BUFx12f_ASAP7_75t_L
 set floorplan(repair.area_per_period) 20
 set floorplan(repair.setup_margin_ps) 5
 set floorplan(repair.hold_margin_ps) 10
-set floorplan(repair.routed_hold_margin_ps) 5
+# The routed repair pads hold to 15 ps. On the 501 um die the layout's extraction read the
+# clock branch to columns 1 and 5 up to 11 ps faster than sign-off's extraction does, so a scan
+# hop into column 5 that the layout held at +8.5 ps missed by 2.8 ps in sign-off (run record
+# Partition outline at 54%).
+set floorplan(repair.routed_hold_margin_ps) 15
 # Fill after the routed repair cost up to 6 ps of setup.
 set floorplan(repair.routed_setup_margin_ps) 10
 
