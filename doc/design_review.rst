@@ -7,7 +7,8 @@ through it (R1 to R11 below) and also listed the cases that they found to
 hold, which still need tests because the RTL can break them. A second
 review of the changed plan took four more cases, the derivations in the
 specification turned up six more points, and a review of the write queue
-change after the RTL freeze found three. Each row gives the case, its
+change after the RTL freeze found three, and a review of the outline of
+release 1.2 found six. Each row gives the case, its
 severity, the fix now in the specification and the test or run that covers
 it. Test names are the runs of the test plan (``+test=NAME``), and the
 other entries are steps of the flow.
@@ -75,8 +76,11 @@ Review of the plan
        70% after scan, repair, hold buffers and the clock tree.
      - high
      - Core = (1.3 x synthesized cell area + SRAM area) / 0.54, and
-       utilization is measured on the routed partition.
-     - floorplan check on the placed partition; routed utilization
+       utilization is measured on the routed partition. From release 1.2
+       the core is sized from the routed partition's own area / 0.54 (see
+       the review of the outline below).
+     - floorplan check on the placed partition; targets check of the
+       routed utilization (53 to 55%)
    * - R7
      - At 1.8 W/mm2 with one bump a rail per 5,000 um2 a stock mesh drops 3
        to 8% at the top, against a top share of 2.25%.
@@ -330,4 +334,67 @@ low and then high, and found three faults elsewhere.
        lead, which now means 80 slots.
      - low
      - Renamed in Calendar switch and the notice table.
+     - none needed
+
+Review of the outline for release 1.2
+-------------------------------------
+
+The partition outline of release 1.2 (112.32 x 112.32 um, sized from the
+routed partition) and the die around it were reviewed against the
+requirements by a reviewer who had no part in the change. The cases that
+held include the width and utilization arithmetic, the bank stack, the
+strap pairs at both edge rails, 432 pin places against 301 south pins,
+every partition origin on the grid, the mirrored supply pins on the top's
+M7 straps, 35 bumps a rail, and the column bands against the pins.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - id
+     - failing case
+     - severity
+     - fix or reason for none
+     - test or run
+   * - O1
+     - The top on the new die missed hold in sign-off by 2.8 ps on a scan
+       hop into column 5 that the layout met by 8.5 ps, and the first
+       record did not say so.
+     - high
+     - The top's routed hold repair pads to 15 ps, and the record gives
+       the miss, its cause and the runs after it.
+     - top-route-10 and top-route-11 sign-off; clean-5
+   * - O2
+     - The IR map, power ratio, scan shift, four-state, BIST and hand-off
+       checks and flat timing had not run on the new layout. Scaled from
+       release 1.1 with 70 bumps in place of 77, the top's share at 1.25 x
+       peak comes to about 2.1% against 2.5%.
+     - medium
+     - Every own check and flat timing runs in the clean run of release
+       1.2, and the records and README give those figures.
+     - clean-5
+   * - O3
+     - The integration notes and README still gave the 542.592 um die, 11
+       x 7 bumps and 49.3%, so an integrator would reserve 41.5 um too much
+       width and place bump column 0 at the wrong x.
+     - high
+     - Both documents carry the outline, die and bump map of release 1.2.
+     - none needed
+   * - O4
+     - The specification's 1.44 W/mm2 does not fit the new die.
+     - low
+     - The figure is the first estimate over the first floorplan's die, and
+       the specification now says so.
+     - none needed
+   * - O5
+     - The strap and pin wording did not match the layout: four pairs a net
+       stop at the banks, the pair at 10.96 um is the first of full height,
+       and the south pins span 63.7 um.
+     - low
+     - Worded as the layout is.
+     - none needed
+   * - O6
+     - Row R6 still gave the old sizing rule.
+     - low
+     - R6 now points to the sizing from the routed partition.
      - none needed

@@ -950,7 +950,7 @@ then chosen as follows.
   repair of a narrower core to move the figure either way.
 * Pins. The south edge carries 301 pins and the north edge 134, on M5 at a
   pitch of four tracks (0.192 um) with eight-track gaps between groups and
-  none on the tracks beside a strap. The south pins span 64.4 um, so any
+  none on the tracks beside a strap. The south pins span 63.7 um, so any
   width above about 70 um holds them.
 * Straps. The M5 strap pairs stand about 1 um inside the rows' ends beside
   the banks on both sides, at 10.96 and 100.816 um (see Power). Between
@@ -1094,7 +1094,8 @@ The peak workload is all eight PHYs at full rate, two SRAM writes and two
 reads every cycle, with scrambled payload and a calendar switch in flight.
 Our first estimate at the typical corner is 25 mW per partition, of which
 8 mW are the four SRAMs at 2.0 mW each, and 15 mW at the top, about 215 mW
-or 1.44 W/mm2 over the die (1.8 W/mm2 at 1.25 times peak). These figures are estimates,
+or 1.44 W/mm2 over the first floorplan's die of 494.208 x 302.4 um (1.8 W/mm2
+at 1.25 times peak). These figures are estimates,
 because the SRAM model is abstract.
 
 The partition grid uses M1 and M2 rails, M5 straps and M6 straps that are
@@ -1104,7 +1105,7 @@ in VSS and VDD pairs at a pitch of 4.992 um, placed so that a pair stands
 about 1 um inside the rows' ends beside the banks on both sides, because row
 ends fed along the rails alone dropped twice as much as the rest (run
 record Partition drop on the peak workload). The partition's M5 signal pins
-keep off the strap columns, so every strap runs the full height to the edge
+keep off the strap columns, so every strap reaches the edge
 rails. The top adds M7
 straps over the whole die, which land on the partitions' M6 pins by V6, and
 a dense, wide mesh on M8 and M9 for power only. Bumps at 50 um pitch over

@@ -2,9 +2,13 @@ Fourth clean sign-off run
 =========================
 
 Run clean-4 is one ``make signoff`` from a fresh clone of commit 174f155
-with an empty ``build/``, on 4 layout threads and 10 sign-off jobs, started
-at 16:36 and ended at 17:51 UTC. Nothing else ran on the machine in that
-time. It rebuilt both levels from synthesis to GDS, wrote the hand-off,
+with an empty ``build/``, on 4 layout threads and 10 sign-off jobs
+(``make signoff SIGNOFF_JOBS=10``), started at 16:36 and ended at 17:51
+UTC. The machine had 15 cores (Xeon at 2.6 GHz) and 47 GB of memory, and
+nothing else ran on it in that time. The 75 minutes hold for that machine
+and job count only. A fresh clone of commit 80dee3c (the same design
+and flow, with these records added), run at the Makefile's default of 8
+sign-off jobs on another machine, took 179 minutes to the same figures. It rebuilt both levels from synthesis to GDS, wrote the hand-off,
 ran the sign-off command whole on the partition and then on the top, the
 long runs beside them, flat timing and the own checks. It is the first
 clean run of the design with the write queue change and the top's
