@@ -1,5 +1,6 @@
 # Post-route ECO on the routed database: repair on extracted wires, incremental routing of the
-# touched nets, fill and the routed reports. The level's script opens the design and sets
+# touched nets and of the nets that the routed stage left in violations, fill and the routed
+# reports. The level's script opens the design and sets
 # eco_extract_args, eco_route_args, eco_setup_margin, eco_hold_margin, eco_hold_cells and
 # eco_hold_args.
 
@@ -44,15 +45,54 @@ proc is_fill {inst} {
   return 0
 }
 
+# Nets of the violations that the routed stage left, from its last DRC report
+set drc_nets [dict create]
+set drc_report $reports/[file tail [file rootname $::env(FLOW_IN)]].drc.rpt
+if {[file exists $drc_report]} {
+  set drc [open $drc_report]
+  set text [read $drc]
+  close $drc
+  foreach {- name} [regexp -all -inline -line {net:(\S+)} $text] {
+    dict set drc_nets $name 1
+  }
+  # The nets of every cell within a few microns of a violation are routed again too, because
+  # rerouting the two nets of a violation alone left it where it was in a crowded spot.
+  set reach [expr {round(3.0 * [$block getDbUnitsPerMicron])}]
+  set boxes {}
+  foreach {- x0 y0 x1 y1} [regexp -all -inline {bbox = \(([\d.]+), ([\d.]+)\) - \(([\d.]+), ([\d.]+)\)} $text] {
+    lappend boxes [lmap value [list $x0 $y0 $x1 $y1] {expr {round($value * [$block getDbUnitsPerMicron])}}]
+  }
+  if {[llength $boxes]} {
+    foreach inst [$block getInsts] {
+      if {[[$inst getMaster] isBlock] || [is_fill $inst]} continue
+      set cell [$inst getBBox]
+      foreach box $boxes {
+        lassign $box x0 y0 x1 y1
+        if {[$cell xMax] >= $x0 - $reach && [$cell xMin] <= $x1 + $reach \
+            && [$cell yMax] >= $y0 - $reach && [$cell yMin] <= $y1 + $reach} {
+          foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+              dict set drc_nets [$net getName] 1
+            }
+          }
+          break
+        }
+      }
+    }
+  }
+}
+
 # Timing before
 extract_parasitics {*}$eco_extract_args {*}$::flow_extract_timing
 set before [timing_line before]
 puts $before
+puts "eco: [dict size $drc_nets] nets in routing violations of the routed stage"
 set setup_before [worst_slack -corner slow -max]
 set hold_before [worst_slack -corner fast -min]
 set unrouted [lmap net [unrouted_nets $block] {$net getName}]
 set misses [expr {$setup_before < 0 || $hold_before < 0 || [tcl::mathop::+ {*}[limit_violations]] > 0 \
-  || [llength $unrouted] > 0}]
+  || [llength $unrouted] > 0 || [dict size $drc_nets] > 0}]
 
 set changes [open $reports/$stage.changes.txt w]
 puts $changes $before
@@ -148,7 +188,7 @@ foreach net [$block getNets] {
     dict set touched [$net getName] 1
   }
 }
-foreach name [concat $unrouted [lmap net [unrouted_nets $block] {$net getName}]] {
+foreach name [concat $unrouted [lmap net [unrouted_nets $block] {$net getName}] [dict keys $drc_nets]] {
   dict set touched $name 1
 }
 

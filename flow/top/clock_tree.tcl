@@ -96,16 +96,6 @@ dict for {key registers} $credit_groups {
 global_connect
 puts "clock: [llength $credit_registers] credit registers on $group_index buffers of their own"
 
-# BIST result registers higher in the tree
-# The registers behind test_bist_done and test_bist_fail stand in the control region, whose
-# leaf the tree reached 49 ps after the mean of the port registers at SS (run top-route-10),
-# past the skew that a port register may have. They take their clock one buffer earlier.
-foreach inst [$block getInsts] {
-  if {![string match {u_bist.test_bist_*} [$inst getName]]} continue
-  set net [lift_clock_pin [$inst findITerm CLK] $floorplan(clock.bist_register_levels)]
-  puts "clock: [$inst getName] on [$net getName]"
-}
-
 # Drivers of the partitions' clock pins
 # A partition's view holds its clock pin as one load of about 12 fF, most of it the
 # partition's own wire to its root buffer. Flat timing sees that wire's resistance shield

@@ -37,8 +37,6 @@ set floorplan(clock.lane_gate_levels) 1
 # The MAC credit registers take theirs this many levels higher, behind a buffer of their own.
 set floorplan(clock.credit_register_levels) 1
 set floorplan(clock.credit_buffer) BUFx8_ASAP7_75t_L
-# The BIST result registers take theirs this many levels higher.
-set floorplan(clock.bist_register_levels) 1
 # The buffers that drive the partitions' clock pins
 set floorplan(clock.partition_driver) BUFx12f_ASAP7_75t_L
 
