@@ -363,7 +363,8 @@ M7 straps, 35 bumps a rail, and the column bands against the pins.
      - high
      - The top's routed hold repair pads to 15 ps, and the record gives
        the miss, its cause and the runs after it.
-     - top-route-10 and top-route-11 sign-off; clean-5
+     - sign-off of top-route-10 to top-route-12; clean-5 (port skew of one
+       BIST register still open)
    * - O2
      - The IR map, power ratio, scan shift, four-state, BIST and hand-off
        checks and flat timing had not run on the new layout. Scaled from

@@ -14,7 +14,7 @@ the Bluefish-FXS specification.
 Placing the block
 -----------------
 
-The block is a rectangle of 542.592 x 336.96 um. It is placed as it is,
+The block is a rectangle of 501.12 x 336.96 um. It is placed as it is,
 without rotation, so that its PCS edges face the PCS lanes in the north
 and south and its west edge faces the MACs and the chip's control logic.
 The block uses every metal layer: signals route on M1 to M7, and M8 and M9
@@ -45,8 +45,9 @@ Power entry
 -----------
 
 The block is fed by bumps at 50 um pitch over its whole area, with VDD and
-VSS alternating in both directions: 11 columns by 7 rows, centred on the
-block, 39 bumps on VDD and 38 on VSS, each with a pad of 16 um. The bump map of the
+VSS alternating in both directions: 10 columns by 7 rows, centred on the
+block (the first at x 25.56 um, y 18.48 um), 35 bumps on each rail, each
+with a pad of 16 um. The bump map of the
 hand-off gives each bump's name, net, centre and pad size. Each bump lands
 on the M9 straps of its net under its pad, and the block has no other
 supply pins. The supply is 0.7 V, and timing is signed off at the slow

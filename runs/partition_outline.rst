@@ -149,9 +149,41 @@ hop and setup by +44.1 ps, with the drop at 1.21% on VDD and 1.26% on VSS
     u_bist.test_bist_done$_SDFF_PP0_/CLK at 0.5925, mean 0.5436; 1 of 1282 port registers over
 
 The BIST result registers stand in the control region at the spine's west
-end, on a leaf that the narrower die's tree reaches late. As with the MAC
-credit registers, they now take their clock one buffer higher in the tree
-(``clock.bist_register_levels``), in run top-route-11.
+end, on a leaf that the narrower die's tree reaches late. In top-route-11
+they took their clock one buffer higher in the tree. A sign-off run of the
+timing, clock, size and routing checks then passed port skew, setup
+(+30.4 ps) and hold (+11.9 ps), but the upper net reached the register
+over a long wire::
+
+  fail slew/func/TT: 66.51 ps (at most 60), u_bist.test_bist_done$_SDFF_PP0_/CLK; 1 of 4387 pins over
+
+As with the MAC credit registers, each took its clock two levels up behind
+a BUFx4 of its own beside it in top-route-12 (``clock.bist_register_levels``
+and ``clock.bist_buffer``). That run met setup by +61.5 ps, hold by +4.3 ps,
+port skew and every clock check, but detailed routing left 16 violations
+in the east end of the control region, beside the new buffer of
+``test_bist_done``, and sign-off's ``routing`` check failed on them (three
+shorts among them)::
+
+  fail shorts: 3 shorts: _00191_ to net2545 on M2 at 85.257 207.945 um,
+    net1048 to net4061 on M4 at 84.460 180.204 um, _09922_ to net10104 on M6 at 84.606 174.864 um
+
+The ECO stage had passed the routed database on, since it looked only at
+timing and limits. It now also takes the nets of the routed stage's
+violations, and those of every cell within 3 um of one, and routes them
+again. On top-route-12 that left 13 violations when only the violations'
+own nets were rerouted, and 3 with the cells around them, all in the same
+spot about 4 um south of the register, so the stage stopped with an error
+as it must. The register's upper clock driver stands 60 um west of it, so
+in top-route-13 the buffer stood halfway along that wire instead. That run
+stopped at global route with setup missed by 47.7 ps, on paths into the
+reset synchronizers and the partitions, which the tree's new shape had
+moved. Its cause was not read, for lack of time in the session.
+
+The layout therefore stays at top-route-10's tree, and its one miss, the
+port skew of ``u_bist.test_bist_done`` (48.9 against 47.05 ps), stands in
+``signoff/pending``. The ECO stage keeps its check of the routed stage's
+violations.
 
 The global route of the placement, counted across the spine
 (``make congestion-top``), has no overflow. The count takes every net whose

@@ -40,6 +40,12 @@ top-route-6c     fxs_top   global route      -138.2    -728.0    +10.0      n/a 
 top-route-7      fxs_top   sign-off fail     +34.9     0         +5.9       0        0     4,762      `Write queue change`_
 top-route-8      fxs_top   SIGNOFF PASS      +18.8     0         +5.3       0        0     4,410      `Top reset port buffer`_
 clean-4          both      SIGNOFF PASS x 2  +12.9     0         +6.9       0        0     n/a        `Fourth clean sign-off run`_
+phy-route-6      fxs_phy   SIGNOFF PASS      +23.8     0         +15.9      0        0     5,561      `Partition outline at 54%`_
+top-route-9      fxs_top   sign-off fail     +45.4     0         -2.8       0        0     n/a        `Partition outline at 54%`_
+top-route-10     fxs_top   sign-off fail     +44.1     0         +9.7       0        0     4,262      `Partition outline at 54%`_
+top-route-11     fxs_top   sign-off fail     +30.4     0         +11.9      0        n/a   n/a        `Partition outline at 54%`_
+top-route-12     fxs_top   sign-off fail     +61.5     0         +4.3       0        16    n/a        `Partition outline at 54%`_
+top-route-13     fxs_top   global route      -47.7     -401.6    +10.0      n/a      n/a   n/a        `Partition outline at 54%`_
 ================ ========= ================= ========= ========= ========== ======== ===== ========== ============================
 
 The RTL was frozen at commit bda0f82, after phy-route-3 and top-route-1
@@ -64,6 +70,7 @@ showed no further need to change it.
 .. _Write queue change: write_queue_change.rst
 .. _Top reset port buffer: top_reset_port.rst
 .. _Fourth clean sign-off run: clean_run_4.rst
+.. _Partition outline at 54%: partition_outline.rst
 
 The WNS of clean-1 and clean-2 is that of flat timing across both levels,
 and so is that of the top trials that reached it. Top-route-5 meets flat
