@@ -46,6 +46,7 @@ top-route-10     fxs_top   sign-off fail     +44.1     0         +9.7       0   
 top-route-11     fxs_top   sign-off fail     +30.4     0         +11.9      0        n/a   n/a        `Partition outline at 54%`_
 top-route-12     fxs_top   sign-off fail     +61.5     0         +4.3       0        16    n/a        `Partition outline at 54%`_
 top-route-13     fxs_top   global route      -47.7     -401.6    +10.0      n/a      n/a   n/a        `Partition outline at 54%`_
+clean-5          both      flat timing fail  -37.9     n/a       -4.3       0        0     n/a        `Fifth clean sign-off run`_
 ================ ========= ================= ========= ========= ========== ======== ===== ========== ============================
 
 The RTL was frozen at commit bda0f82, after phy-route-3 and top-route-1
@@ -71,6 +72,7 @@ showed no further need to change it.
 .. _Top reset port buffer: top_reset_port.rst
 .. _Fourth clean sign-off run: clean_run_4.rst
 .. _Partition outline at 54%: partition_outline.rst
+.. _Fifth clean sign-off run: clean_run_5.rst
 
 The WNS of clean-1 and clean-2 is that of flat timing across both levels,
 and so is that of the top trials that reached it. Top-route-5 meets flat
