@@ -127,6 +127,7 @@ report_clock_latency -include_internal_latency > $reports/$stage.latency.txt
 repair_design
 repair_timing -setup -setup_margin $floorplan(repair.setup_margin_ps)
 repair_timing -hold -hold_margin $floorplan(repair.hold_margin_ps)
+join_regions
 detailed_placement
 check_placement -verbose
 

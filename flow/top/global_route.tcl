@@ -20,6 +20,7 @@ report_checks -path_delay max -group_path_count 5 -digits 1 > $reports/$stage.be
 global_route -start_incremental
 repair_timing -setup -setup_margin $floorplan(repair.setup_margin_ps)
 repair_timing -hold -hold_margin $floorplan(repair.hold_margin_ps) {*}$::flow_hold_missed_only
+join_regions
 detailed_placement
 global_route -end_incremental
 estimate_parasitics -global_routing

@@ -312,25 +312,7 @@ source flow/common/check_constraints.tcl
 
 # Port buffers, and repair of slews and loads, which also builds the tree of scan_en
 buffer_ports
-
-# The buffers of the west-edge ports join the lanes, or they crowd into the first free
-# place beside the full lane region, which is the corner of the spine.
 set lanes_group [lindex [[lindex $regions [lsearch [lmap region $regions {$region getName}] lanes]] getGroups] 0]
-set west_buffers 0
-foreach bterm [$block getBTerms] {
-  set net [$bterm getNet]
-  if {$net eq "NULL" || [$bterm getSigType] ne "SIGNAL"} continue
-  set pin_box [[lindex [$bterm getBPins] 0] getBBox]
-  if {[$pin_box xMin] > 0} continue
-  foreach iterm [$net getITerms] {
-    set inst [$iterm getInst]
-    if {[regexp {^(input|output)\d+$} [$inst getName]] && [$inst getGroup] eq "NULL"} {
-      $lanes_group addInst $inst
-      incr west_buffers
-    }
-  }
-}
-puts "place: $west_buffers buffers of west-edge ports in the lane region"
 
 # Buffers at the partitions' scan inputs
 # buffer_ports leaves these inputs, which drive only repeaters towards the partitions, without
@@ -388,6 +370,7 @@ estimate_parasitics -placement
 repair_design
 eliminate_dead_logic
 
+join_regions
 detailed_placement
 check_placement -verbose
 
