@@ -363,8 +363,8 @@ M7 straps, 35 bumps a rail, and the column bands against the pins.
      - high
      - The top's routed hold repair pads to 15 ps, and the record gives
        the miss, its cause and the runs after it.
-     - sign-off of top-route-10 to top-route-12; clean-5 (port skew of one
-       BIST register still open)
+     - sign-off of top-route-10 to top-route-12 and top-route-14 (port
+       skew of one BIST register closed there); clean-6
    * - O2
      - The IR map, power ratio, scan shift, four-state, BIST and hand-off
        checks and flat timing had not run on the new layout. Scaled from
@@ -373,7 +373,7 @@ M7 straps, 35 bumps a rail, and the column bands against the pins.
      - medium
      - Every own check and flat timing runs in the clean run of release
        1.2, and the records and README give those figures.
-     - clean-5
+     - clean-5, clean-6
    * - O3
      - The integration notes and README still gave the 542.592 um die, 11
        x 7 bumps and 49.3%, so an integrator would reserve 41.5 um too much

@@ -185,6 +185,69 @@ port skew of ``u_bist.test_bist_done`` (48.9 against 47.05 ps), stands in
 ``signoff/pending``. The ECO stage keeps its check of the routed stage's
 violations.
 
+Clean-5 then showed the same register and the MAC credit registers in flat
+timing: setup missed by 37.9 ps on ``test_bist_done`` and by up to 13.2 ps
+on ``mac_credit_client[13]``, and hold by 4.3 ps on the MAC inputs. The
+credit path was not short of clock but long in wire. From its register at
+x = 24 um, three buffers from the timing repair took it east to x = 86.4 um
+and back to its pin at x = 0, 335 ps of buffers and wire for a pin 53 um
+away::
+
+  lane[0].u_lane.mac_credit_client[13]$_DFF_P_  SDFHx1   24.2, 131.8 um
+  load_slew48141                                BUFx2    86.4, 138.5 um
+  _16830_                                       INVx1    86.4, 182.0 um
+  rebuffer9682                                  BUFx2    31.6, 207.9 um
+  mac_credit_client[13]                         pin       0.0, 184.9 um
+
+The detailed placer keeps every cell without a group out of every region,
+whatever the region's type. At the west end of the spine the lane,
+crossbar and control regions fill the spine's height, so a repair buffer or
+a cell shared between two regions, placed beside its pins inside a region,
+was pushed past the control region's east edge. After top-route-10's
+placement 2,277 such cells stood between x = 86.4 and 100 um (1,478 repair
+buffers, 907 logic cells, 40 slew buffers and the first buffer of the
+``rst_n`` trunk), nearly all with their pins to the west. The BIST result
+register itself stood at the control region's east edge, 85 um from its
+pin.
+
+Each top stage now hands a cell without a group to the region that it
+stands in before it legalizes (``join_regions`` in the top's stage
+preamble), and the placement no longer adds the west-edge port buffers to
+the lanes by name. In top-route-14, 2,296 cells joined a region at
+placement and none at the tree or at global route. The timing repair then
+had short wires to work on:
+
+=============================== ============ ============
+figure                          top-route-10 top-route-14
+=============================== ============ ============
+sign-off setup, SS              +44.1 ps     +55.3 ps
+sign-off hold, FF               +9.7 ps      +10.6 ps
+port skew, worst register       48.9 ps      within 47.05 ps
+flat setup, SS                  -37.9 ps     +16.8 ps
+flat hold, FF                   -4.3 ps      +11.5 ps
+top cell area                   4,262 um2    4,182 um2
+routed wire length              808,756 um   791,804 um
+power, typical                  391.8 mW     391.6 mW
+=============================== ============ ============
+
+At global route top-route-14 missed setup by 7.5 ps on one crossbar hop,
+from ``u_col2.lane_select`` to ``u_col2.in_block1`` (315 um), and met it
+by +19.9 ps after detailed routing, with hold at +14.6 ps. The ECO stage
+passed the routed database on unchanged. A whole sign-off run of the top
+with ``--record`` ended ``SIGNOFF PASS fxs_top`` with 31 checks passed,
+and both rows of ``signoff/pending`` were taken out.
+
+Flat timing's worst setup ends are now inside the partitions
+(``u_credit.three_below``, +16.8 ps), its worst hold end is the
+partition's ``pcs_ready`` register (+11.5 ps), and the MAC inputs hold by
++15.0 ps. The hand-off check passed 156 of 156
+items on this layout.
+
+A second trial, top-route-15, also put the BIST result registers in the
+lane region beside their pins. It was stopped in detailed routing once
+top-route-14 had met every check that it was run for, and its change was
+not kept.
+
 The global route of the placement, counted across the spine
 (``make congestion-top``), has no overflow. The count takes every net whose
 guides on M2, M4 or M6 cover a gcell column inside the spine, so it is an

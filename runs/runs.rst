@@ -47,6 +47,8 @@ top-route-11     fxs_top   sign-off fail     +30.4     0         +11.9      0   
 top-route-12     fxs_top   sign-off fail     +61.5     0         +4.3       0        16    n/a        `Partition outline at 54%`_
 top-route-13     fxs_top   global route      -47.7     -401.6    +10.0      n/a      n/a   n/a        `Partition outline at 54%`_
 clean-5          both      flat timing fail  -37.9     n/a       -4.3       0        0     n/a        `Fifth clean sign-off run`_
+top-route-14     fxs_top   SIGNOFF PASS      +55.3     0         +10.6      0        0     4,182      `Partition outline at 54%`_
+top-route-15     fxs_top   global route      +7.8      0         -0.6       0        n/a   n/a        `Partition outline at 54%`_
 ================ ========= ================= ========= ========= ========== ======== ===== ========== ============================
 
 The RTL was frozen at commit bda0f82, after phy-route-3 and top-route-1

@@ -58,16 +58,16 @@ fxs_top,bench_small_pool_blocks_per_cycle,2
 fxs_top,bench_small_pool_credits,100
 fxs_top,bench_window_end_ns,34459.8
 fxs_top,bench_window_start_ns,30691.8
-fxs_top,cell_area_um2,4261.92
+fxs_top,cell_area_um2,4181.89
 fxs_top,core_area_um2,168587
 fxs_top,die_area_um2,168857
 fxs_top,excepted_endpoints,756
 fxs_top,exceptions,19
-fxs_top,hold_slack_ns,0.009739
+fxs_top,hold_slack_ns,0.0106
 fxs_top,max_delays_ns,17.1994
 fxs_top,period_ns,0.941
-fxs_top,power_mw,391.79
-fxs_top,setup_slack_ns,0.044069
+fxs_top,power_mw,391.555
+fxs_top,setup_slack_ns,0.05526
 fxs_top,synth_cells,15437
 fxs_top,timed_endpoints,35505
-fxs_top,wire_length_um,808756
+fxs_top,wire_length_um,791804
