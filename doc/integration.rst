@@ -61,15 +61,14 @@ window of 4,000 cycles, in which every PHY runs at full rate with
 scrambled payload and a calendar switch pending. In run phy-route-6
 it reads 46.1 mW per partition at the typical corner, of which 31.7 mW are
 its four SRAMs (their Liberty's clock energy plus the specified 2.0 mW
-each), and 391.8 mW for the whole block with the top of run top-route-10.
-The static drop at that power is 0.28% inside a partition and 1.26%
+each), and 391.6 mW for the whole block with the top of run top-route-14.
+The static drop at that power is 0.28% inside a partition and 1.39%
 from the bumps to the partitions' pins. The project's own IR map (clean
-run clean-5), which
-counts each SRAM at 2.0 mW alone, reads 0.392% on VDD and 0.401% on VSS
-inside the partition and 2.034% and 2.201% over both levels at 1.25 times
-the peak. With the group unprovisioned the clock trees of every PHY,
-column and lane stop, and the standard-cell power falls to 10.12% (14.36 mW idle) of full
-load against the limit of 15%. These figures are estimates, because the
+run clean-6), which counts each SRAM at 2.0 mW alone, reads 0.392% on VDD
+and 0.401% on VSS inside the partition and 2.296% and 2.146% over both
+levels at 1.25 times the peak. With the group unprovisioned the clock
+trees of every PHY, column and lane stop, and the standard-cell power
+falls to 10.24% (14.50 mW idle) of full load against the limit of 15%. These figures are estimates, because the
 SRAM model is abstract.
 
 Clocks and resets
@@ -317,7 +316,7 @@ model. Ports that the
 model times but flat timing holds constant by case analysis, such as
 ``scan_en`` in functional mode, are noted and not compared.
 
-Every item passes, the worst within the 5 ps of its rule, 156 of 156 items (clean run clean-5). Two layout measures keep the model that close. Each
+Every item passes, the worst within the 5 ps of its rule, 156 of 156 items (clean run clean-6). Two layout measures keep the model that close. Each
 partition scan input has a buffer beside its pin, so the model lumps no
 long wire on the pin, and each partition's clock pin is driven by a
 BUFx12f, since the partition's view holds 75 um of its own clock wire as
@@ -332,18 +331,17 @@ good views by a small edit script among the test cases.
 Measured results
 ----------------
 
-The figures come from the clean run clean-5, which signed off the
-partition and missed one clock item at the top (the port skew of one BIST
-register, 48.9 against 47.05 ps), and whose layouts equal those of the
-working runs phy-route-6 and top-route-10. Their records are in ``runs/``. Timing at
-the block's boundary:
+The figures come from the clean run clean-6, which signed off both
+levels, and whose layouts equal those of the working runs phy-route-6 and
+top-route-14. Their records are in ``runs/``. Timing at the block's
+boundary:
 
 =========================== ============= ============= ====================
 check                       setup (SS)    hold (FF)     from
 =========================== ============= ============= ====================
 fxs_phy alone               +23.8 ps      +15.9 ps      sign-off, fxs_phy
-fxs_top on the views        +44.1 ps      +9.7 ps       sign-off, fxs_top
-both levels flat            -37.9 ps      -4.3 ps       flat timing
+fxs_top on the views        +55.3 ps      +10.6 ps      sign-off, fxs_top
+both levels flat            +16.8 ps      +11.5 ps      flat timing
 =========================== ============= ============= ====================
 
 The die is 501.12 x 336.96 um (168,857 um2), each partition 112.32 x

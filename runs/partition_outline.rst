@@ -215,25 +215,32 @@ stands in before it legalizes (``join_regions`` in the top's stage
 preamble), and the placement no longer adds the west-edge port buffers to
 the lanes by name. In top-route-14, 2,296 cells joined a region at
 placement and none at the tree or at global route. The timing repair then
-had short wires to work on:
+had short wires to work on, and the tree's buffers at the west end, no
+longer pushed out either, brought the top's mean clock arrival 52 ps
+earlier:
 
 =============================== ============ ============
 figure                          top-route-10 top-route-14
 =============================== ============ ============
 sign-off setup, SS              +44.1 ps     +55.3 ps
 sign-off hold, FF               +9.7 ps      +10.6 ps
-port skew, worst register       48.9 ps      within 47.05 ps
+port skew, worst register       48.9 ps      24.3 ps
+mean clock arrival, SS          543.6 ps     491.7 ps
 flat setup, SS                  -37.9 ps     +16.8 ps
 flat hold, FF                   -4.3 ps      +11.5 ps
 top cell area                   4,262 um2    4,182 um2
 routed wire length              808,756 um   791,804 um
 power, typical                  391.8 mW     391.6 mW
+sign-off drop, VDD and VSS      1.21, 1.26%  1.39, 1.26%
 =============================== ============ ============
 
 At global route top-route-14 missed setup by 7.5 ps on one crossbar hop,
 from ``u_col2.lane_select`` to ``u_col2.in_block1`` (315 um), and met it
 by +19.9 ps after detailed routing, with hold at +14.6 ps. The ECO stage
-passed the routed database on unchanged. A whole sign-off run of the top
+passed the routed database on unchanged. The drop on VDD rose to 1.39%
+(limit 2.0%), worst at a hold buffer of the MAC inputs at (5.5, 161.5) um,
+since the lane region now holds the cells that stood east of the control
+region. A whole sign-off run of the top
 with ``--record`` ended ``SIGNOFF PASS fxs_top`` with 31 checks passed,
 and both rows of ``signoff/pending`` were taken out.
 

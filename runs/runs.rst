@@ -49,6 +49,7 @@ top-route-13     fxs_top   global route      -47.7     -401.6    +10.0      n/a 
 clean-5          both      flat timing fail  -37.9     n/a       -4.3       0        0     n/a        `Fifth clean sign-off run`_
 top-route-14     fxs_top   SIGNOFF PASS      +55.3     0         +10.6      0        0     4,182      `Partition outline at 54%`_
 top-route-15     fxs_top   global route      +7.8      0         -0.6       0        n/a   n/a        `Partition outline at 54%`_
+clean-6          both      SIGNOFF PASS x 2  +16.8     0         +11.5      0        0     n/a        `Sixth clean sign-off run`_
 ================ ========= ================= ========= ========= ========== ======== ===== ========== ============================
 
 The RTL was frozen at commit bda0f82, after phy-route-3 and top-route-1
@@ -75,6 +76,7 @@ showed no further need to change it.
 .. _Fourth clean sign-off run: clean_run_4.rst
 .. _Partition outline at 54%: partition_outline.rst
 .. _Fifth clean sign-off run: clean_run_5.rst
+.. _Sixth clean sign-off run: clean_run_6.rst
 
 The WNS of clean-1 and clean-2 is that of flat timing across both levels,
 and so is that of the top trials that reached it. Top-route-5 meets flat
