@@ -32,7 +32,7 @@ top_supply_layer = "M6"
 [power.macro_mw]
 fakeregfile_128x64 = 2.0
 
-# Outline at RTL freeze: 122.688 x 112.32 um, from 54% utilization of the frozen netlist.
+# Outline at 54% utilization of the routed partition: 112.32 x 112.32 um.
 [[goal]]
 figure = "die_area_um2"
-max = 13781
+max = 12616

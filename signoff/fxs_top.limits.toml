@@ -65,8 +65,8 @@ top_layer = "M7"
 figure = "bench_phy_blocks_per_cycle"
 min = 1.99
 
-# Outline at RTL freeze: 542.592 x 336.96 um, eight partitions at 54% utilization,
-# 10.368 um channels, the spine and the edge margins.
+# Outline of the routed partition at 54% utilization: 501.12 x 336.96 um, eight partitions of
+# 112.32 x 112.32 um in two rows of four, channels of 10.368 um and the spine of 95.04 um.
 [[goal]]
 figure = "die_area_um2"
-max = 182832
+max = 168858
