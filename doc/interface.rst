@@ -195,9 +195,9 @@ the lane's credit count is no longer exact until the PHY is disabled and
 enabled again.
 
 The round trip from a block's read from the buffer to its credit at the MAC
-port is three cycles, and a credit is returned for every block read and for
-every idle block deleted at ingress, except where a pool change holds it
-back (see below).
+port is three cycles. A read's credit is always returned. A deleted idle's
+credit is held back while its client is above its pool, which saves one
+revoke.
 
 Pool changes at a calendar switch
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -206,7 +206,8 @@ From the cycle in which a PHY receives a scheduled calendar switch until the
 switch boundary, each client's pool is 19 times the smaller of its slot
 counts in the two tables, and from the boundary on its pool in the new
 table. A client whose pool shrinks gets revokes on slot 2 for the
-difference, one a cycle, right after the command arrives. A client whose pool grows gets the added credits
+difference, one a cycle from the sixth cycle after ``grp_cmd_valid`` at the
+partition port. A client whose pool grows gets the added credits
 after the boundary. Because the command arrives early in the multiframe
 before the boundary, every revoke reaches the MAC before the first
 position of the new table can be written.
@@ -230,7 +231,8 @@ A slot owned by a client carries that client's next block, or an idle block
 when none was written in time (between packets), or an error control block
 inside a packet (an underrun). An unused slot carries an error control
 block. The first block after the sequence starts is the overhead block
-given by ``grp_start_mf`` and ``grp_start_index``.
+given by ``grp_start_mf`` and ``grp_start_index``. The first request that a
+PHY serves is ``pcs_ready`` in the cycle after ``grp_start``.
 
 =================== ====== ===================================================
 block               header payload
@@ -375,6 +377,9 @@ address name          type reset    fields
 0x080+c FILL          RO   0        [9:0] blocks of client c accepted and not yet read
 ======= ============= ==== ======== ===============================================================
 
+FILL follows ``in_*`` and the reads by a few cycles, and is exact when no
+block is in flight.
+
 The low mark is fixed at the writer's lead of four rounds, and writes to
 its field are ignored. The high mark is taken between 6 and 23 rounds,
 whatever the field holds.
@@ -383,7 +388,11 @@ RC registers clear on read, and an event in the cycle of the clearing read
 counts towards the next read. A write to a slot of the active table, or to
 either table while a switch is pending, is ignored and sets ERROR[0]. Before
 the PHY's overhead sequence has started, the active table can be written
-too, because no switch can load the first calendar. A slot
+too, because no switch can load the first calendar. A write of the active
+table is taken when its ``cfg_valid`` comes no later than ``grp_start``, and
+refused from the cycle after. A write of either table is refused from the
+cycle after the ``grp_cmd_valid`` of a switch. A disable and enable keep the
+active table. Only ``rst_n`` makes table A active. A slot
 whose client is ``N_CLIENTS`` or above counts as unused. A change of a
 register of the active table is never needed: the inactive table is written
 and a switch is requested.

@@ -88,7 +88,7 @@ The writer keeps, for each client, the absolute count of its next free
 position. It puts the client's blocks there in arrival order, block 0
 before block 1, stepping through the client's own positions. Every write
 lands in the window from 80 slots to 479 slots ahead of the reader's count
-at the time the block is accepted. The rules are applied to each accepted
+in the cycle after the block is on ``in_*``, when the writer takes it. The rules are applied to each accepted
 block in this order:
 
 1. A block of a client that owns no slot in the tables in force over the
@@ -378,14 +378,16 @@ b = 0      10     [7:0] 0x4B, [8] C, [9] OMF, [10] RPF, [11] CR, [12] CA, [15:13
                   [35:16] group number, [39:36] 0x5, [47:40] PHY number,
                   [51:48] ``m``, [56:52] ``f``, [63:57] 0
 b = 1      01     [4:0] client of slot ``f mod 20`` in table A, [5] its in-use bit,
-                  [12:8] client of that slot in table B, [13] its in-use bit, [63:14] 0
+                  [12:8] client of that slot in table B, [13] its in-use bit, [63:14] 0,
+                  each entry as written, also for a client of ``N_CLIENTS`` or above
 b = 2      01     [15:0] CRC-16 of blocks 0 and 1 of this frame, [63:16] 0
 b = 3 to 7 01     0
 ========== ====== ===================================================================
 
 C is the table in force for the rounds that follow the block (0 for A, 1
 for B). OMF is 1 in frames 0 to 15 and 0 in frames 16 to 31. RPF is 0. CR
-and CA are 1 while a calendar switch is pending and 0 otherwise.
+and CA are 1 while a calendar switch is pending and 0 otherwise. They are 0
+in the overhead block at which the switch is applied.
 
 The CRC is computed over 128 bits, the payload of block 0 from bit 0 to
 bit 63 and then the payload of block 1 from bit 0 to bit 63. The register
@@ -450,7 +452,8 @@ total         under 750
 A larger ``P`` only lengthens the notice, so it holds at every period. For
 example, a client that shrinks from 10 slots to 1 while its MAC holds all
 200 credits has its limit cut to 19 when the command arrives and gets 181
-revokes in the next 181 cycles. A client that grows from 0 to 5 slots has a
+revokes, one a cycle from the sixth cycle after ``grp_cmd_valid`` at the
+partition port, so the last comes 186 cycles after the command. A client that grows from 0 to 5 slots has a
 limit of 0 until ``Rb`` and then gets its 100 credits in at least 34 cycles,
 so its first rounds in the new table are sent as idles.
 
@@ -554,9 +557,9 @@ commanded.
 The credit for a read takes slot 0 or 1, which nothing else uses, and it
 reaches the MAC port 3 cycles after the read. This is within the round trip
 of 6 cycles for which the MACs size their own pools. Grants for deleted
-idles, pool growth and the first fill take whichever slot is free, and
-only the revokes of a shrinking pool, one a cycle on slot 2, can delay
-them.
+idles, pool growth and the first fill take whichever slot is free. They go
+to one client a cycle in turn, up to three credits, so other clients'
+grants and the revokes on slot 2 can delay them.
 
 Register block
 ~~~~~~~~~~~~~~
@@ -641,10 +644,14 @@ Memory BIST
 In ``mbist`` mode, ``mbist_start`` runs March C- over the 128 rows of all
 four banks at speed, then raises ``mbist_done``, with ``mbist_fail`` high if
 any read differed. The elements are up(w0), up(r0,w1), up(r1,w0), down(r0,w1),
-down(r1,w0), up(r0), with data 0 and all ones. A run takes 740 cycles.
+down(r1,w0), up(r0), with data 0 and all ones. Each element takes 129
+steps, so the march takes 774 cycles. With ``mbist_start`` high in cycle 0
+at the partition ports, ``mbist_done`` is high from cycle 776. At the top,
+with ``test_mbist`` rising in cycle 0, ``test_bist_done`` is high from
+cycle 784.
 ``mbist_start`` acts only while ``test_mbist`` is high, a start during a
 run restarts it, and ``mbist_done`` and ``mbist_fail`` hold until the next
-start or reset.
+start, ``rst_n`` or ``cfg_hold``.
 
 Top ``fxs_top``
 ---------------
@@ -728,7 +735,8 @@ credits and ``pcs_valid`` are unmasked one cycle after ``grp_start``.
 
 When another PHY is starting, running or draining, the enable waits after
 the 8 hold cycles for the next group strobe (see Group multiframe timer),
-with ``cfg_enable`` and ``cfg_hold`` still high. The PHY stays held in reset
+with ``cfg_enable`` and ``cfg_hold`` still high. A waiting enable starts at
+once when no other PHY is starting, running or draining any more. The PHY stays held in reset
 during the wait, so that its datapath leaves reset with the start of its
 overhead sequence and no credit can leave it while its lane is still masked.
 The sequencer releases the hold when the timer opens the window of that
@@ -782,7 +790,7 @@ Group multiframe timer
 
 Each column registers its PHY's ``grp_oh``, so the timer sees every strobe one
 cycle after the partition shows it. A strobe is counted when its PHY is
-fed, except the first strobe of a PHY started at a group strobe and the late
+fed in the cycle in which the partition shows it on ``grp_oh``, except the first strobe of a PHY started at a group strobe and the late
 strobe of a flagged PHY (both below). The timer keeps the number
 (multiframe, index) of the next overhead block of the group, starting at
 (0, 0) after reset.
@@ -798,7 +806,8 @@ shown, and at its close every expected PHY that has not shown gets its
 ``MISALIGN`` bit. A counted strobe from a PHY that is not expected closes
 the open window, with the same flags, and opens the next. A flagged PHY's
 late strobe is swallowed when it comes, so that it neither opens a window
-nor advances the number a second time. A PHY that stops being fed during a
+nor advances the number a second time. A flagged PHY that stops being fed
+has no late strobe left to swallow. A PHY that stops being fed during a
 window is dropped from it without a flag.
 
 For example, with ``ALIGN_WINDOW = 32`` and PHYs 0 to 3 running, PHY 2
@@ -829,8 +838,9 @@ which is one cycle of ``grp_cmd_valid`` with ``grp_cmd_mf = M``. The period
 part goes to every fed PHY, and the switch part only to the PHYs that are
 named in the pending switch. A PHY that starts after the command went out
 gets the period command again, one cycle after its ``grp_start``. The
-partition holds one pending command, and this release rule keeps every PHY
-in step from receiving the next before it has applied the last.
+partition holds one pending switch and one pending period change, so it
+also applies a command that arrives before it has applied one of the other
+kind.
 
 ``OH_PERIOD`` holds the requested period and ``OH_PERIOD_ACTIVE`` the period
 in force, which a starting PHY gets on ``grp_period``. With no PHY starting,
