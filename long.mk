@@ -8,11 +8,11 @@ LONG_CASES := tests/cases/long
 # The runs share four cores of their own, one program each, all started at once.
 LONG_CPUS ?= 0-3
 
-# The RTL instantiates two kit cells (the reset synchronizer's flop and the clock gate),
-# which take the kit's own models.
+# The RTL instantiates two kit cells. The clock gate takes the kit's model, and the reset
+# synchronizer's flop the edge-register model, read ahead of the kit's file.
 LONG_CELL_MODELS := $(or $(firstword $(wildcard $(PLATFORM)/verilog/stdcell/asap7sc7p5t_SEQ_RVT_*.v)), \
   $(PLATFORM)/verilog/stdcell/asap7sc7p5t_SEQ_RVT_missing.v)
-LONG_SOURCES = $(TOP_FILES) rtl/macro/$(SRAM).sv
+LONG_SOURCES = $(TOP_FILES) rtl/macro/$(SRAM).sv tb/models/asap7_reset_flop.sv
 
 # Each run names its test, its seeds, the watchdog in simulated microseconds and its own
 # arguments. The sweep of the switch request is cut into four runs of 512 rounds and one of

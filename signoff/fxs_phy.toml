@@ -71,6 +71,11 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped and stitched after the floorplan"
 
+# The reset synchronizer's flop runs as an edge register, because the simulator evaluates
+# the kit's table model at once and would release the three stages at one edge.
+[sim]
+models = ["tb/models/asap7_reset_flop.sv"]
+
 # Power of the peak workload at the typical corner, fed over the M6 supply pins, over the
 # workload's measured window, in which every PHY runs at full rate with a switch pending
 [power]

@@ -78,6 +78,11 @@ output_ns = [0.0, 4.0]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 3.0
 
+# The reset synchronizer's flop runs as an edge register, because the simulator evaluates
+# the kit's table model at once and would release the three stages at one edge.
+[sim]
+models = ["tb/models/asap7_reset_flop.sv"]
+
 # Power of the peak workload at the typical corner, fed at the bumps, over the workload's
 # measured window, in which every PHY runs at full rate with a switch pending
 [power]
