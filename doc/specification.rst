@@ -500,7 +500,12 @@ table B, with ``Rb = R + 10``, the reader at (R, 1) and ``pcs_ready`` low.
 The window from 80 to 479 slots ahead holds (R+5, 0) to (R+9, 0) and
 (R+10, 19) to (R+23, 19), 19 positions, so with a limit of 20 the last
 block of a whole pool would be dropped by rule 1. While ``used`` is below ``limit`` the unit grants credits,
-and while it is above, it revokes them on slot 2, one a cycle. Credits for
+and while it is above, it revokes them on slot 2, one a cycle. A limit
+takes three cycles to reach the comparison after a table write, a switch
+command or the switch at ``Rb``, and the unit grants nothing in those
+cycles, so no grant follows an old limit. A write of the active table taken
+just before ``grp_start`` therefore gives its client nothing from the old
+table. Credits for
 reads take slots 0 and 1 and return three cycles after the read. Grants for
 deleted idles, pool growth and the first fill after reset use any free slot.
 The round trip from a read to its credit at the MAC port is at most 6

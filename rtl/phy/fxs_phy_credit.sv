@@ -3,7 +3,9 @@
 // read positions go back on slots 0 and 1 at once, grants go to one client a
 // cycle on the free slots, and revokes take slot 2, one a cycle. The room is
 // compared a cycle late, so a client served in the last cycle is served
-// again only while it has room to spare for what it was given then.
+// again only while it has room to spare for what it was given then. A pool
+// that moves reaches the room three cycles later, and no grant is made
+// until it has.
 module fxs_phy_credit #(
   parameter int N_CLIENTS = 20
 ) (
@@ -51,25 +53,52 @@ module fxs_phy_credit #(
   // Pools in credits, and by how many they changed. While a switch is
   // pending the pool is 19 credits a slot of the smaller table, because a
   // window that spans the boundary holds one position less of each slot.
-  always_ff @(posedge clk) begin
+  logic [8:0]           limit_next [N_CLIENTS];
+  logic [N_CLIENTS-1:0] limit_moves;
+
+  always_comb begin
     for (int c = 0; c < N_CLIENTS; c++) begin
       logic [4:0] fewer;
       logic [4:0] active;
       fewer = count_a[c] < count_b[c] ? count_a[c] : count_b[c];
       active = active_b ? count_b[c] : count_a[c];
+      if (switch_pending) begin
+        limit_next[c] = (9'(fewer) << 4) + (9'(fewer) << 1) + 9'(fewer);
+      end else begin
+        limit_next[c] = (9'(active) << 4) + (9'(active) << 2);
+      end
+      limit_moves[c] = limit_next[c] != limit[c];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int c = 0; c < N_CLIENTS; c++) begin
       if (reset) begin
         limit[c] <= '0;
         limit_before[c] <= '0;
         limit_change[c] <= '0;
       end else begin
-        if (switch_pending) begin
-          limit[c] <= (9'(fewer) << 4) + (9'(fewer) << 1) + 9'(fewer);
-        end else begin
-          limit[c] <= (9'(active) << 4) + (9'(active) << 2);
-        end
+        limit[c] <= limit_next[c];
         limit_before[c] <= limit[c];
         limit_change[c] <= 10'(limit[c]) - 10'(limit_before[c]);
       end
+    end
+  end
+
+  // A pool that moves in this cycle is in the room three cycles later. Grants
+  // wait until then, because a grant from the old pool can give a client
+  // credits for positions that it no longer owns (a table written just
+  // before the start, or a switch that shrinks the pool).
+  logic [1:0] pool_moved;
+  logic       pool_settling;
+
+  assign pool_settling = limit_moves != '0 || pool_moved != 2'b00;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      pool_moved <= '0;
+    end else begin
+      pool_moved <= {pool_moved[0], limit_moves != '0};
     end
   end
 
@@ -164,9 +193,9 @@ module fxs_phy_credit #(
         grant_level = three_below[c] ? 2'd3 : (two_below[c] ? 2'd2 : 2'd1);
       end
     end
-    grant_slot[0] = grant && !return_valid[0];
-    grant_slot[1] = grant && !return_valid[1] && grant_level > 2'(grant_slot[0]);
-    grant_slot[2] = grant && !revoke && grant_level > 2'(grant_slot[0]) + 2'(grant_slot[1]);
+    grant_slot[0] = grant && !pool_settling && !return_valid[0];
+    grant_slot[1] = grant && !pool_settling && !return_valid[1] && grant_level > 2'(grant_slot[0]);
+    grant_slot[2] = grant && !pool_settling && !revoke && grant_level > 2'(grant_slot[0]) + 2'(grant_slot[1]);
   end
 
   always_ff @(posedge clk) begin
