@@ -80,6 +80,13 @@ throughout that:
   4 cycles after a reset on (the longest time it took is printed as
   ``init_after_reset_cycles``);
 - ``reg_ack`` is never high once a reset has lasted 3 ``reg_clk`` cycles;
+- each reset synchronizer releases at the third edge of its clock: a
+  request held by the host through a reset's end is acknowledged exactly at
+  the eighth ``reg_clk`` edge after the register side's reset input rises,
+  and a ``PHY_ENABLE`` write held through ``rst_n`` takes the lane's
+  ``mac_credit_init`` low exactly 21 ``clk`` cycles after the request level
+  rises (the first reset of every run holds such a request, and the reset
+  runs time every release; the run prints ``reset_release_checks``);
 - a PHY started at a group strobe while every PHY has ``pcs_ready`` high
   presents its first overhead block 13 cycles after the strobe of a PHY that
   started at once, with the same multiframe and index, and every later
@@ -257,7 +264,22 @@ Runs
        pending pool of 19. The bench checks the position of each of the 34
        blocks of the run and ``OVERFLOW`` 0, and prints
        ``queue_switch_entries`` (34) and ``queue_switch_placed`` (34).
-     - the register map, D5, the write queue with a switch in flight
+
+       Last, PHY 2 is started at a group strobe of PHY 1 eighteen times,
+       and each time slot 0 of its active table, the only slot of client 5,
+       is written once, landing at the partition in one cycle from six
+       before its ``grp_start`` to two after. Half the writes clear the
+       slot and half give it to client 7. The MAC spends every credit at
+       once. A write up to ``grp_start`` must be taken and one after it
+       refused with ``ERROR[0]``, no lane may hold more credits than the
+       pools of the table in force, and no block may be dropped
+       (``OVERFLOW`` 0, ``ERROR[1]`` clear). The run fails if any of the
+       nine cycles is not hit, and prints ``start_write_cycles`` (18).
+       Without the credit unit's hold of grants while a pool moves, writes
+       in the last three cycles up to ``grp_start`` gave client 5 credits
+       from the old table and ``OVERFLOW`` read 3 to 8.
+     - the register map, D5, the write queue with a switch in flight, a
+       table write just before the start
    * - bist
      - ``test_mbist`` is high from the start, so the first reset ends in
        ``mbist`` mode with every PHY disabled. ``BIST`` reads no done and no

@@ -242,6 +242,8 @@ module fxs_tb;
   logic [31:0] host_rdata;
   bit          host_completed;
   real         host_request_time;
+  bit          host_through = 1'b0;
+  bit          host_late = 1'b0;
 
   initial begin
     int waited;
@@ -254,6 +256,10 @@ module fxs_tb;
         reg_write <= host_write;
         reg_addr <= host_address;
         reg_wdata <= host_wdata;
+        if (host_through) begin
+          @(posedge reg_clk);
+          reg_req <= 1'b1;
+        end
         while (!(rst_n && reg_rst_n)) @(posedge reg_clk);
       end else begin
         @(posedge reg_clk);
@@ -262,6 +268,7 @@ module fxs_tb;
         reg_addr <= host_address;
         reg_wdata <= host_wdata;
         @(posedge reg_clk);
+        if (host_late) #1.0;
       end
       reg_req <= 1'b1;
       host_request_time = $realtime;
@@ -367,6 +374,9 @@ module fxs_tb;
   int  mac_mode [LANES];
   int  current_client [LANES];
   bit  flush_on_init [LANES];
+  bit  balance_watch [LANES];
+  int  credit_balance [LANES][CLIENTS];
+  bit  balance_reported [LANES][CLIENTS];
   bit  init_seen [LANES];
   longint startup_until [LANES];
 
@@ -577,6 +587,14 @@ module fxs_tb;
       return;
     end
     if (trace_phy == lane) $display("TRACE %0d lane %0d credit client %0d revoke %0d count %0d", cycle, lane, client, revoke, credit_count[lane][client]);
+    if (balance_watch[lane]) begin
+      credit_balance[lane][client] += revoke ? -1 : 1;
+      if (credit_balance[lane][client] > pool_ceiling[lane][client] && !balance_reported[lane][client]) begin
+        fail($sformatf("lane %0d client %0d: credits out reach %0d, above its pool of %0d",
+                       lane, client, credit_balance[lane][client], pool_ceiling[lane][client]));
+        balance_reported[lane][client] = 1'b1;
+      end
+    end
     if (revoke) begin
       credit_count[lane][client]--;
       return;
@@ -611,6 +629,7 @@ module fxs_tb;
     if (mac_credit_init[lane]) begin
       for (int c = 0; c < client_count; c++) begin
         credit_count[lane][c] = 0;
+        credit_balance[lane][c] = 0;
         owed_clear(lane, c);
         if (flush_on_init[lane]) expect_clear(lane, c);
       end
@@ -740,11 +759,13 @@ module fxs_tb;
   localparam int READY_RANDOM = 3;
   localparam int READY_CATCH_UP = 4;
   localparam int READY_COUNT = 5;
+  localparam int READY_FROM = 6;
 
   int     ready_mode [PHYS];
   int     ready_phase [PHYS];
   int     catch_up_reference;
   int     ready_budget [PHYS];
+  longint ready_from [PHYS];
   bit     ready_history [PHYS][8];
   longint ready_total [PHYS];
 
@@ -786,6 +807,10 @@ module fxs_tb;
   // distance then stays the same.
   int     follow_leader [PHYS];
   int     follow_items [PHYS];
+
+  // cycle of the first overhead block of strobe_phy once armed
+  int     strobe_phy = -1;
+  longint strobe_cycle = -1;
   longint oh_item_time [PHYS][4096];
   int     item_position;
 
@@ -797,6 +822,7 @@ module fxs_tb;
       READY_RANDOM: return ($urandom_range(3, 0) != 0);
       READY_CATCH_UP: return ready_total[phy] < ready_total[catch_up_reference];
       READY_COUNT: return ready_budget[phy] > 0;
+      READY_FROM: return cycle + 1 >= ready_from[phy];
       default: return 1'b0;
     endcase
   endfunction
@@ -905,6 +931,7 @@ module fxs_tb;
     int number;
     longint distance;
     overhead_seen[phy]++;
+    if (phy == strobe_phy && strobe_cycle < 0) strobe_cycle = cycle;
     if (!synced[phy]) begin
       if (block[65:64] == 2'b10 && block[7:0] == 8'h4B) begin
         synced[phy] = 1'b1;
@@ -1035,6 +1062,7 @@ module fxs_tb;
       reader_inside[phy][client] = 1'b0;
     end
     owed_push(lane, client, cycle - READ_TO_PCS);
+    credit_balance[lane][client]--;
     pcs_client_blocks[phy]++;
   endtask
 
@@ -2181,6 +2209,10 @@ module fxs_tb;
     repeat (100) @(posedge clk);
     if (mac_credit_init != 8'hFF) fail("mac_credit_init not high on every lane after rst_n");
 
+    // requests held through the release
+    held_read_reset(1'b1, 1'b0, "rst_n alone");
+    enable_through_reset(1'b0, 2, "rst_n alone");
+
     // reset start swept over one register transfer
     for (int k = 0; k <= length; k++) begin
       start_reset(1'b1, 1'b0, 10.0 * k + 2.9);
@@ -2221,6 +2253,7 @@ module fxs_tb;
     #1.0;
     access_after_reset(address_of(0, TOP_ID), DESIGN_ID, "reg_rst_n alone in traffic");
     wait_reset_done();
+    held_read_reset(1'b0, 1'b1, "reg_rst_n alone");
 
     // a read cut off by reg_rst_n is repeated
     start_reset(1'b0, 1'b1, 25.0);
@@ -2250,6 +2283,8 @@ module fxs_tb;
       expect_read(0, TOP_ALIGN_WINDOW, 32'hFF, host_request_time > reset_end_ns ? 40 + k : 32,
                   $sformatf("ALIGN_WINDOW after both resets %0d reg_clk cycles into its write", k));
     end
+    held_read_reset(1'b1, 1'b1, "both resets");
+    enable_through_reset(1'b1, 3, "both resets");
     start_reset(1'b1, 1'b1, 0.0);
     #1.0;
     access_after_reset(address_of(0, TOP_ID), DESIGN_ID, "both resets");
@@ -2753,6 +2788,7 @@ module fxs_tb;
     end
 
     for (int p = 0; p < phy_count; p++) check_phy_registers(p, p == 0 || p == 7);
+    start_write_sweep();
     for (int p = 0; p < phy_count; p++) check_table_storage(p);
 
     // running PHYs: table protection, switch and the counters
@@ -2965,6 +3001,378 @@ module fxs_tb;
     if (request_rise_cycle < first || request_rise_cycle > last) begin
       fail($sformatf("the bench raised reg_req in cycle %0d, outside cycles %0d to %0d", request_rise_cycle, first, last));
     end
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Active table written around a PHY's start
+
+  // PHY 2 starts at a group strobe of PHY 1, which runs alone with no slot in
+  // use. PHY 1 is held just short of its next overhead block while PHY 2 is
+  // enabled, and asks for blocks again in the cycle that puts the strobe, and
+  // with it PHY 2's grp_start, where the table write needs it.
+  localparam int START_LEADER = 1;
+  localparam int START_PHY = 2;
+  localparam int START_CLIENT = 5;
+  localparam int START_OTHER = 7;
+  localparam int START_FIRST = -6;
+  localparam int START_LAST = 2;
+
+  int     start_hits [2][START_LAST - START_FIRST + 1];
+  int     init_fall_lane = -1;
+  longint init_fall_from = 0;
+  longint init_fall_cycle = -1;
+
+  always @(posedge clk) begin
+    if (init_fall_lane >= 0 && init_fall_cycle < 0 && cycle >= init_fall_from && !mac_credit_init[init_fall_lane]) begin
+      init_fall_cycle = cycle;
+    end
+  end
+
+  function automatic string start_text(input longint offset);
+    if (offset == 0) return "S";
+    return $sformatf("S%s%0d", offset < 0 ? "-" : "+", offset < 0 ? -offset : offset);
+  endfunction
+
+  // A request raised 1 ns after the reg_clk edge at moment is taken by the
+  // register side at the next edge, and its request level rises at the edge
+  // after that, in clk cycle m. The core takes the level through two clk
+  // edges, copies the fields at the third and performs the access at the
+  // fourth, and the column registers cfg_valid at the fifth, so the write is
+  // at the partition in cycle m + 5. The request stays off the edge itself,
+  // because simulators differ on whether a bench assignment made at the edge
+  // is seen there, and the level rises mid-cycle, so that the clock trees of
+  // a netlist leave m unchanged.
+  //
+  // The leader's overhead block on pcs_ in cycle G is its grp_oh, so the
+  // waiting PHY's cfg_hold falls in G + 4, its grp_start comes in S = G + 8
+  // and its lane's mac_credit_init falls in S + 2.
+  task automatic plan_start_write(input int offset, input int pairs, output real moment, output longint resume,
+                                  output longint landing);
+    real later;
+    real fraction;
+    moment = reg_edge_time;
+    while (1) begin
+      moment += reg_period_seen;
+      later = moment + 2.0 * reg_period_seen;
+      fraction = (later - clk_edge_time) / clk_period_seen;
+      fraction -= $floor(fraction);
+      landing = cycle_of_time(later) + 5;
+      resume = landing - offset - 12 - pairs;
+      if (moment > $realtime + 16.0 && fraction > 0.3 && fraction < 0.7 && resume >= cycle + 2) return;
+    end
+  endtask
+
+  // One write of slot 0 of table A, the active one, landing in S + offset. It
+  // either frees the slot or gives it to another client.
+  task automatic start_write_step(input int offset, input bit other);
+    int lane = steer[START_PHY];
+    logic [8:0] kept = table_shadow[START_PHY][0][0];
+    logic [8:0] entry = other ? {1'b1, 3'b000, 5'(START_OTHER)} : 9'h000;
+    bit taken = offset <= 0;
+    int pairs;
+    real moment;
+    longint resume;
+    longint landing;
+    longint start;
+    longint hit;
+    string outcome = "refused";
+
+    if (taken) outcome = "taken";
+
+    // leader held before its next overhead block
+    ready_mode[START_LEADER] = READY_LOW;
+    repeat (8) @(posedge clk);
+    settle();
+    pairs = items_to_overhead[START_LEADER] / 2;
+    strobe_phy = START_LEADER;
+    strobe_cycle = -1;
+    init_fall_lane = lane;
+    init_fall_cycle = -1;
+    init_fall_from = cycle;
+
+    // the PHY waits for that strobe
+    follow_leader[START_PHY] = START_LEADER;
+    follow_items[START_PHY] = -1;
+    write_enable(8'h06, 8'h04);
+
+    // Every client of the lane is put inside an endless packet of data, so
+    // its MAC spends each credit at once and no idle is deleted, which keeps
+    // the count of credits out exact. A grant beyond the pool then shows as a
+    // dropped block.
+    for (int c = 0; c < client_count; c++) begin
+      in_packet[lane][c] = 1'b1;
+      data_left[lane][c] = 1 << 30;
+      balance_reported[lane][c] = 1'b0;
+    end
+    balance_watch[lane] = 1'b1;
+    mac_mode[lane] = MAC_RUN;
+    if (taken) begin
+      table_shadow[START_PHY][0][0] = entry;
+      mac_configure(lane, START_PHY, 0);
+    end
+
+    // write placed against the start
+    settle();
+    plan_start_write(offset, pairs, moment, resume, landing);
+    ready_from[START_LEADER] = resume;
+    ready_mode[START_LEADER] = READY_FROM;
+    #(moment - 15.0 - $realtime);
+    host_late = 1'b1;
+    phy_write(START_PHY, PHY_CAL_A, {23'h0, entry});
+    host_late = 1'b0;
+    if (host_request_time < moment + 0.9 || host_request_time > moment + 1.1) begin
+      fail($sformatf("reg_req rose at %.2f ns, planned at %.2f ns", host_request_time, moment + 1.0));
+    end
+    wait_running(8'h04);
+    repeat (100) @(posedge clk);
+
+    start = strobe_cycle + 8;
+    hit = landing - start;
+    if (strobe_cycle != resume + 4 + pairs) begin
+      fail($sformatf("PHY %0d showed its overhead block in cycle %0d, expected in %0d",
+                     START_LEADER, strobe_cycle, resume + 4 + pairs));
+    end
+    if (init_fall_cycle != start + 2) begin
+      fail($sformatf("lane %0d: mac_credit_init fell in cycle %0d, expected in %0d", lane, init_fall_cycle, start + 2));
+    end
+    if (hit != offset) fail($sformatf("table write landed in %s, planned in %s", start_text(hit), start_text(offset)));
+    if (hit >= START_FIRST && hit <= START_LAST) start_hits[other][hit - START_FIRST]++;
+    $display("table write %03h: cfg_valid in cycle %0d, grp_start in %0d, so in %s, %s",
+             entry, landing, start, start_text(hit), outcome);
+
+    // outcome at rest
+    for (int c = 0; c < client_count; c++) data_left[lane][c] = 0;
+    wait_drained(300);
+    check_at_rest(1'b1);
+    expect_read(START_PHY + 1, PHY_ERROR, 32'h7, 32'(!taken),
+                $sformatf("PHY ERROR after a table write in %s", start_text(hit)));
+    expect_read(START_PHY + 1, PHY_CAL_A, 32'h11F, {23'h0, taken ? entry : kept},
+                $sformatf("slot 0 after a table write in %s", start_text(hit)));
+    phy_write(START_PHY, PHY_ERROR, 32'h7);
+
+    // PHY off again with its own slot 0
+    balance_watch[lane] = 1'b0;
+    strobe_phy = -1;
+    init_fall_lane = -1;
+    disable_phys(8'h02, 8'h04);
+    for (int c = 0; c < client_count; c++) begin
+      in_packet[lane][c] = 1'b0;
+      data_left[lane][c] = 0;
+      gap_left[lane][c] = 0;
+    end
+    if (taken) begin
+      phy_write(START_PHY, PHY_CAL_A, {23'h0, kept});
+      table_shadow[START_PHY][0][0] = kept;
+    end
+    ready_mode[START_LEADER] = READY_HIGH;
+  endtask
+
+  task automatic start_write_sweep();
+    logic [8:0] owner = {1'b1, 3'b000, 5'(START_CLIENT)};
+    int covered = 0;
+    set_period_at_rest(SMALL_PERIOD);
+    phy_write(START_PHY, PHY_CAL_A, {23'h0, owner});
+    table_shadow[START_PHY][0][0] = owner;
+    ready_mode[START_LEADER] = READY_HIGH;
+    ready_mode[START_PHY] = READY_HIGH;
+    write_enable(8'h02, 8'h02);
+    wait_running(8'h02);
+
+    for (int other = 0; other < 2; other++) begin
+      for (int offset = START_FIRST; offset <= START_LAST; offset++) start_write_step(offset, other);
+    end
+    disable_phys(8'h00, 8'h02);
+
+    for (int other = 0; other < 2; other++) begin
+      for (int k = 0; k <= START_LAST - START_FIRST; k++) begin
+        if (start_hits[other][k] > 0) covered++;
+        else fail($sformatf("no table write %s landed in %s", other ? "to another client" : "freeing the slot",
+                            start_text(k + START_FIRST)));
+      end
+    end
+    $display("FIGURE start_write_cycles %0d", covered);
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Release of the reset synchronizers
+
+  // Every reset synchronizer releases three edges after its input rises. The
+  // register side's input is rst_n & reg_rst_n, so that side is reset through
+  // edge 3 after it rises, its request register first takes reg_req at edge 4
+  // and the request level rises at edge 5. For a top register the core raises
+  // its acknowledge about six clk cycles later, before edge 6, edges 6 and 7
+  // carry it through the acknowledge synchronizer and reg_ack rises at edge 8.
+  localparam int REQUEST_EDGE = 5;
+  localparam int ACK_EDGE = 8;
+
+  // A PHY_ENABLE write whose request level rises in cycle m is performed in
+  // m + 4 (see plan_start_write), the sequencer takes the bit in m + 6 and the
+  // column raises cfg_enable in m + 7. A PHY that starts at once then has its
+  // lane's mac_credit_init fall 14 cycles later.
+  localparam int ENABLE_TO_INIT = 21;
+
+  logic   inputs_released;
+  bit     release_watch = 1'b0;
+  int     release_edges = 0;
+  bit     release_request = 1'b0;
+  longint request_edge_cycle = -1;
+  real    request_edge_phase = 0.0;
+  int     release_checks = 0;
+
+  assign inputs_released = rst_n & reg_rst_n;
+
+  // A release within 0.5 ns of a reg_clk edge is not timed, because which
+  // edge counts first depends on the netlist's delays.
+  always @(posedge inputs_released) begin
+    release_edges = 0;
+    release_request = 1'b0;
+    request_edge_cycle = -1;
+    release_watch = $realtime - reg_edge_time > 0.5 && $realtime - reg_edge_time < reg_period_seen - 0.5;
+  end
+
+  always @(negedge inputs_released) release_watch = 1'b0;
+
+  always @(posedge reg_clk) begin
+    if (release_watch) begin
+      release_edges++;
+      if (release_edges == 4) begin
+        release_request = reg_req && reg_addr[15:12] == 4'd0;
+        if (!release_request) release_watch = 1'b0;
+      end
+      if (release_edges == REQUEST_EDGE) begin
+        request_edge_cycle = cycle;
+        request_edge_phase = ($realtime - clk_edge_time) / clk_period_seen;
+      end
+      if (release_edges > ACK_EDGE + 4) begin
+        fail($sformatf("no reg_ack by reg_clk edge %0d after the resets ended", release_edges));
+        release_watch = 1'b0;
+      end
+    end
+  end
+
+  always @(posedge reg_ack) begin
+    if (release_watch && (release_request || release_edges < 4)) begin
+      if (release_edges != ACK_EDGE) begin
+        fail($sformatf("reg_ack rose at reg_clk edge %0d after the resets ended, expected at edge %0d",
+                       release_edges, ACK_EDGE));
+      end
+      release_checks++;
+      release_watch = 1'b0;
+    end
+  end
+
+  function automatic real reg_edge_after(input real moment, input int count);
+    return reg_edge_time + reg_period_seen * ($floor((moment - reg_edge_time) / reg_period_seen) + real'(count));
+  endfunction
+
+  function automatic real edge_distance(input real moment, input real edge_time, input real period);
+    real fraction = (moment - edge_time) / period;
+    fraction -= $floor(fraction);
+    return (fraction < 0.5 ? fraction : 1.0 - fraction) * period;
+  endfunction
+
+  // Start delay of a reset after which rst_n & reg_rst_n rises at least 1 ns
+  // from a reg_clk edge, and edge 5 after it falls in the middle of a clk
+  // cycle. It follows the timing of the reset process, and is called clear
+  // of both clocks' edges so that the edge times are up to date.
+  function automatic real release_delay(input bit core, input bit register);
+    real delay;
+    real start;
+    real release_at;
+    real fraction;
+    int passed;
+    for (int k = 0; k < 120; k++) begin
+      delay = 0.25 * k;
+      start = $realtime + delay;
+      if (edge_distance(start, reg_edge_time, reg_period_seen) < 0.3) continue;
+      if (edge_distance(start, clk_edge_time, clk_period_seen) < 0.1) continue;
+      release_at = start;
+      passed = 0;
+      if (core) begin
+        release_at = clk_edge_time + clk_period_seen * ($floor((start - clk_edge_time) / clk_period_seen) + 16.0)
+                     + 0.3 * period_ns;
+        passed = int'($floor((release_at - reg_edge_time) / reg_period_seen) -
+                      $floor((start - reg_edge_time) / reg_period_seen));
+      end
+      if (register) begin
+        if (passed < 4) release_at = reg_edge_after(release_at, 4 - passed);
+        release_at += 1.7;
+      end
+      if (edge_distance(release_at, reg_edge_time, reg_period_seen) < 1.0) continue;
+      fraction = (reg_edge_after(release_at, REQUEST_EDGE) - clk_edge_time) / clk_period_seen;
+      fraction -= $floor(fraction);
+      if (fraction > 0.3 && fraction < 0.7) return delay;
+    end
+    return -1.0;
+  endfunction
+
+  task automatic start_held_reset(input bit core, input bit register);
+    real delay;
+    settle();
+    delay = release_delay(core, register);
+    if (delay < 0.0) begin
+      fail("no reset start found that ends clear of the reg_clk edges");
+      delay = 0.0;
+    end
+    start_reset(core, register, delay);
+    #(delay + 1.0);
+  endtask
+
+  // A read of ID whose request the host raises inside a reset and holds
+  // through its end
+  task automatic held_read(input string what);
+    logic [31:0] data;
+    bit completed;
+    int checks = release_checks;
+    host_through = 1'b1;
+    host_call(1'b1, 1'b0, address_of(0, TOP_ID), '0, data, completed);
+    host_through = 1'b0;
+    wait_reset_done();
+    if (!completed || data !== DESIGN_ID) begin
+      fail($sformatf("%s: ID read held through the release gave %08h", what, data));
+    end
+    if (release_checks != checks + 1) fail($sformatf("%s: the acknowledge was not timed from the release", what));
+  endtask
+
+  task automatic held_read_reset(input bit core, input bit register, input string what);
+    start_held_reset(core, register);
+    held_read(what);
+  endtask
+
+  // A PHY_ENABLE write held through the end of a core reset. With every other
+  // PHY disabled by the reset, the PHY starts at once.
+  task automatic enable_through_reset(input bit register, input int phy, input string what);
+    logic [31:0] unused;
+    bit completed;
+    int checks = release_checks;
+    int lane;
+    start_held_reset(1'b1, register);
+    lane = steer[phy];
+    expect_start[phy] = 1'b1;
+    phy_enabled[phy] = 1'b1;
+    phy_period[phy] = period_now;
+    mac_configure(lane, phy, 0);
+    flush_on_init[lane] = 1'b0;
+    init_fall_lane = lane;
+    init_fall_cycle = -1;
+    init_fall_from = cycle + 3;
+    host_through = 1'b1;
+    host_call(1'b1, 1'b1, address_of(0, TOP_PHY_ENABLE), 32'(1 << phy), unused, completed);
+    host_through = 1'b0;
+    wait_reset_done();
+    wait_running(8'(1 << phy));
+    repeat (8) @(posedge clk);
+    if (!completed || release_checks != checks + 1) begin
+      fail($sformatf("%s: the PHY_ENABLE write held through the release was not acknowledged at a timed edge", what));
+    end
+    if (request_edge_phase < 0.15 || request_edge_phase > 0.85) begin
+      fail($sformatf("%s: reg_clk edge %0d came %.2f of a cycle after a clk edge, too near one to count from",
+                     what, REQUEST_EDGE, request_edge_phase));
+    end else if (init_fall_cycle != request_edge_cycle + ENABLE_TO_INIT) begin
+      fail($sformatf("%s: lane %0d mac_credit_init fell in cycle %0d, %0d after reg_clk edge %0d, expected %0d after",
+                     what, lane, init_fall_cycle, init_fall_cycle - request_edge_cycle, REQUEST_EDGE, ENABLE_TO_INIT));
+    end
+    init_fall_lane = -1;
   endtask
 
   // Period change from the reset value in traffic
@@ -3496,7 +3904,9 @@ module fxs_tb;
     // First reset at the least lengths, from whatever state the flops start
     // in. It falls just after time 0, so the asynchronous stages see an edge.
     #0.1;
-    reset_both();
+    start_reset(1'b1, 1'b1, 0.0);
+    #1.0;
+    held_read("first reset");
     repeat (20) @(posedge clk);
     bench_armed = 1'b1;
 
@@ -3527,6 +3937,7 @@ module fxs_tb;
     end
     if (ring_overflow) fail("a scoreboard ring overflowed");
     $display("FIGURE init_after_reset_cycles %0d", init_latency_max);
+    $display("FIGURE reset_release_checks %0d", release_checks);
     $display("FIGURE cycles %0d", cycle);
     if (errors == 0) $display("BENCH PASS");
     else $display("BENCH FAIL %0d errors in run %s", errors, test_name);
