@@ -1058,6 +1058,26 @@ and credit tree and every lane's input tree stops. Only the top's own
 logic and the ungated branches of the partitions and columns keep their
 clock.
 
+The top's ``clk`` has two trees. The partitions' clock pins hang on a
+trunk of their own in the middle of the spine: a feed from the ``clk``
+pin, a centre buffer, one buffer for each half and one under each column's
+pins, which drives the upper and the lower partition, so every partition
+sees the same wire from the centre. The top's registers get a tree that
+the tree builder balances alone. A partition's flops are clocked its mean
+tree path (about 210 ps at SS) after its pin. Behind each clock gate the
+top's registers are set to a target against the mean arrival of the top's
+registers, by delay buffers ahead of the gate or by taking its clock one
+level higher: the lanes 20 ps early for the hold of the MAC inputs, and the
+columns' gated registers from 0 ps in the two west columns to 45 ps late in
+the two east ones, because the feed from the lanes and the control block
+runs over 400 um to the far columns. The registers on port paths must lie
+within 5% of the period (47 ps) of the mean at every corner. Each band of
+a lane's credit registers has a buffer of its own, set 15 ps early for the
+budget of the MAC outputs, and a column's PCS enable that comes more than
+35 ps late takes its clock one level higher. Last, buffers at the foot of
+the earlier tree set the partitions' flops 45 ps ahead of the mean of the
+top's registers.
+
 Each reset is asserted asynchronously and released through a reset
 synchronizer of three stages in the domain that it resets. There are ten of
 them: one on ``clk`` for the top, one on ``clk`` in each partition, and one

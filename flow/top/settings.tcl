@@ -30,15 +30,30 @@ set floorplan(clock.root_buffer) BUFx12f_ASAP7_75t_L
 set floorplan(clock.max_skew_ps) 30
 # Longest wire between two cells of the tree, about the spacing of the trunk's repeaters
 set floorplan(clock.buffer_distance_um) 120
-set floorplan(clock.may_skew_ps) 20
 set floorplan(clock.wire_layer) M5
 # The lane gates take their clock this many levels above their place in the balanced tree.
 set floorplan(clock.lane_gate_levels) 1
 # The MAC credit registers take theirs this many levels higher, behind a buffer of their own.
 set floorplan(clock.credit_register_levels) 1
-set floorplan(clock.credit_buffer) BUFx8_ASAP7_75t_L
+set floorplan(clock.credit_buffer) BUFx12f_ASAP7_75t_L
+set floorplan(clock.credit_band_um) 48
+# Where the port registers stand against the mean arrival of the top's registers: the lanes
+# early for the hold of the MAC inputs, the credit registers early for the MAC outputs
+set floorplan(clock.lane_offset_ps) -20
+set floorplan(clock.credit_offset_ps) -15
+# How far a PCS enable may stand from the mean before it takes its clock a level up
+set floorplan(clock.enable_tolerance_ps) 35
+# How much later the gated registers of the far columns come than those of the near ones
+set floorplan(clock.far_column_lag_ps) 45
 # The buffers that drive the partitions' clock pins
 set floorplan(clock.partition_driver) BUFx12f_ASAP7_75t_L
+# The partitions' own trunk: its cells, and the feed buffers between the clk pin and its centre
+set floorplan(clock.trunk_buffer) BUFx12f_ASAP7_75t_L
+set floorplan(clock.trunk_feed_x_um) {100 185}
+# How far the top's registers come after the partitions' flops, and the buffers that set it
+set floorplan(clock.partition_lead_ps) 45
+set floorplan(clock.balance_tolerance_ps) 13
+set floorplan(clock.delay_buffer) BUFx4_ASAP7_75t_L
 
 # Repair
 # Percent of area that 1% of the period is worth in repairs
