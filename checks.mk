@@ -235,7 +235,8 @@ targets-case:
 
 # Activity of the testbench's workload and idle runs on the netlists
 # Each run goes twice: once to find its measured window, then with activity from the window's
-# start, ended 1 ps after its end, which must show the same window. The simulator's net
+# start, ended 51 ps after its printed end, which must show the same window. The bench prints
+# the window's times to 0.1 ns, so the last edge can lie up to 50 ps after the printed end. The simulator's net
 # activity becomes pin activity of the top's own cells and of each partition placement, and
 # each level's power is then analysed at the typical corner.
 #   $(call activity_run,DIR,RUN,PHY_NETLIST,TOP_NETLIST)
@@ -243,7 +244,7 @@ define activity_run
 	@$(call check_simulate,$(1)/$(2)_bench.log,fxs_tb,tb/fxs_tb.sv $(4) $(3) $(CHECK_SRAM_MODEL),+test=$(2) +period_ns=0.941)
 	@python3 scripts/checks/power_window.py --log $(1)/$(2)_bench.log --run $(2) --window $(1)/$(2).window > $(1)/$(2)_window.log 2>&1 || true
 	@if [ -s $(1)/$(2).window ]; then \
-	  $(call check_simulate_activity,$(1)/$(2)_activity.log,fxs_tb activity_window,tb/fxs_tb.sv tb/checks/activity_window.sv $(4) $(3) $(CHECK_SRAM_MODEL),+test=$(2) +period_ns=0.941 +activity_stop_ns=$$(awk '{print $$2 / 1000}' $(1)/$(2).window),$(1)/$(2).saif,fxs_tb.dut,$$(awk '{print $$1}' $(1)/$(2).window)); \
+	  $(call check_simulate_activity,$(1)/$(2)_activity.log,fxs_tb activity_window,tb/fxs_tb.sv tb/checks/activity_window.sv $(4) $(3) $(CHECK_SRAM_MODEL),+test=$(2) +period_ns=0.941 +activity_stop_ns=$$(awk -v OFMT=%.3f '{print $$2 / 1000 + 0.05}' $(1)/$(2).window),$(1)/$(2).saif,fxs_tb.dut,$$(awk '{print $$1}' $(1)/$(2).window)); \
 	fi
 	@python3 scripts/checks/power_window.py --log $(1)/$(2)_bench.log --run $(2) --window $(1)/$(2).window \
 	  --check $(1)/$(2)_activity.log > $(1)/$(2)_repeat.log 2>&1 || true

@@ -5,7 +5,7 @@ module activity_window;
 
   real stop_ns;
 
-  // The run prints its window at the window's last edge, so the stop comes 1 ps later.
+  // The stop comes 1 ps after the time given.
   initial begin
     if ($value$plusargs("activity_stop_ns=%f", stop_ns)) begin
       #(stop_ns + 0.001);
