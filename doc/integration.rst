@@ -58,17 +58,17 @@ workload, 2.0% from the bumps to the partitions' pins and 0.4% inside a
 partition, which is 3% at 1.25 times peak power. The package and the bumps
 themselves are outside that budget and belong to the chip. Sign-off takes power over the workload's
 window of 4,000 cycles, in which every PHY runs at full rate with
-scrambled payload and a calendar switch pending. In run phy-route-6
-it reads 46.1 mW per partition at the typical corner, of which 31.7 mW are
+scrambled payload and a calendar switch pending. In run phy-route-7
+it reads 45.9 mW per partition at the typical corner, of which 31.6 mW are
 its four SRAMs (their Liberty's clock energy plus the specified 2.0 mW
-each), and 391.6 mW for the whole block with the top of run top-route-14.
-The static drop at that power is 0.28% inside a partition and 1.39%
-from the bumps to the partitions' pins. The project's own IR map (clean
-run clean-6), which counts each SRAM at 2.0 mW alone, reads 0.392% on VDD
-and 0.401% on VSS inside the partition and 2.296% and 2.146% over both
+each), and 390.6 mW for the whole block with the top of run top-route-26.
+The static drop at that power is 0.29% inside a partition and 1.47%
+from the bumps to the partitions' pins. The project's own IR map on the
+same layouts, which counts each SRAM at 2.0 mW alone, reads 0.430% on VDD
+and 0.385% on VSS inside the partition and 2.463% and 2.367% over both
 levels at 1.25 times the peak. With the group unprovisioned the clock
 trees of every PHY, column and lane stop, and the standard-cell power
-falls to 10.24% (14.50 mW idle) of full load against the limit of 15%. These figures are estimates, because the
+falls to 9.93% (13.96 mW idle) of full load against the limit of 15%. These figures are estimates, because the
 SRAM model is abstract.
 
 Clocks and resets
@@ -316,7 +316,7 @@ model. Ports that the
 model times but flat timing holds constant by case analysis, such as
 ``scan_en`` in functional mode, are noted and not compared.
 
-Every item passes, the worst within the 5 ps of its rule, 156 of 156 items (clean run clean-6). Two layout measures keep the model that close. Each
+Every item passes, the worst within the 5 ps of its rule, 156 of 156 items (views of phy-route-7 and top-route-26). Two layout measures keep the model that close. Each
 partition scan input has a buffer beside its pin, so the model lumps no
 long wire on the pin, and each partition's clock pin is driven by a
 BUFx12f, since the partition's view holds 75 um of its own clock wire as
@@ -331,17 +331,16 @@ good views by a small edit script among the test cases.
 Measured results
 ----------------
 
-The figures come from the clean run clean-6, which signed off both
-levels, and whose layouts equal those of the working runs phy-route-6 and
-top-route-14. Their records are in ``runs/``. Timing at the block's
-boundary:
+The figures come from the working runs phy-route-7 and top-route-26, each
+with a whole sign-off run that passed. A clean run of this tree is still to
+be made. Their records are in ``runs/``. Timing at the block's boundary:
 
 =========================== ============= ============= ====================
 check                       setup (SS)    hold (FF)     from
 =========================== ============= ============= ====================
-fxs_phy alone               +23.8 ps      +15.9 ps      sign-off, fxs_phy
-fxs_top on the views        +55.3 ps      +10.6 ps      sign-off, fxs_top
-both levels flat            +16.8 ps      +11.5 ps      flat timing
+fxs_phy alone               +17.0 ps      +15.7 ps      sign-off, fxs_phy
+fxs_top on the views        +36.8 ps      +10.5 ps      sign-off, fxs_top
+both levels flat            +6.7 ps       +15.2 ps      flat timing
 =========================== ============= ============= ====================
 
 The die is 501.12 x 336.96 um (168,857 um2), each partition 112.32 x

@@ -95,6 +95,14 @@ throughout that:
 - the write queue always finds a free entry in its store (an assertion in
   the write queue).
 
+In the RTL runs the simulator takes a request that the host raises at a
+``reg_clk`` edge at that same edge, a ``reg_clk`` period earlier than the
+netlist runs and the interface's timing do. The timed reset checks and the
+table writes around a start raise their requests 1 ns after the edge, so
+RTL and netlist agree on them. The other placed requests, such as the
+switch sweep's write cycles, count one ``reg_clk`` period apart between the
+two.
+
 At rest, after the MACs have finished their packets, the bench checks that
 every block sent has come out, that no credit is owed, that every lane
 holds exactly its clients' pools, and in most runs that ``OVERFLOW`` is 0 and
@@ -393,10 +401,11 @@ with ``+limit_us``.
        ``random_underruns``.
      - the write queue with switches in flight, idle deletion and skips
 
-One run of ``make long-runs`` on the RTL with the write queue change
-described in the specification (RTL freeze) gave these results. It took
-28 minutes of four cores, which layout and sign-off runs shared. The
-longest run is period_long, which needs about 17 minutes of one core.
+One run of ``make long-runs`` on the RTL of the credit unit's mend, with
+this testbench and the edge-register model of the reset synchronizer's
+flop, gave these results (working tree of top-route-26). It took about 30
+minutes of four cores, which layout and sign-off runs shared. The longest
+run is period_long.
 
 .. list-table::
    :header-rows: 1
@@ -406,38 +415,33 @@ longest run is period_long, which needs about 17 minutes of one core.
      - cycles
      - result
    * - period_long
-     - 7,258,809
-     - pass, ``P`` changed to 8 in cycle 7,198,639 together with the switch,
+     - 7,258,947
+     - pass, ``P`` changed to 8 in cycle 7,198,767 together with the switch,
        no ``MISALIGN`` flag
    * - switch_sweep, rounds 1 to 512
-     - 21,191,134
-     - pass, 512 switches, 509 to the next boundary and 3 (in rounds 1 to 3,
-       within 24 cycles of the start) to the one after
+     - 21,150,030
+     - pass, 512 switches, 510 to the next boundary and 2 (within 24 cycles
+       of the start) to the one after
    * - switch_sweep, rounds 513 to 1024
-     - 21,108,703
+     - 21,129,436
      - pass, 512 switches, all to the next boundary
    * - switch_sweep, rounds 1025 to 1536
-     - 21,129,287
+     - 21,108,841
      - pass, 512 switches, all to the next boundary
    * - switch_sweep, rounds 1537 to 2048
-     - 22,221,527
+     - 22,221,644
      - pass, 512 switches, all to the next boundary
    * - switch_sweep, cycles around the start
-     - 3,700,264
-     - pass, 61 switches, ``cutoff_latest_next_cycles`` -25 and
-       ``cutoff_first_after_cycles`` -24
+     - 3,700,083
+     - pass, 61 switches, ``cutoff_latest_next_cycles`` -24 and
+       ``cutoff_first_after_cycles`` -23
    * - queue_random
-     - 4,604,287
-     - pass, 60 switches, 4,750,576 idles deleted, 4,797,618 inserted and
-       1,455,433 underruns, every ``MARKS`` read with a low mark of 4
+     - 4,604,425
+     - pass, 60 switches, 4,747,763 idles deleted, 5,027,580 inserted and
+       1,200,417 underruns, every ``MARKS`` read with a low mark of 4
 
-The long runs of clean run clean-4, with the testbench of that commit,
-gave the same cycle counts and figures. Before the change the same runs
-passed with close cycle counts (queue_random
-in 4,546,962 cycles with 1,320,562 underruns, clean run clean-3).
-
-A ``CAL_SWITCH`` write whose request rose 25 cycles or more before the
-multiframe start took the next boundary, and every one from 24 cycles
+A ``CAL_SWITCH`` write whose request rose 24 cycles or more before the
+multiframe start took the next boundary, and every one from 23 cycles
 before on went a multiframe later. Every credit came back 3 cycles after
 its read, and every lane held exactly its new pools at each check at rest.
 
@@ -511,6 +515,20 @@ queue's store never gets as full as they need and three because the
 registers they change are read only where they hold the design's values.
 The sixth (25) needs more entries in the store than any known ingress
 pattern leaves there, which is not proven impossible.
+
+With the credit unit's mend and this testbench, the sign-off runs of
+phy-route-7 and top-route-26 leave 25 and 99 in the partition, as before,
+and 2, 15, 16, 94 and 99 in the top run, where the draw changed with the
+RTL: 95 is now another mutant, which the regs run catches, and 16 and 99
+of the top run are new there. These two have no test yet. Top mutant 16
+holds lane 6's input clock gate open, which changes only which cycles the
+lane's input registers load while no block is valid, and no port shows
+those registers then. Top mutant 99 leaves the header store of
+``u_phy3`` without its reset, so after a reset its positions can hold a
+stale sync header until they are written or read. The bench does not
+check the blocks of the first rounds after a start closely enough to see
+one, and a check that every never-written position comes out empty is
+the test that it needs.
 
 For the six that remain, a comparison run backs the argument: a hash of
 every top output in every cycle, printed every 1,024 cycles, was the same
@@ -595,8 +613,6 @@ others.
        change. Equivalent.
    * - 95
      - credit unit: ``limit`` without its reset (``u_phy4``)
-     - In a datapath reset the limit follows the table instead of 0, so the
-       room is filled one cycle earlier after the reset. Grants wait for
-       the reader to run, and the top sends ``grp_start`` 4 cycles after
-       ``cfg_hold`` falls, which is after the room is filled in both.
-       Equivalent at the top's ports.
+     - No longer drawn: the credit unit's mend changed the expression, and
+       number 95 of the top run of top-route-26 is a write queue mutant in
+       ``u_phy6`` that the regs run catches.

@@ -50,6 +50,18 @@ clean-5          both      flat timing fail  -37.9     n/a       -4.3       0   
 top-route-14     fxs_top   SIGNOFF PASS      +55.3     0         +10.6      0        0     4,182      `Partition outline at 54%`_
 top-route-15     fxs_top   global route      +7.8      0         -0.6       0        n/a   n/a        `Partition outline at 54%`_
 clean-6          both      SIGNOFF PASS x 2  +16.8     0         +11.5      0        0     n/a        `Sixth clean sign-off run`_
+phy-route-7      fxs_phy   SIGNOFF PASS      +17.0     0         +15.7      0        0     5,567      `Credit unit change`_
+top-route-16     fxs_top   global route      -128.0    -22992.7  +10.0      0        n/a   n/a        `Partition clock trunk`_
+top-route-17     fxs_top   sign-off fail     +36.3     0         +12.5      0        0     4,748      `Partition clock trunk`_
+top-route-18     fxs_top   sign-off fail     +25.5     0         +10.3      0        0     4,880      `Partition clock trunk`_
+top-route-19     fxs_top   global route      -76.3     -2537.8   +10.1      0        n/a   n/a        `Partition clock trunk`_
+top-route-20     fxs_top   global route      -68.0     -944.4    +10.1      0        n/a   n/a        `Partition clock trunk`_
+top-route-21     fxs_top   flat timing fail  +47.3     0         +12.9      0        0     4,709      `Partition clock trunk`_
+top-route-22     fxs_top   global route      -70.8     -783.9    +10.0      0        n/a   n/a        `Partition clock trunk`_
+top-route-23     fxs_top   flat timing fail  +10.0     0         +9.5       0        0     n/a        `Partition clock trunk`_
+top-route-24     fxs_top   global route      -95.9     -3050.4   +7.3       0        n/a   n/a        `Partition clock trunk`_
+top-route-25     fxs_top   global route      -77.6     -992.1    +9.5       0        n/a   n/a        `Partition clock trunk`_
+top-route-26     fxs_top   SIGNOFF PASS      +36.8     0         +10.5      0        0     4,388      `Partition clock trunk`_
 ================ ========= ================= ========= ========= ========== ======== ===== ========== ============================
 
 The RTL was frozen at commit bda0f82, after phy-route-3 and top-route-1
@@ -77,6 +89,8 @@ showed no further need to change it.
 .. _Partition outline at 54%: partition_outline.rst
 .. _Fifth clean sign-off run: clean_run_5.rst
 .. _Sixth clean sign-off run: clean_run_6.rst
+.. _Partition clock trunk: top_clock_trunk.rst
+.. _Credit unit change: credit_unit_change.rst
 
 The WNS of clean-1 and clean-2 is that of flat timing across both levels,
 and so is that of the top trials that reached it. Top-route-5 meets flat
