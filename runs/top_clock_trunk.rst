@@ -126,5 +126,11 @@ sign-off drop, worst rail       1.39%         1.47%
 Flat setup is decided inside the partitions (write queue to bank 1's
 write data, as in the partition's own sign-off). The port skew at FF is
 within 2.8 ps of its limit, on the PCS enable of column 1, which the flow
-takes a level up only beyond 35 ps at SS. Not done: a clean run of this
-tree.
+takes a level up only beyond 35 ps at SS.
+
+A fresh clone of commit 22743d5, with an empty build folder, rebuilt both
+layouts from the committed scripts: every stage gave the same figures (the
+tree +9.6 ps, global route -22.3 ps, the ECO stage +10.9 ps after its six
+resized cells) and both final DEFs equal those of phy-route-7 and
+top-route-26. Not done: a whole clean ``make signoff`` of this tree, which
+did not fit the session once the layouts had closed.
