@@ -651,9 +651,9 @@ four banks at speed, then raises ``mbist_done``, with ``mbist_fail`` high if
 any read differed. The elements are up(w0), up(r0,w1), up(r1,w0), down(r0,w1),
 down(r1,w0), up(r0), with data 0 and all ones. Each element takes 129
 steps, so the march takes 774 cycles. With ``mbist_start`` high in cycle 0
-at the partition ports, ``mbist_done`` is high from cycle 776. At the top,
+at the partition ports, ``mbist_done`` is high from cycle 777. At the top,
 with ``test_mbist`` rising in cycle 0, ``test_bist_done`` is high from
-cycle 784.
+cycle 785.
 ``mbist_start`` acts only while ``test_mbist`` is high, a start during a
 run restarts it, and ``mbist_done`` and ``mbist_fail`` hold until the next
 start, ``rst_n`` or ``cfg_hold``.

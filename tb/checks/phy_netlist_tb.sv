@@ -236,19 +236,22 @@ module phy_netlist_tb;
 
   task automatic run_bist();
     bit fault_expected = $test$plusargs("sram_fault");
-    int waited = 0;
+    int cycle;
     test_mbist = 1'b1;
     reset_core();
     repeat (6) @(negedge clk);
+
+    // Cycle 0 holds mbist_start, and the figure is the first cycle with mbist_done high.
     mbist_start = 1'b1;
     @(negedge clk);
     mbist_start = 1'b0;
-    while (mbist_done !== 1'b1 && waited < 40000) begin
+    cycle = 1;
+    while (mbist_done !== 1'b1 && cycle < 40000) begin
       @(negedge clk);
-      waited++;
+      cycle++;
     end
-    $display("FIGURE fxs_phy_bist_cycles %0d", waited);
-    check(mbist_done === 1'b1, "bist_done", $sformatf("mbist_done %b after %0d cycles", mbist_done, waited));
+    $display("FIGURE fxs_phy_bist_done_cycle %0d", cycle);
+    check(mbist_done === 1'b1, "bist_done", $sformatf("mbist_done %b in cycle %0d", mbist_done, cycle));
     if (fault_expected) begin
       check(mbist_fail === 1'b1, "bist_fail_found", $sformatf("mbist_fail %b with one bit flipped in the SRAM model", mbist_fail));
     end else begin
