@@ -331,9 +331,9 @@ good views by a small edit script among the test cases.
 Measured results
 ----------------
 
-The figures come from the working runs phy-route-7 and top-route-26, each
-with a whole sign-off run that passed. A clean run of this tree is still to
-be made. Their records are in ``runs/``. Timing at the block's boundary:
+The figures come from the clean run clean-7 of release 1.3, whose layouts
+equal those of the working runs phy-route-7 and top-route-26. Their records
+are in ``runs/``. Timing at the block's boundary:
 
 =========================== ============= ============= ====================
 check                       setup (SS)    hold (FF)     from

@@ -62,6 +62,7 @@ top-route-23     fxs_top   flat timing fail  +10.0     0         +9.5       0   
 top-route-24     fxs_top   global route      -95.9     -3050.4   +7.3       0        n/a   n/a        `Partition clock trunk`_
 top-route-25     fxs_top   global route      -77.6     -992.1    +9.5       0        n/a   n/a        `Partition clock trunk`_
 top-route-26     fxs_top   SIGNOFF PASS      +36.8     0         +10.5      0        0     4,388      `Partition clock trunk`_
+clean-7          both      SIGNOFF PASS x 2  +6.7      0         +15.2      0        0     n/a        `Seventh clean sign-off run`_
 ================ ========= ================= ========= ========= ========== ======== ===== ========== ============================
 
 The RTL was frozen at commit bda0f82, after phy-route-3 and top-route-1
@@ -91,9 +92,10 @@ showed no further need to change it.
 .. _Sixth clean sign-off run: clean_run_6.rst
 .. _Partition clock trunk: top_clock_trunk.rst
 .. _Credit unit change: credit_unit_change.rst
+.. _Seventh clean sign-off run: clean_run_7.rst
 
-The WNS of clean-1 and clean-2 is that of flat timing across both levels,
-and so is that of the top trials that reached it. Top-route-5 meets flat
+The WNS and hold of every clean run are those of flat timing across both
+levels, and so is the WNS of the top trials that reached it. Top-route-5 meets flat
 timing by +6.3 ps setup and +6.0 ps hold. Their hold is flat
 timing's at FF where it was read.
 In clean-1 each level's own sign-off met setup (+36.7 and +43.0 ps), in

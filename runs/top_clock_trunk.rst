@@ -132,5 +132,6 @@ A fresh clone of commit 22743d5, with an empty build folder, rebuilt both
 layouts from the committed scripts: every stage gave the same figures (the
 tree +9.6 ps, global route -22.3 ps, the ECO stage +10.9 ps after its six
 resized cells) and both final DEFs equal those of phy-route-7 and
-top-route-26. Not done: a whole clean ``make signoff`` of this tree, which
-did not fit the session once the layouts had closed.
+top-route-26. The clean run clean-7 of commit a859c68 later built the same
+layouts again and passed the whole ``make signoff`` (record Seventh clean
+sign-off run).
